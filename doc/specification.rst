@@ -1,0 +1,487 @@
+Uist-TMC specification
+======================
+
+Uist-TMC is the thermal and trapping memory compensator of one GaN transmit
+chain. It takes one complex sample per cycle from the crest-factor reducer
+(CFR), tracks the amplifier's thermal and trapping state from the sample
+power, looks up a complex gain in a 32x32 table indexed by those states, and
+applies a fifth-order memory polynomial and that gain to the sample. The
+block is hardened once on ASAP7 at 1.125 GHz (889 ps) and placed eight times
+in the radio SoC. The requirements are those of the Uist-TMC partition
+hand-off sheet. This document fixes every figure that the RTL, the reference
+model (``model/tmc_model.py``) and the testbench share.
+
+Names
+-----
+
+* Level ``uist_tmc``, one flat block. Clock ``core_clk``, the only clock.
+  Reset ``core_rst_n``, active low, synchronous.
+* Modes ``func`` (``scan_en`` held 0, 889 ps) and ``shift`` (``scan_en``
+  held 1, 10 ns).
+* Size parameter ``HORNER_STAGES`` on ``uist_tmc``: 2 (fifth order) as
+  built, 1 (third order) accepted. Its default in the RTL is the built value.
+* RTL modules start with ``tmc_``. The SRAM instances are
+  ``u_lut/u_ram_<set><row parity><column parity>`` (``u_ram_a00`` to
+  ``u_ram_b11``).
+
+Ports
+-----
+
+Orders run from north to south on the west and east edges and from west to
+east on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget in func
+   * - ``in_ready``
+     - out
+     - 1
+     - west, first
+     - output 400 ps
+   * - ``in_valid``, ``in_tag``
+     - in
+     - 1, 1
+     - west, after ``in_ready``
+     - input 400 ps
+   * - ``in_data``
+     - in
+     - 32
+     - west, ``in_data[31]`` first
+     - input 400 ps
+   * - ``out_valid``
+     - out
+     - 1
+     - east, first
+     - output 356 ps
+   * - ``out_ready``
+     - in
+     - 1
+     - east, after ``out_valid``
+     - input 356 ps
+   * - ``out_data``
+     - out
+     - 32
+     - east, ``out_data[31]`` first
+     - output 356 ps
+   * - ``core_clk``
+     - in
+     - 1
+     - south, middle
+     - clock
+   * - ``tx_on``
+     - in
+     - 1
+     - north, west part
+     - input 490 ps
+   * - ``core_rst_n``, ``scan_en``
+     - in
+     - 1, 1
+     - north, west part
+     - input 444.5 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24, 24
+     - north, east part
+     - 444.5 ps in func, 4 ns in shift
+
+* Samples are two's complement: ``[31:16]`` is I, ``[15:0]`` is Q, each a
+  Q1.15 fraction.
+* The west order is the CFR's bit order and the east order the
+  upconverter's. Both are MSB first from north to south, as listed.
+* ``scan_out`` is tied low and ``scan_in`` is unread in the RTL. The scan
+  stage of the flow rewires them.
+
+Flow control
+------------
+
+The block is a lock-step pipeline of 17 register stages, S0 to S16. S0 is the
+input port register and S16 the output port register. A beat is one slot of
+that pipeline: a sample, a configuration packet or a bubble.
+
+* ``adv = out_ready | !out_valid``. Every sample-path register, the SRAM
+  reads and the output port register load together when ``adv`` is 1 and hold
+  otherwise, in the same cycle in which ``out_ready`` falls.
+* Because ``adv`` is 1 while ``out_valid`` is 0, a sink that waits for
+  ``out_valid`` before it raises ``out_ready`` never deadlocks the block.
+* The freeze is made by clock gates. Every sample-path gate has the enable
+  ``adv | rst``, where ``rst`` is the internal reset.
+* An input transfer takes place at a rising edge of ``core_clk`` at which
+  ``in_valid`` and ``in_ready`` are both 1.
+* ``in_ready`` is a register. A one-beat skid register takes the beat that is
+  transferred in a cycle with ``adv = 0``. ``in_ready`` is 0 while the skid
+  register is full. In a cycle with ``adv = 1`` the input port register loads
+  the skid's beat if the skid is full, else the transferred beat, else a
+  bubble.
+* A transferred beat is a sample when ``in_tag = 0`` and a configuration
+  packet when ``in_tag = 1``. A packet whose ``in_data[23:16]`` is not zero is
+  turned into a bubble at S0.
+* Every packet leaves a bubble at the output: ``out_valid`` is 0 in the slot
+  that it occupied.
+* Input gaps (``in_valid = 0``) become bubbles, so the pipeline drains at
+  the end of a burst.
+* Latency: a beat that is loaded into the input port register reaches the
+  output port register after exactly ``L = 16`` advancing cycles (cycles with
+  ``adv = 1``). ``L`` is the same in every configuration and for both values
+  of ``HORNER_STAGES``. A beat that was transferred in a cycle with
+  ``adv = 0`` first waits in the skid register and enters the input port
+  register at the next advancing cycle.
+* Throughput is one sample per cycle with ``out_ready`` held 1 and
+  ``in_valid`` held 1. Each packet costs one cycle.
+* Stalls and gaps change no output value. The filters, the n-1 tap, the
+  attack/release flag and the read-on-change records step only on samples.
+
+Reset
+-----
+
+* ``core_rst_n`` is sampled at every rising edge into the first reset
+  register ``rst_a = !core_rst_n``. The internal reset ``rst`` is ``rst_a``
+  one cycle later.
+* ``in_ready`` is 0 in every cycle that follows a cycle with ``rst_a = 1`` or
+  ``rst = 1``. With ``core_rst_n`` low in cycles ``j`` to ``e``, ``in_ready``
+  is 0 in cycles ``j + 2`` to ``e + 3`` and can be 1 again from ``e + 4``.
+  The internal reset is 1 in cycles ``j + 2`` to ``e + 2``.
+* A beat transferred in cycle ``j`` or ``j + 1`` is discarded with the rest of
+  the pipeline. No transfer can take place while ``rst = 1``.
+* Minimum reset length: ``core_rst_n`` low for 3 cycles. One cycle of
+  ``rst = 1`` clears every register that has a reset value, because all
+  sample-path gates are open while ``rst = 1``, and 3 cycles cover the
+  two-register reset pipeline with one cycle of margin.
+* After reset: every valid bit is 0, the filter states, the attack/release
+  flag and the n-1 tap are 0, set A is active, every configuration register
+  holds its reset value and every read-on-change record is invalid. The SRAM
+  contents are kept. ``out_data`` equals ``in_data`` ``L`` advancing cycles
+  later, since the LUT and the polynomial are disabled.
+* The SRAM clock gates stay closed while ``rst = 1``.
+
+Configuration packets
+---------------------
+
+Packet payload: ``in_data[31:24]`` is the register address, ``in_data[23:16]``
+must be zero and ``in_data[15:0]`` is the data. One packet writes one 16-bit
+register or commits one table word. Unknown addresses are no-ops. There is no
+read-back.
+
+Every write takes effect in stream order: beats before the packet see the old
+value, beats after it the new value. The registers are write-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Copy
+     - Meaning
+   * - 0x01
+     - ``SWAP``
+     - none
+     - set A
+     - single
+     - flips the active and shadow model sets; data ignored
+   * - 0x02
+     - ``CTRL``
+     - ``[0]`` LUT_EN, ``[1]`` POLY_EN
+     - 0
+     - single
+     - LUT off gives gain 1.0; polynomial off gives ``y = x``
+   * - 0x04
+     - ``FAST_SHIFT``
+     - 5
+     - 10
+     - single
+     - thermal fast shift, clamped to 6 to 18
+   * - 0x05
+     - ``SLOW_SHIFT``
+     - 5
+     - 20
+     - single
+     - thermal slow shift, clamped to 14 to 26
+   * - 0x06
+     - ``ATTACK_SHIFT``
+     - 5
+     - 4
+     - single
+     - trapping attack shift, clamped to 1 to 12
+   * - 0x07
+     - ``RELEASE_SHIFT``
+     - 5
+     - 16
+     - single
+     - trapping release shift, clamped to 8 to 26
+   * - 0x10, 0x11
+     - ``C1_RE``, ``C1_IM``
+     - 16, Q2.14
+     - 0x4000, 0
+     - A and B
+     - linear coefficient of tap n
+   * - 0x12, 0x13
+     - ``C3_RE``, ``C3_IM``
+     - 16, Q2.14
+     - 0
+     - A and B
+     - third-order coefficient
+   * - 0x14, 0x15
+     - ``C5_RE``, ``C5_IM``
+     - 16, Q2.14
+     - 0
+     - A and B
+     - fifth-order coefficient (no-op when ``HORNER_STAGES = 1``)
+   * - 0x16, 0x17
+     - ``B1_RE``, ``B1_IM``
+     - 16, Q2.14
+     - 0
+     - A and B
+     - linear coefficient of tap n-1
+   * - 0x18
+     - ``THERM_SCALE``
+     - 16, unsigned
+     - 0
+     - A and B
+     - thermal index scale
+   * - 0x19
+     - ``TRAP_SCALE``
+     - 16, unsigned
+     - 0
+     - A and B
+     - trapping index scale
+   * - 0x20
+     - ``TBL_PTR``
+     - 10
+     - 0
+     - single
+     - table pointer: ``[9]`` row parity, ``[8]`` column parity, ``[7:0]``
+       entry
+   * - 0x21
+     - ``TBL_I``
+     - 16
+     - 0
+     - single
+     - staged real half of the next table word
+   * - 0x22
+     - ``TBL_Q``
+     - 16
+     - none
+     - single
+     - commits ``{TBL_I, data}`` to the shadow bank at ``TBL_PTR``, then
+       ``TBL_PTR`` increments modulo 1024
+
+* Shift writes take ``data`` as an unsigned number and clamp it into the
+  range (``FAST_SHIFT`` written with 100 holds 18, with 0 holds 6).
+* Model set: the table banks, ``C1``, ``C3``, ``C5``, ``B1`` and the two
+  scales exist as set A and set B. Writes go to the shadow set. ``SWAP``
+  flips which set is active.
+* Every beat carries the set bit that was active when it entered the input
+  port register. Every unit selects coefficients, scales and banks by that
+  bit, so a swap changes the gain from the first sample after the swap
+  packet, and no sample mixes the two sets. A packet writes the set that was
+  shadow when it entered the input port register.
+* A write behind a swap lands only after every earlier sample has passed the
+  stage that reads the register, because the packet travels in the pipeline
+  to that stage.
+* Each register is read at one stage and written there by the packet. Where
+  a later stage needs the value, it rides with the beat.
+
+Arithmetic
+----------
+
+All shifts right are arithmetic (floor). Widths are exact.
+
+Power (S1 to S2)::
+
+    I, Q = in_data[31:16], in_data[15:0]          signed 16
+    P    = I*I + Q*Q                              unsigned 32, at most 2^31
+    u    = P[31:16]                               unsigned 16, |x|^2 in Q2.14
+
+State filters (S3 to S4). ``F = 22`` fraction bits; states are unsigned 54
+bits::
+
+    pf      = tx_on ? P : 0                       tx_on of the beat
+    e       = pf << 22                            54 bits
+    pre_k   = e >> k                              for the four shifts
+    s_fast  = s_fast + pre_fast - (s_fast >> k_fast)
+    s_slow  = s_slow + pre_slow - (s_slow >> k_slow)
+    k_trap  = flag ? k_attack : k_release         flag from the previous sample
+    s_trap  = s_trap + pre_trap - (s_trap >> k_trap)
+    flag    = pf > s_trap_old[53:22]              state before this update
+
+* The filters update only on samples. ``tx_on`` of a beat is the level of
+  the ``tx_on`` port register in the cycle in which the beat is transferred
+  (``tx_on`` sampled at the edge before the transfer edge).
+* ``flag`` = 1 selects the attack shift: the previous sample's power was
+  above the trapping state that it met.
+* Every state stays within 0 to 2^53.
+
+Index (S5 to S6). Indices are unsigned 5.8 fixed point, 13 bits::
+
+    therm  = (s_fast + s_slow) >> 38              17 bits
+    trap   = s_trap >> 37                         17 bits
+    idx_t  = min((therm * THERM_SCALE) >> 16, 7935)
+    idx_c  = min((trap  * TRAP_SCALE)  >> 16, 7935)
+    r, fr  = idx_t[12:8], idx_t[7:0]              row 0 to 30
+    c, fc  = idx_c[12:8], idx_c[7:0]              column 0 to 30
+
+* The clamp at 7935 (30 + 255/256) keeps ``r + 1`` and ``c + 1`` at 31 or
+  below, so no entry wraps.
+
+Lookup (S7 to S8):
+
+* Grid point (row, col) is held in bank ``(row & 1, col & 1)`` of the set, at
+  entry ``(row >> 1) * 16 + (col >> 1)``.
+* The four corners of a sample are ``W00 = (r, c)``, ``W01 = (r, c + 1)``,
+  ``W10 = (r + 1, c)`` and ``W11 = (r + 1, c + 1)``. They lie in the four
+  different banks.
+* A table word is ``{re[31:16], im[15:0]}``, each Q2.14 signed.
+
+Interpolation (S9 to S12), on re and im separately::
+
+    V0 = W00 + ((fc * (W01 - W00)) >> 8)
+    V1 = W10 + ((fc * (W11 - W10)) >> 8)
+    G  = V0  + ((fr * (V1  - V0 )) >> 8)          16 bits, Q2.14
+
+* With LUT_EN = 0 for the beat, ``G = (0x4000, 0)`` and no bank is read.
+
+Lane (S3 to S12). ``x`` is the sample, ``x1`` the previous sample (0 after
+reset). Complex products are ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``;
+``u`` multiplies both halves of a coefficient::
+
+    h1 = ((C5 * u) >> 14) + C3                    18 bits signed
+    h  = ((h1 * u) >> 14) + C1                    19 bits signed
+    y  = (h * x + B1 * x1) >> 14                  22 bits signed, Q.15 units
+
+* With ``HORNER_STAGES = 1``: ``h = ((C3 * u) >> 14) + C1``.
+* The two products ``h * x`` and ``B1 * x1`` are summed at full width before
+  the shift.
+* With POLY_EN = 0 for the beat, ``y = x``.
+* ``x1`` steps only on samples.
+
+Gain (S13 to S15)::
+
+    z   = G * y                                   39 bits signed, complex
+    out = sat16((z + 2^13) >> 14)                 round half up
+
+* ``out_data = {out_re, out_im}``. ``sat16`` limits to -32768 to 32767.
+* With every reset value, ``out_data = in_data``.
+
+Stages
+------
+
+A beat is at stage Sk in the k-th advancing cycle after it was loaded into
+the input port register. ``sK_name`` in the RTL is a register that holds the
+beat's value while it is at Sk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - S0
+     - ``tmc_ingress``
+     - input port register, skid, ``in_ready``, ``tx_on`` port register, set
+       bit, packet check
+   * - S1 to S2
+     - ``tmc_power``
+     - ``I*I`` and ``Q*Q`` split in halves, then ``P``
+   * - S3
+     - ``tmc_state``
+     - reads the four shifts and ``CTRL``; pre-shifts ``pf``
+   * - S4
+     - ``tmc_state``
+     - the three single-cycle updates and the flag
+   * - S5 to S6
+     - ``tmc_index``
+     - thermal sum, scale products split in halves, clamp; reads the scales
+   * - S7
+     - ``tmc_lut``
+     - entries, read-on-change compare, SRAM gate enables; table writes
+   * - S8
+     - ``tmc_lut``
+     - SRAM data out, set and held-word select, corner order
+   * - S9 to S10
+     - ``tmc_interp``
+     - column lerps
+   * - S11 to S12
+     - ``tmc_interp``
+     - row lerp, gain ``G``
+   * - S3 to S12
+     - ``tmc_lane``
+     - n-1 tap at S3; Horner products, ``h * x + B1 * x1``; ``y`` aligned to
+       ``G``
+   * - S13 to S15
+     - ``tmc_gain``
+     - ``G * y`` split in halves, round half up, saturate
+   * - S16
+     - ``tmc_egress``
+     - output port register, ``out_valid``
+
+* ``tmc_ctrl`` forms ``adv``, the gate enable ``pipe_en = adv | rst`` and the
+  reset pipeline. ``tmc_cgate`` wraps the kit's integrated clock gate with its
+  test pin.
+* Each multiplier is split over two stages with nothing else in them: the
+  first stage forms partial products of halves of one operand, the second
+  adds them.
+
+Memories
+--------
+
+* Eight ``fakeram7_256x32`` macros (8.36 x 42 um, one read/write port, all
+  pins on one long edge on M4, clock to ``rd_out`` 0.218 ns).
+* ``ce_in`` is ``!scan_en``. Each macro's clock passes its own clock gate,
+  whose test pin is tied 0, so data is held by not clocking the macro.
+* Read-on-change with one held word. Each bank position (row parity, column
+  parity) keeps two records of ``{valid, set, entry}``: ``rec0`` for the word
+  that the macro of ``rec0.set`` shows on ``rd_out`` and ``rec1`` for a held
+  word register. For a sample with LUT_EN = 1 at S7, each position:
+
+  * hit on ``rec0``: no read; S8 takes ``rd_out``;
+  * else hit on ``rec1``: no read; S8 takes the held word;
+  * else: the macro of the beat's set is read at the entry, the held word
+    register loads the word of ``rec0`` (the ``rd_out`` of ``rec0.set``),
+    ``rec1`` takes ``rec0`` and ``rec0`` takes the beat's ``{1, set,
+    entry}``.
+
+* Reset clears ``valid`` in both records of every position. A table write to
+  either macro of a position clears ``valid`` in both records of that
+  position.
+* A write clocks the shadow macro of the position with ``we_in = 1``. It is
+  carried by the ``TBL_Q`` packet's slot, which reads no bank.
+* While ``scan_en`` is 1, every SRAM gate enable, ``we_in`` and ``ce_in`` are
+  0, so a shift neither clocks nor writes the tables.
+* The RTL and the bench use the project's own model of ``fakeram7_256x32``
+  (``tb/fakeram7_256x32.sv``): a write replaces the word and shows the old
+  word on ``rd_out``, a read shows the word, and a clock edge with
+  ``ce_in = 0`` makes ``rd_out`` unknown.
+* Power: each macro edge costs 1.345 pJ, 3.0 mW at 1.125 GHz if clocked in
+  every cycle, plus 0.13 mW of leakage. A bank stays within 2.5 mW up to a
+  read rate of 76%. Shadow banks are clocked only on writes.
+
+Scan
+----
+
+* Every flip-flop becomes ``SDFHx*`` (QN only, so each chain inverts at every
+  stage). 24 chains of at most 400 flip-flops, balanced within a few, are
+  stitched by location after the first global placement. Chains start and end
+  near the north edge.
+* Sample-path clock gates take ``scan_en`` on their test pin. The SRAM gates
+  do not.
+
+Verification figures
+--------------------
+
+* ``FIGURE latency_cycles 16`` in every bench run. The bench counts, for each
+  output sample, the advancing cycles from the edge at which the beat entered
+  the input port register to the edge at which it entered the output port
+  register. ``adv`` is computed from the ports.
+* ``FIGURE throughput_permille`` in the workload run: output samples per
+  cycle over a stretch of at least 1,000 cycles without packets, gaps or
+  stalls.
+* ``FIGURE read_rate_permille_rc`` for each bank position (``rc`` = 00, 01,
+  10, 11) in the workload run, computed by the model with the read-on-change
+  rule above. The bench can't see inside the block, so the bench prints the
+  model's figure and the signoff power run measures the macros.

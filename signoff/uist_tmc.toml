@@ -1,0 +1,25 @@
+include = "signoff/uist_tmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/uist_tmc/synth/uist_tmc.v"
+def = "build/uist_tmc/final/uist_tmc.def"
+gds = "build/uist_tmc/final/uist_tmc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uist_tmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uist_tmc_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
