@@ -485,3 +485,50 @@ Verification figures
   10, 11) in the workload run, computed by the model with the read-on-change
   rule above. The bench can't see inside the block, so the bench prints the
   model's figure and the signoff power run measures the macros.
+
+Clocking
+--------
+
+* ``core_clk`` enters on the south edge at the middle of the die. The tree
+  root is at the die centre. Every register and every SRAM is on one tree.
+* Sample-path registers sit behind ``tmc_cgate`` clock gates with the enable
+  ``pipe_en``. The gates sit near their registers, so the enable is timed
+  against a late gated clock. Each SRAM clock pin has its own gate, hung on
+  the register tree rather than on a separate macro tree.
+* ``pipe_en`` starts at ``out_ready`` on the east edge, which arrives 356 ps
+  into the 889 ps period, and reaches the gates at the west end, about
+  160 um away, through a buffered trunk. These gate enables are the tightest
+  endpoints of the block.
+* The ``tx_on``, ``in_ready`` and skid registers and the reset pipeline run
+  on the free clock.
+
+Floorplan
+---------
+
+* The die is a 1.6:1 rectangle with west and east as the short edges. The
+  core area is the standard-cell area of the synthesized netlist plus
+  2,809 um2 of macros, divided by 0.53, the starting utilisation. The
+  outline is fixed at RTL freeze.
+* Data flows west to east: ingress, power, filters and index in the west
+  third, the SRAMs in the middle, interpolation, gain and egress in the east.
+  The lane runs the whole length below the SRAMs.
+* The eight SRAMs stand in one row against the north edge, in the middle of
+  its length, as four A/B pairs (a00 with b00, a01 with b01, a10 with b10,
+  a11 with b11). The two macros of a pair face each other across their pin
+  channel, one of them mirrored, so each bank's set select and write data stay
+  local. ``rd_out`` is at their south ends, facing the lane.
+* The column lerps sit directly below the pairs and the row lerp below
+  their middle.
+* ``tx_on``, ``core_rst_n`` and ``scan_en`` are in the west part of the
+  north edge and the scan ports in the east part, clear of the SRAM row.
+* Signals route on M1 to M7. M8 and M9 are left to the SoC's grid.
+
+Power grid
+----------
+
+* M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
+  supply pins. A macro grid on M5 crosses the SRAMs' M4 supply pins.
+* The SoC feeds the block where its M8 straps cross the M7 pins. The
+  specification assumes an M8 strap pitch of 20 um for each rail.
+* Static drop at most 3% of 0.7 V on each rail at the typical corner on the
+  signoff workload.

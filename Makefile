@@ -1,0 +1,27 @@
+# Uist-TMC build and checks
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+DESIGN := uist_tmc
+CONFIG := signoff/$(DESIGN).toml
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: test signoff lock help
+
+# What CI runs on every landing
+TEST_STEPS ?= lock model-test cases-check function synth place early eqcheck pins-check
+
+test:
+	$(PYTHON) scripts/test_suite.py $(TEST_STEPS)
+
+lock:
+	signoff lock
+
+help:
+	@echo "make test       CI steps: $(TEST_STEPS)"
+	@echo "make signoff    every stage to GDS, then the whole signoff run and the project's own checks"

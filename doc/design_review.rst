@@ -1,0 +1,100 @@
+Uist-TMC design review
+======================
+
+The architecture plan was reviewed against the Uist-TMC partition hand-off
+sheet before design work, by reading only. Each finding below held for the
+plan. The table gives the failing case, its severity, the change made in the
+specification and RTL, and the test or run that covers it. Results name the
+run that produced them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``adv = out_ready`` a sink that raises ``out_ready`` only after
+       ``out_valid`` never sees a beat: the pipeline holds bubbles forever.
+     - fatal
+     - ``adv = out_ready | !out_valid`` in ``tmc_ctrl``.
+     - bench ``+test=stalls`` (sink that waits for ``out_valid``), from
+       reset with packets in the stream
+   * - DR-2
+     - A reset held during a stall reaches no gated register, so random valid
+       bits and states survive it.
+     - major
+     - Sample-path gate enable ``pipe_en = adv | rst``.
+     - bench ``+test=reset`` (reset with the stall bit); gate simulation from
+       random starts
+   * - DR-3
+     - A registered ``in_ready`` stays 1 during reset and beats are lost.
+     - major
+     - ``in_ready`` cleared by the first reset register, 1 again one cycle
+       after the internal reset ends (specification, Reset).
+     - bench assertion on the reset window; ``+test=reset``
+   * - DR-4
+     - A clamp at 31 + 255/256 gives row 32, which wraps to row 0.
+     - major
+     - Clamp at 7935 (30 + 255/256) in RTL and model.
+     - bench ``+test=edges`` with distinct words in rows and columns 0
+       and 31
+   * - DR-5
+     - Read-on-change returns a stale word after swap, write, swap at the
+       entry in use, or after a reset.
+     - major
+     - Records ``{valid, set, entry}``; reset and a write to either macro of
+       a position clear them.
+     - bench ``+test=swap`` and ``+test=reset``
+   * - DR-6
+     - The attack/release select at S3 reads a flag that S4 writes, so gaps
+       change the trapping state.
+     - major
+     - Both pre-shifts at S3, select at S4 by the flag that S4 writes.
+     - bench ``+test=edges`` (gaps before chosen samples) and ``+test=stalls``
+   * - DR-7
+     - A shift read at S3 and again at S4 changes between the two when a
+       packet lies between two samples.
+     - major
+     - Each register is read at one stage; the shifts ride with the beat to
+       S4.
+     - bench ``+test=config`` (a sample right behind each shift write)
+   * - DR-8
+     - Index add, multiply, clamp, entry and compare do not fit in two
+       stages.
+     - major
+     - Three stages, S5 to S7, with the SRAM read at the S7/S8 edge.
+     - placed slack on paths into ``u_lut`` SRAM pins and gate enables
+   * - DR-9
+     - At short filter shifts every bank changes entry nearly every sample,
+       over 2.5 mW.
+     - major
+     - Shift ranges with physical time constants and clamps; power workload
+       at the minimum shifts; read rates printed.
+     - bench ``+test=workload`` read-rate figures; signoff power run
+   * - DR-10
+     - Two SRAM clusters leave a 9 to 17 um band for the lerps and lane.
+     - major
+     - One row of eight SRAMs against the north edge, lerps and lane below.
+     - placement density and global-route overflow under the SRAM row
+   * - DR-11
+     - The kit's SRAM model ORs writes, and scan shift would clock and write
+       the tables.
+     - major
+     - Own SRAM model; SRAM gate test pins tied 0; enables, ``we_in`` and
+       ``ce_in`` held 0 while ``scan_en`` is 1.
+     - bench ``+test=config`` (rewrite with different bits); shift-mode
+       netlist simulation
+   * - SR-1
+     - Fast shift 6 with power alternating between P0 and 0 makes the
+       thermal index alternate across a row boundary, so both odd-row banks
+       change entry on every sample and are clocked at 100%, over 2.5 mW,
+       while the noise workload stays below.
+     - major
+     - One held word with its own record per bank position, so two
+       alternating entries need no read. The power workload is chosen by a
+       search over noise and periodic power patterns.
+     - bench ``+test=periodic``; the model's read-rate search
