@@ -39,7 +39,7 @@
   "model": "model/tmc_model.py",
   "macros": ["fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/uist_tmc_func.sdc"]},
+  "flow": {"config": "flow/common.tcl", "sdc": ["constraints/uist_tmc_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

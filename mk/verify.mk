@@ -1,0 +1,52 @@
+# Uist-TMC bench runs and function sign-off: make -f mk/verify.mk bench|function
+
+PYTHON ?= python3
+BENCH_THREADS ?= 3
+BENCH_RUN_SECONDS ?= 120
+
+BENCH_DIR := build/bench
+FUNCTION_DIR := build/signoff/function
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench function
+
+# Every run of design.json's bench in four-state simulation, with the clock
+# period appended last as signoff does.
+# A run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL.
+bench:
+	rm -rf $(BENCH_DIR)/runs
+	mkdir -p $(BENCH_DIR)/runs
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while IFS= read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    log=$(BENCH_DIR)/runs/$$name.log; \
+	    timeout $(BENCH_RUN_SECONDS) poppy sim -f tb/uist_tmc_tb.f --top uist_tmc_tb --timescale 1ns/1ps --seed 1 \
+	        --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/cache \
+	        $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	    status=$$?; \
+	    last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$name"; \
+	    else \
+	        echo "FAIL $$name (exit $$status): $$last"; \
+	        grep -m 1 'BENCH ERROR' $$log; \
+	        failed=1; \
+	    fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# signoff's lock, design and bench groups.
+# PARTIAL is the verdict of a run limited by --only; any failed item fails the target.
+function:
+	rm -rf $(FUNCTION_DIR)
+	mkdir -p $(dir $(FUNCTION_DIR))
+	signoff run signoff/uist_tmc.toml --only lock,design,bench --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1; \
+	    cat $(FUNCTION_DIR).log; \
+	    tail -n 1 $(FUNCTION_DIR).log | grep -q '^SIGNOFF PARTIAL'
+	$(PYTHON) -c 'import json, sys; \
+	    report = json.load(open(sys.argv[1])); \
+	    failed = [name + "/" + item["name"] for name, check in report["checks"].items() for item in check["items"] if item["status"] not in ("pass", "n/a")]; \
+	    failed += [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]; \
+	    print("failed items: " + (", ".join(failed) if failed else "none")); \
+	    sys.exit(1 if failed else 0)' $(FUNCTION_DIR)/report.json

@@ -1,0 +1,457 @@
+"""Unit tests of the reference model against hand-computed values."""
+
+import random
+import unittest
+
+from tmc_model import TmcModel, UnknownWordError, pack_word, position_entries, grid_location, index_of
+
+SWAP = 0x01
+CTRL = 0x02
+FAST_SHIFT = 0x04
+SLOW_SHIFT = 0x05
+ATTACK_SHIFT = 0x06
+RELEASE_SHIFT = 0x07
+C1_RE = 0x10
+C3_RE = 0x12
+C5_RE = 0x14
+B1_RE = 0x16
+THERM_SCALE = 0x18
+TRAP_SCALE = 0x19
+TBL_PTR = 0x20
+TBL_I = 0x21
+TBL_Q = 0x22
+
+LUT_AND_POLY = 3
+
+
+def packet(address, data):
+    return (address << 24) | (data & 0xFFFF)
+
+
+def sample(i, q):
+    return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+
+
+def unpack(word):
+    re = word >> 16
+    im = word & 0xFFFF
+    return (re - 0x10000 if re & 0x8000 else re, im - 0x10000 if im & 0x8000 else im)
+
+
+def write_word(model, position, entry, word):
+    model.packet(packet(TBL_PTR, (position << 8) | entry))
+    model.packet(packet(TBL_I, word >> 16))
+    model.packet(packet(TBL_Q, word & 0xFFFF))
+
+
+def write_corners(model, word):
+    """Entry 0 of every bank of the shadow set: the four corners at index 0."""
+    for position in range(4):
+        write_word(model, position, 0, word)
+
+
+class PassThrough(unittest.TestCase):
+    def test_reset_values_pass_samples(self):
+        model = TmcModel()
+        generator = random.Random(3)
+        for _ in range(2000):
+            data = generator.getrandbits(32)
+            self.assertEqual(model.sample(data, tx_on=generator.getrandbits(1)), data)
+
+    def test_extremes_pass(self):
+        model = TmcModel()
+        for data in (0x80008000, 0x7FFF7FFF, 0x80007FFF, 0x00000000, 0xFFFFFFFF):
+            self.assertEqual(model.sample(data), data)
+
+    def test_reserved_field_and_unknown_address_are_no_ops(self):
+        model = TmcModel()
+        model.packet((CTRL << 24) | (0x01 << 16) | LUT_AND_POLY)
+        model.packet(packet(0x03, 0xFFFF))
+        model.packet(packet(0xFF, 0xFFFF))
+        model.packet((SWAP << 24) | (0x80 << 16))
+        self.assertEqual(model.lut_en, 0)
+        self.assertEqual(model.poly_en, 0)
+        self.assertEqual(model.active, 0)
+        self.assertEqual(model.sample(0x12345678), 0x12345678)
+
+
+class ShiftClamps(unittest.TestCase):
+    def check(self, address, name, value, expected):
+        model = TmcModel()
+        model.packet(packet(address, value))
+        self.assertEqual(getattr(model, name), expected)
+
+    def test_fast(self):
+        self.check(FAST_SHIFT, "fast_shift", 100, 18)
+        self.check(FAST_SHIFT, "fast_shift", 0, 6)
+        self.check(FAST_SHIFT, "fast_shift", 12, 12)
+
+    def test_slow(self):
+        self.check(SLOW_SHIFT, "slow_shift", 13, 14)
+        self.check(SLOW_SHIFT, "slow_shift", 27, 26)
+        self.check(SLOW_SHIFT, "slow_shift", 0xFFFF, 26)
+
+    def test_attack(self):
+        self.check(ATTACK_SHIFT, "attack_shift", 0, 1)
+        self.check(ATTACK_SHIFT, "attack_shift", 13, 12)
+
+    def test_release(self):
+        self.check(RELEASE_SHIFT, "release_shift", 7, 8)
+        self.check(RELEASE_SHIFT, "release_shift", 26, 26)
+
+    def test_whole_data_field_is_compared(self):
+        # 0x0105 is 261; its low five bits (5) would be in range
+        self.check(FAST_SHIFT, "fast_shift", 0x0105, 18)
+
+
+class TablePointer(unittest.TestCase):
+    def test_pointer_takes_ten_bits(self):
+        model = TmcModel()
+        model.packet(packet(TBL_PTR, 0xFFFF))
+        self.assertEqual(model.tbl_ptr, 1023)
+
+    def test_wrap_past_1023(self):
+        model = TmcModel()
+        model.packet(packet(TBL_PTR, 1023))
+        model.packet(packet(TBL_I, 0x1111))
+        model.packet(packet(TBL_Q, 0x2222))
+        model.packet(packet(TBL_I, 0x3333))
+        model.packet(packet(TBL_Q, 0x4444))
+        self.assertEqual(model.table[1][3][255], 0x11112222)
+        self.assertEqual(model.table[1][0][0], 0x33334444)
+        self.assertEqual(model.tbl_ptr, 1)
+
+    def test_pointer_crosses_banks(self):
+        model = TmcModel()
+        model.packet(packet(TBL_PTR, 255))
+        model.packet(packet(TBL_Q, 0x0001))
+        model.packet(packet(TBL_Q, 0x0002))
+        self.assertEqual(model.table[1][0][255], 0x00000001)
+        self.assertEqual(model.table[1][1][0], 0x00000002)
+
+    def test_tbl_i_is_kept_between_words(self):
+        model = TmcModel()
+        model.packet(packet(TBL_I, 0xABCD))
+        model.packet(packet(TBL_Q, 0x0001))
+        model.packet(packet(TBL_Q, 0x0002))
+        self.assertEqual(model.table[1][0][1], 0xABCD0002)
+
+
+class Swap(unittest.TestCase):
+    def setUp(self):
+        # set B: gain 0.5; set A: gain 1.0; active A
+        self.model = TmcModel()
+        write_corners(self.model, pack_word(0x2000, 0))
+        self.model.packet(packet(SWAP, 0))
+        write_corners(self.model, pack_word(0x4000, 0))
+        self.model.packet(packet(SWAP, 0xFFFF))
+        self.model.packet(packet(CTRL, 1))
+
+    def test_first_sample_after_swap_uses_new_set(self):
+        x = sample(1000, -2000)
+        self.assertEqual(self.model.sample(x), x)
+        self.model.packet(packet(SWAP, 0))
+        self.assertEqual(unpack(self.model.sample(x)), (500, -1000))
+
+    def test_swap_write_swap_writes_the_old_active_set(self):
+        self.model.packet(packet(SWAP, 0))
+        write_corners(self.model, pack_word(0x1000, 0))
+        self.model.packet(packet(SWAP, 0))
+        self.assertEqual(unpack(self.model.sample(sample(1000, -2000))), (250, -500))
+        self.model.packet(packet(SWAP, 0))
+        self.assertEqual(unpack(self.model.sample(sample(1000, -2000))), (500, -1000))
+
+    def test_coefficient_write_goes_to_shadow(self):
+        self.model.packet(packet(CTRL, 2))
+        self.model.packet(packet(C1_RE, 0x2000))
+        x = sample(1000, -2000)
+        self.assertEqual(self.model.sample(x), x)
+        self.model.packet(packet(SWAP, 0))
+        self.assertEqual(unpack(self.model.sample(x)), (500, -1000))
+
+    def test_scale_write_goes_to_shadow(self):
+        self.model.packet(packet(THERM_SCALE, 0xFFFF))
+        self.model.packet(packet(FAST_SHIFT, 6))
+        for _ in range(50):
+            self.model.sample(sample(32767, 32767))
+        self.assertEqual(self.model.indices()[0], 0)
+        self.model.packet(packet(SWAP, 0))
+        self.assertGreater(self.model.indices()[0], 0)
+
+
+class Rounding(unittest.TestCase):
+    def setUp(self):
+        # gain 0.5 halves y = x, so odd inputs land on .5
+        self.model = TmcModel()
+        write_corners(self.model, pack_word(0x2000, 0))
+        self.model.packet(packet(SWAP, 0))
+        self.model.packet(packet(CTRL, 1))
+
+    def test_half_rounds_up_for_both_signs(self):
+        self.assertEqual(unpack(self.model.sample(sample(3, -3))), (2, -1))
+        self.assertEqual(unpack(self.model.sample(sample(1, -1))), (1, 0))
+        self.assertEqual(unpack(self.model.sample(sample(-32767, 32767))), (-16383, 16384))
+
+    def test_below_half_rounds_down(self):
+        self.assertEqual(unpack(self.model.sample(sample(2, -2))), (1, -1))
+
+
+class Saturation(unittest.TestCase):
+    def gain_model(self, word):
+        model = TmcModel()
+        write_corners(model, word)
+        model.packet(packet(SWAP, 0))
+        model.packet(packet(CTRL, 1))
+        return model
+
+    def test_both_ends_with_gain_near_two(self):
+        model = self.gain_model(pack_word(0x7FFF, 0))
+        self.assertEqual(unpack(model.sample(sample(20000, -20000))), (32767, -32768))
+        self.assertEqual(unpack(model.sample(sample(16383, -16384))), (32765, -32767))
+
+    def test_gain_minus_two_on_most_negative_input(self):
+        model = self.gain_model(pack_word(0x8000, 0))
+        self.assertEqual(unpack(model.sample(sample(-32768, 32767))), (32767, -32768))
+
+    def test_imaginary_gain_crosses_halves(self):
+        model = self.gain_model(pack_word(0, 0x4000))
+        # (0 + j)(a + jb) = -b + ja
+        self.assertEqual(unpack(model.sample(sample(100, -32768))), (32767, 100))
+
+
+class Filters(unittest.TestCase):
+    def test_steady_state_at_constant_power(self):
+        model = TmcModel()
+        model.packet(packet(FAST_SHIFT, 6))
+        model.packet(packet(SLOW_SHIFT, 26))
+        model.packet(packet(ATTACK_SHIFT, 1))
+        model.packet(packet(THERM_SCALE, 0x8000))
+        model.packet(packet(TRAP_SCALE, 0x4000))
+        model.packet(packet(SWAP, 0))
+        for _ in range(4000):
+            model.sample(sample(16384, 0))
+        # P = 2^28, so e = 2^50; the slow state stays below 2^38
+        self.assertEqual(model.s_fast, 1 << 50)
+        self.assertEqual(model.s_trap, 1 << 50)
+        self.assertLess(model.s_slow, 1 << 38)
+        self.assertEqual(model.indices(), (2048, 2048))
+
+    def test_attack_and_release_follow_previous_sample(self):
+        model = TmcModel()
+        model.packet(packet(ATTACK_SHIFT, 1))
+        model.packet(packet(RELEASE_SHIFT, 8))
+        e = (1 << 28) << 22
+        model.sample(sample(16384, 0))
+        self.assertEqual(model.s_trap, e >> 8)
+        self.assertEqual(model.flag, 1)
+        model.sample(sample(16384, 0))
+        first = e >> 8
+        second = first + (e >> 1) - (first >> 1)
+        self.assertEqual(model.s_trap, second)
+        model.sample(sample(0, 0))
+        third = second - (second >> 1)
+        self.assertEqual(model.s_trap, third)
+        self.assertEqual(model.flag, 0)
+        model.sample(sample(0, 0))
+        self.assertEqual(model.s_trap, third - (third >> 8))
+
+    def test_flag_compares_with_state_before_update(self):
+        # P = 1: the trapping state halves its distance to 2^22 until it lands on it from 2^22 - 1
+        model = TmcModel()
+        model.packet(packet(ATTACK_SHIFT, 1))
+        model.packet(packet(RELEASE_SHIFT, 8))
+        while model.s_trap != 1 << 22:
+            model.sample(sample(1, 0))
+        self.assertEqual(model.flag, 1)
+        model.sample(sample(0, 0))
+        self.assertEqual(model.s_trap, 1 << 21)
+
+    def test_tx_off_gives_zero_power(self):
+        model = TmcModel()
+        for _ in range(100):
+            model.sample(sample(32767, 32767), tx_on=0)
+        self.assertEqual((model.s_fast, model.s_slow, model.s_trap, model.flag), (0, 0, 0, 0))
+        model.sample(sample(32767, 32767), tx_on=1)
+        held = model.s_fast
+        self.assertGreater(held, 0)
+        model.sample(sample(32767, 32767), tx_on=0)
+        self.assertEqual(model.s_fast, held - (held >> 10))
+
+    def test_packets_and_bubbles_do_not_step_filters(self):
+        model = TmcModel()
+        model.sample(sample(32767, 0))
+        state = (model.s_fast, model.s_slow, model.s_trap, model.flag, model.x1)
+        model.bubble(5)
+        model.packet(packet(0x30, 0))
+        self.assertEqual((model.s_fast, model.s_slow, model.s_trap, model.flag, model.x1), state)
+
+
+class IndexAndBanks(unittest.TestCase):
+    def test_clamp_at_7935(self):
+        self.assertEqual(index_of(1 << 16, 0xFFFF), 7935)
+        self.assertEqual(index_of(7936, 0x10000 - 1), 7935)
+        self.assertEqual(index_of(4096, 0x8000), 2048)
+
+    def test_corner_entries_at_row_and_column_30(self):
+        self.assertEqual(position_entries(7935, 7935), [255, 255, 255, 255])
+        self.assertEqual(position_entries(7935, 0), [240, 240, 240, 240])
+        self.assertEqual(position_entries(0, 7935), [15, 15, 15, 15])
+        self.assertEqual(grid_location(31, 30), (2, 255))
+        self.assertEqual(grid_location(5, 2), (2, 33))
+
+    def test_odd_row_and_column_map_corners_to_other_banks(self):
+        # r = 3, c = 5: W00 (3,5) in bank 11, W11 (4,6) in bank 00
+        self.assertEqual(position_entries(3 << 8, 5 << 8), [2 * 16 + 3, 2 * 16 + 2, 1 * 16 + 3, 1 * 16 + 2])
+
+    def test_clamped_sample_reads_only_the_last_entries(self):
+        model = TmcModel()
+        words = (pack_word(0x4000, 0), pack_word(0x4100, 0), pack_word(0x4200, 0), pack_word(0x4300, 0))
+        for position in range(4):
+            write_word(model, position, 255, words[position])
+        for address in (THERM_SCALE, TRAP_SCALE):
+            model.packet(packet(address, 0xFFFF))
+        model.packet(packet(FAST_SHIFT, 6))
+        model.packet(packet(SWAP, 0))
+        for _ in range(200):
+            model.sample(sample(32767, 32767))
+        self.assertEqual(model.indices(), (7935, 7935))
+        model.packet(packet(CTRL, 1))
+        # V0 = 0x4000 + 255, V1 = 0x4200 + 255, G = V0 + (255 * 512 >> 8) = 0x4000 + 255 + 510
+        gain = 0x4000 + 255 + 510
+        self.assertEqual(unpack(model.sample(sample(16384, 0))), ((gain * 16384 + 8192) >> 14, 0))
+
+    def test_bilinear_floor_and_corner_order(self):
+        # steady P = 2^28 gives therm 4096 and trap 8192, so fr = 64 and fc = 128
+        model = TmcModel()
+        corners = ((0x4000, 0), (0x3FFF, 1), (0x4003, -3), (0x4000, 0))
+        for position, (re, im) in enumerate(corners):
+            write_word(model, position, 0, pack_word(re, im))
+        model.packet(packet(FAST_SHIFT, 6))
+        model.packet(packet(SLOW_SHIFT, 26))
+        model.packet(packet(THERM_SCALE, 1024))
+        model.packet(packet(TRAP_SCALE, 1024))
+        model.packet(packet(SWAP, 0))
+        model.packet(packet(CTRL, 1))
+        for _ in range(4000):
+            model.sample(sample(16384, 0))
+        self.assertEqual(model.indices(), (64, 128))
+        # V0 = (0x3FFF, 0), V1 = (0x4001, -2), G = (0x3FFF, -1)
+        self.assertEqual(unpack(model.sample(sample(16384, 0))), (16383, -1))
+
+    def test_unknown_word_raises(self):
+        model = TmcModel()
+        model.packet(packet(CTRL, 1))
+        with self.assertRaises(UnknownWordError):
+            model.sample(sample(1, 1))
+
+    def test_lut_off_reads_nothing(self):
+        model = TmcModel()
+        model.sample(sample(1, 1))
+        self.assertEqual(model.clocked, [0, 0, 0, 0])
+
+
+class Lane(unittest.TestCase):
+    def lane_model(self, horner_stages):
+        model = TmcModel(horner_stages=horner_stages)
+        model.packet(packet(CTRL, 2))
+        model.packet(packet(C1_RE, 0x4000))
+        model.packet(packet(C3_RE, 0x1000))
+        model.packet(packet(C5_RE, 0x2000))
+        model.packet(packet(SWAP, 0))
+        return model
+
+    def test_fifth_order(self):
+        # u = 2^28 >> 16 = 4096; h1 = 2048 + 4096; h = 1536 + 16384
+        model = self.lane_model(2)
+        self.assertEqual(unpack(model.sample(sample(16384, 0))), (17920, 0))
+
+    def test_third_order_ignores_c5(self):
+        # h = (4096 * 4096 >> 14) + 16384
+        model = self.lane_model(1)
+        self.assertEqual(unpack(model.sample(sample(16384, 0))), (17408, 0))
+
+    def test_previous_tap(self):
+        model = TmcModel()
+        model.packet(packet(CTRL, 2))
+        model.packet(packet(B1_RE, 0x4000))
+        model.packet(packet(SWAP, 0))
+        self.assertEqual(unpack(model.sample(sample(100, 7))), (100, 7))
+        model.bubble()
+        model.packet(packet(0x30, 0))
+        self.assertEqual(unpack(model.sample(sample(-30, 5))), (70, 12))
+
+    def test_complex_coefficients(self):
+        # C1 = j turns x by 90 degrees; B1 = j adds j * x1
+        model = TmcModel()
+        model.packet(packet(CTRL, 2))
+        model.packet(packet(C1_RE, 0))
+        model.packet(packet(C1_RE + 1, 0x4000))
+        model.packet(packet(B1_RE + 1, 0x4000))
+        model.packet(packet(SWAP, 0))
+        self.assertEqual(unpack(model.sample(sample(100, 7))), (-7, 100))
+        self.assertEqual(unpack(model.sample(sample(-30, 5))), (-5 - 7, -30 + 100))
+
+    def test_previous_tap_cleared_by_reset(self):
+        model = TmcModel()
+        model.sample(sample(100, 7))
+        model.reset()
+        model.packet(packet(CTRL, 2))
+        model.packet(packet(B1_RE, 0x4000))
+        model.packet(packet(SWAP, 0))
+        self.assertEqual(unpack(model.sample(sample(-30, 5))), (-30, 5))
+
+    def test_poly_off_gives_y_equal_x(self):
+        model = TmcModel()
+        model.packet(packet(C1_RE, 0x2000))
+        model.packet(packet(SWAP, 0))
+        self.assertEqual(model.sample(sample(1000, -1000)), sample(1000, -1000))
+
+
+class ReadOnChange(unittest.TestCase):
+    def model_with_words(self, entries):
+        model = TmcModel()
+        for entry in entries:
+            write_word(model, 0, entry, pack_word(0x4000 + entry, 0))
+        model.packet(packet(SWAP, 0))
+        model.clear_counters()
+        return model
+
+    def reads(self, model, sequence):
+        for entry in sequence:
+            model._read_position(model.active, 0, entry)
+        return model.clocked[0]
+
+    def test_two_entries_alternating_read_twice(self):
+        model = self.model_with_words((1, 2))
+        self.assertEqual(self.reads(model, (1, 2, 1, 2, 1, 2)), 2)
+
+    def test_three_entries_in_turn_read_every_time(self):
+        model = self.model_with_words((1, 2, 3))
+        self.assertEqual(self.reads(model, (1, 2, 3, 1, 2, 3)), 6)
+
+    def test_hit_on_held_word_keeps_records(self):
+        model = self.model_with_words((1, 2, 3))
+        self.assertEqual(self.reads(model, (1, 2, 1, 3, 1)), 4)
+
+    def test_write_clears_records_and_counts(self):
+        model = self.model_with_words((1, 2))
+        self.reads(model, (1, 2))
+        write_word(model, 0, 7, pack_word(1, 1))
+        self.assertEqual(self.reads(model, (1,)), 4)
+
+    def test_reset_clears_records_and_keeps_table(self):
+        model = self.model_with_words((1,))
+        self.reads(model, (1, 1))
+        model.reset()
+        model.packet(packet(SWAP, 0))
+        self.assertEqual(self.reads(model, (1, 1)), 2)
+
+    def test_read_rate_rounds_half_up(self):
+        model = TmcModel()
+        model.cycles = 2000
+        model.clocked = [1, 2, 3, 2000]
+        self.assertEqual(model.read_rate_permille(), [1, 1, 2, 1000])
+
+
+if __name__ == "__main__":
+    unittest.main()
