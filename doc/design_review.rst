@@ -53,7 +53,8 @@ run that produced them.
      - The attack/release select at S3 reads a flag that S4 writes, so gaps
        change the trapping state.
      - major
-     - Both pre-shifts at S3, select at S4 by the flag that S4 writes.
+     - Both pre-shifts at S3, select at S4. The select now uses the current
+       sample's comparison (SR-2), so no flag carries over between samples.
      - bench ``+test=edges`` (gaps before chosen samples) and ``+test=stalls``
    * - DR-7
      - A shift read at S3 and again at S4 changes between the two when a
@@ -98,3 +99,17 @@ run that produced them.
        alternating entries need no read. The power workload is chosen by a
        search over noise and periodic power patterns.
      - bench ``+test=periodic``; the model's read-rate search
+   * - SR-2
+     - Found by the read-rate search of the reference model. With the
+       attack/release choice taken from the previous sample, a zero sample
+       after a high one halves the trapping state, a pattern of period n gives
+       n distinct trapping states, and three or more entries in turn at one
+       bank position miss both records on every sample: 1000 per mille at
+       every position (``L0,L7,L1,L2,L0,L2``), 3.13 mW a macro.
+     - major
+     - The trapping filter chooses attack or release from the current
+       sample's comparison, formed in parallel with both candidate updates in
+       S4. Rises are then fast and falls slow, so an orbit of any period
+       spans little of the grid.
+     - the model's read-rate search; bench ``+test=workload`` and
+       ``+test=periodic``

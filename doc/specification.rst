@@ -132,8 +132,8 @@ that pipeline: a sample, a configuration packet or a bubble.
   register at the next advancing cycle.
 * Throughput is one sample per cycle with ``out_ready`` held 1 and
   ``in_valid`` held 1. Each packet costs one cycle.
-* Stalls and gaps change no output value. The filters, the n-1 tap, the
-  attack/release flag and the read-on-change records step only on samples.
+* Stalls and gaps change no output value. The filters, the n-1 tap and
+  the read-on-change records step only on samples.
 
 Reset
 -----
@@ -151,8 +151,8 @@ Reset
   ``rst = 1`` clears every register that has a reset value, because all
   sample-path gates are open while ``rst = 1``, and 3 cycles cover the
   two-register reset pipeline with one cycle of margin.
-* After reset: every valid bit is 0, the filter states, the attack/release
-  flag and the n-1 tap are 0, set A is active, every configuration register
+* After reset: every valid bit is 0, the filter states and the n-1 tap
+  are 0, set A is active, every configuration register
   holds its reset value and every read-on-change record is invalid. The SRAM
   contents are kept. ``out_data`` equals ``in_data`` ``L`` advancing cycles
   later, since the LUT and the polynomial are disabled.
@@ -306,15 +306,22 @@ bits::
     pre_k   = e >> k                              for the four shifts
     s_fast  = s_fast + pre_fast - (s_fast >> k_fast)
     s_slow  = s_slow + pre_slow - (s_slow >> k_slow)
-    k_trap  = flag ? k_attack : k_release         flag from the previous sample
+    up      = pf > s_trap_old[53:22]              state before this update
+    k_trap  = up ? k_attack : k_release
     s_trap  = s_trap + pre_trap - (s_trap >> k_trap)
-    flag    = pf > s_trap_old[53:22]              state before this update
 
 * The filters update only on samples. ``tx_on`` of a beat is the level of
   the ``tx_on`` port register in the cycle in which the beat is transferred
   (``tx_on`` sampled at the edge before the transfer edge).
-* ``flag`` = 1 selects the attack shift: the previous sample's power was
-  above the trapping state that it met.
+* ``up`` = 1 selects the attack shift: this sample's power is above the
+  trapping state that it meets. The choice uses the current comparison, not
+  the previous sample's, which the hand-off sheet also allows. With the
+  previous comparison a zero sample after a high one was updated with the
+  attack shift and halved the state, so a pattern of period n gave up to n
+  distinct trapping states and every bank changed entry on every sample
+  (review finding SR-2). The comparison and both candidate updates are
+  formed in parallel in S4, and ``up`` selects one, so the loop is still one
+  three-input add and a 2:1 select.
 * Every state stays within 0 to 2^53.
 
 Index (S5 to S6). Indices are unsigned 5.8 fixed point, 13 bits::
@@ -393,7 +400,8 @@ beat's value while it is at Sk.
      - reads the four shifts and ``CTRL``; pre-shifts ``pf``
    * - S4
      - ``tmc_state``
-     - the three single-cycle updates and the flag
+     - the three single-cycle updates, attack or release by the current
+       comparison
    * - S5 to S6
      - ``tmc_index``
      - thermal sum, scale products split in halves, clamp; reads the scales
@@ -470,6 +478,9 @@ Scan
   near the north edge.
 * Sample-path clock gates take ``scan_en`` on their test pin. The SRAM gates
   do not.
+* A shift overwrites every register, the read-on-change records and held
+  words too, while the tables stay untouched. Functional use after a shift
+  starts with a reset.
 
 Verification figures
 --------------------

@@ -1,0 +1,56 @@
+# The project's own measurements: the targets that signoff does not measure
+
+OWN_BUILD ?= $(BUILD)/own
+OWN_NETLIST ?= $(BUILD)/$(DESIGN)/final/$(DESIGN).v
+OWN_DEF ?= $(BUILD)/$(DESIGN)/final/$(DESIGN).def
+OWN_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+# The workload leaves set A active; a workload that swaps needs OWN_ACTIVE_SET=b
+OWN_ACTIVE_SET ?= a
+OWN_MODELS ?= tb/fakeram7_256x32.sv tb/models/ICGx2_ASAP7_75t_L.sv
+# Word array of the fakeram7_256x32 model, read by name to compare the tables before and after shift
+OWN_RAM_ARRAY ?= memory
+OWN_SEED ?= 1
+OWN_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+OWN_SCRIPTS := scripts/own
+OWN_MODEL_ARGS = $(foreach model,$(OWN_MODELS),--model $(model))
+OWN_LIB_ARGS = $(foreach lib,$(OWN_MACRO_LIBS),--macro-lib $(lib))
+OWN_STEPS := own-slvt own-srampower own-chains own-flush own-shift-quiet own-irpoints own-xreset
+OWN_SELF_TESTS := $(patsubst own-%,own-self-test-%,$(OWN_STEPS))
+
+.PHONY: own own-self-test $(OWN_STEPS) $(OWN_SELF_TESTS)
+
+own:
+	$(PYTHON) scripts/test_suite.py $(OWN_STEPS)
+
+own-slvt:
+	$(PYTHON) $(OWN_SCRIPTS)/slvt_share.py $(OWN_NETLIST)
+
+own-srampower:
+	$(PYTHON) $(OWN_SCRIPTS)/sram_power.py $(OWN_SIGNOFF) --active-set $(OWN_ACTIVE_SET) --config $(CONFIG)
+
+own-chains:
+	$(PYTHON) $(OWN_SCRIPTS)/scan_chains.py $(OWN_NETLIST) $(OWN_LIB_ARGS) --cache $(OWN_BUILD)/liberty
+
+# The flush takes each chain's length and inversion from the static trace and checks them by shifting
+own-flush:
+	$(PYTHON) $(OWN_SCRIPTS)/scan_flush.py $(OWN_NETLIST) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) \
+		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/flush --seed $(OWN_SEED)
+
+own-shift-quiet:
+	$(PYTHON) $(OWN_SCRIPTS)/shift_quiet.py $(OWN_NETLIST) $(OWN_MODEL_ARGS) --ram-array $(OWN_RAM_ARRAY) \
+		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/shift_quiet --seed $(OWN_SEED)
+
+own-irpoints:
+	$(PYTHON) $(OWN_SCRIPTS)/ir_feed_points.py $(OWN_DEF) --output $(OWN_BUILD)/power_sources.toml
+
+own-xreset:
+	$(PYTHON) $(OWN_SCRIPTS)/xreset.py --design design.json $(OWN_MODEL_ARGS) --work $(OWN_BUILD)/xreset --seed $(OWN_SEED)
+
+# Each check must fail on a damaged copy of its own input
+own-self-test:
+	$(PYTHON) scripts/test_suite.py $(OWN_SELF_TESTS)
+
+$(OWN_SELF_TESTS): own-self-test-%:
+	$(PYTHON) $(OWN_SCRIPTS)/self_test.py $* --netlist $(OWN_NETLIST) --def-file $(OWN_DEF) --report-folder $(OWN_SIGNOFF) \
+		--config $(CONFIG) --design design.json $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) --ram-array $(OWN_RAM_ARRAY) \
+		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/self_test
