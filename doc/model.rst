@@ -15,6 +15,11 @@ Model
   input gaps and ``reset()`` applies the internal reset.
 * The model has no pipeline stages. Stalls, gaps and latency change no value
   (specification, Flow control), so stream order fixes every output.
+* The trapping filter takes its shift from the sample's own comparison:
+  ``up = pf > s_trap_old[53:22]`` selects ``ATTACK_SHIFT``, otherwise
+  ``RELEASE_SHIFT``. A falling or equal sample, a zero after a high one
+  included, decays by the release shift. Nothing but the three states
+  carries over from one sample to the next.
 * Each width of the Arithmetic section is checked. A value outside its width
   raises ``WidthError``.
 * A table word that no ``TBL_Q`` packet has written is unknown. A sample that
@@ -36,14 +41,14 @@ Running
    * - Command
      - Result
    * - ``make model-test``
-     - the 45 unit tests of ``model/test_tmc_model.py``
+     - the 49 unit tests of ``model/test_tmc_model.py``
    * - ``python3 model/gen_cases.py``
      - rewrites ``tests/cases``, one summary line per case
    * - ``make cases-check``
      - regenerates the cases into a temporary folder and fails on any
        difference from ``tests/cases``
-   * - ``python3 model/search_read_rate.py --jobs 2``
-     - the read-rate search, 71 s on two cores
+   * - ``python3 model/search_read_rate.py --jobs 3``
+     - the read-rate search, 123 s on three cores
 
 ``mk/model.mk`` holds the two make targets. ``PYTHON`` selects the
 interpreter.
@@ -67,56 +72,86 @@ model/gen_cases.py``:
      - Words loaded
    * - ``workload``
      - 5,232
-     - 778
+     - 109
      - 0
-     - 272
+     - 8
    * - ``traffic``
      - 2,396
-     - 598
+     - 610
      - 157
-     - 79
+     - 87
    * - ``swap``
      - 1,141
-     - 147
+     - 164
      - 0
-     - 30
+     - 37
    * - ``tdd``
      - 1,971
-     - 326
+     - 271
      - 0
-     - 142
+     - 111
    * - ``config``
-     - 699
-     - 353
+     - 9,296
+     - 723
      - 0
-     - 100
+     - 228
    * - ``edges``
      - 1,700
-     - 351
+     - 350
      - 142
-     - 114
+     - 112
    * - ``reset``
-     - 1,060
-     - 103
+     - 1,713
+     - 288
      - 0
-     - 32
+     - 78
    * - ``periodic``
      - 3,500
-     - 758
+     - 100
      - 0
-     - 288
+     - 27
 
-* All cases together: 21,412 beats and idle cycles, before the two-cycle
+* All cases together: 29,863 beats and idle cycles, before the two-cycle
   gaps that the bench adds at ``tx_on`` changes.
-* ``workload``: the worst total pattern of the search below with
-  ``LUT_EN`` and ``POLY_EN`` set. The power window is 3,000 cycles: 1,600
-  samples without packets, then 32 shadow-table writes (68 packets) among
+* ``workload``: the pattern ``L7,L0,L0`` of the search below at its scales
+  (``THERM_SCALE`` 1513, ``TRAP_SCALE`` 260), with ``FAST_SHIFT`` 6,
+  ``ATTACK_SHIFT`` 1, ``RELEASE_SHIFT`` 8 and ``LUT_EN`` and ``POLY_EN``
+  set. The thermal and trapping indices take three values in turn, and
+  position 00 reads three entries in turn. One shadow write to position 00
+  before the power window clears its records (see the search below). The
+  window is 3,000 cycles: 1,600 samples without packets, then 32
+  shadow-table writes to position 00 (68 packets, 2.3% of the cycles) among
   the samples. Read rate per mille of positions 00, 01, 10, 11 in the
-  window: 817, 980, 980, 980.
+  window: 988, 0, 0, 0.
 * ``periodic``: the window covers the ``L7,L7,L7,L0`` example at the
-  search's scales: 1000, 750, 1000, 1000. The case goes on with full scale
-  and zero in turn at ``FAST_SHIFT`` 6, the thermal index split at 20 (rows
-  19 and 21 alternate), and a power triangle of period 16.
+  search's scales: 750, 0, 0, 0. The case goes on with full scale and zero
+  in turn at ``FAST_SHIFT`` 6, the thermal index split at 20, and a power
+  triangle of period 16.
+* ``config``: every legal value of ``FAST_SHIFT``, ``SLOW_SHIFT``,
+  ``ATTACK_SHIFT`` and ``RELEASE_SHIFT`` is written once, with a raw value
+  below the range and 0xFFFF above it for the clamps. After each write,
+  samples follow until a model that took either neighbouring value gives
+  another output, so each value is seen at the outputs. For
+  ``RELEASE_SHIFT`` each value starts with a rise at ``ATTACK_SHIFT`` 1 to
+  a trapping state of 32766 x 2^37, dwells for 400 falling samples and is
+  then followed by ``RELEASE_SHIFT`` 8, which sweeps the state through the
+  columns. A model whose trapping state gains 2^25 at each dwell sample must
+  also part from the case's outputs. The generator stops with an error if a
+  value is not seen within 3,000 samples.
+* ``reset``: before each of the three resets every register is away from
+  its reset value, set B is active and ``CTRL`` is 3; then 300 samples
+  without packets. The first beat after each reset, which the reset holds
+  on the input, is a sample whose top byte is ``C3_RE``, ``C3_IM`` and
+  ``THERM_SCALE`` in turn. The beats after it show ``CTRL`` at 0, a lone
+  ``TBL_Q`` landing at ``TBL_PTR`` 0 with ``TBL_I`` 0, both sets'
+  coefficients and scales at their reset values (``C1_RE`` of set B is
+  written for the check), and the filters starting from 0 at the reset
+  shifts. The generator checks that keeping any one register, a filter
+  state or the active set over a reset would change an output.
+* ``traffic`` and ``swap``: at every swap after the set-up, sets A and B
+  differ in each half of ``C1``, ``C3``, ``C5`` and ``B1`` and in both
+  scales; the generator stops with an error otherwise. Their table words
+  differ by construction.
 
 Read-rate search
 ----------------
@@ -126,16 +161,34 @@ Read-rate search
   so the thermal index follows the fast state alone.
 * Power levels ``L0`` to ``L7``: 0, 0.039, 0.156, 0.312, 0.466, 0.605, 0.768
   and 1.000 of 2^31 (``L7`` is I = Q = 32767).
-* Inputs: two-level patterns of every period from 2 to 16 (``L7`` runs
-  against ``L0`` or ``L2``), 160 random patterns of three or four levels and
-  periods 2 to 16 (seed 7), and six full-scale noise signals (uniform and
-  Gaussian).
-* Scales: for a periodic pattern, every scale that puts a grid line between
-  two neighbouring states, first on each axis alone, then the six best of
-  each axis together; for noise, a 16 x 16 grid.
-* A periodic pattern settles for 2,000 samples and is counted over 512.
+* Inputs, 799 patterns in all:
 
-Result of ``python3 model/search_read_rate.py --jobs 2``:
+  * two-level patterns of every period from 2 to 16 (``L7`` runs against
+    ``L0`` or ``L2``) and 160 random patterns of three or four levels and
+    periods 2 to 16 (seed 7);
+  * bursts: 1 to 8 samples of ``L7`` or ``L5``, then 20 to 256 samples of
+    ``L0`` or ``L2``. A rising sample lifts the trapping state by half its
+    gap, a falling one lowers it by 1/256;
+  * thermal ramps: 1 to 4 samples of ``L7`` in periods 17 to 28, and 30
+    random three-level patterns of periods 6 to 28. At ``FAST_SHIFT`` 6 a
+    full-scale sample lifts the thermal index by up to two rows, a zero one
+    lowers it by at most index/64;
+  * six full-scale noise signals (uniform and Gaussian).
+
+* Scales: a pattern of period 28 or less is counted over every legal
+  ``THERM_SCALE`` and ``TRAP_SCALE``. Reads depend only on which samples
+  share an entry, so each axis reduces to its distinct pair sequences
+  between the scales at which a state crosses a grid line, and every pair
+  of them is counted for each position. A longer pattern takes the scales
+  that put a line between two neighbouring states (at most 160 per axis),
+  those that spread its range over the grid and those from 0x8000 up; the
+  six best of each axis are paired, and the 80 worst longer patterns again
+  with the 32 best. Noise takes a 16 x 16 grid.
+* A pattern settles for 2,000 samples and is counted over whole periods of
+  at least 512 samples. The records start invalid 64 samples before the
+  count.
+
+Result of ``python3 model/search_read_rate.py --jobs 3`` (123 s):
 
 .. list-table::
    :header-rows: 1
@@ -147,46 +200,90 @@ Result of ``python3 model/search_read_rate.py --jobs 2``:
      - 01
      - 10
      - 11
-   * - ``L0,L7,L1,L2,L0,L2`` (worst total)
-     - 64222
-     - 64220
-     - 834
+   * - ``L7,L0,L0`` (worst of position 00)
+     - 1513
+     - 260
      - 1000
+     - 0
+     - 0
+     - 0
+   * - ``L7,L0,L0`` (worst of position 01)
+     - 1513
+     - 519
+     - 0
      - 1000
+     - 0
+     - 0
+   * - ``L7,L0,L0`` (worst of position 10)
+     - 3025
+     - 260
+     - 0
+     - 0
      - 1000
-   * - ``L7,L7,L7,L7,L0`` (worst of position 00)
-     - 19277
-     - 8191
+     - 0
+   * - ``L7,L0,L0`` (worst of position 11)
+     - 3025
+     - 519
+     - 0
+     - 0
+     - 0
      - 1000
-     - 799
-     - 1000
-     - 1000
+   * - ``L7x6,L0x24`` (worst total found)
+     - 65172
+     - 7251
+     - 333
+     - 400
+     - 333
+     - 400
+   * - ``L7x6,L0x20`` (worst burst)
+     - 57241
+     - 7718
+     - 308
+     - 385
+     - 308
+     - 462
+   * - ``L7x2,L1x2,L6,L1,L7,L1,L6,L1x2`` (worst thermal ramp)
+     - 1176
+     - 778
+     - 727
+     - 0
+     - 0
+     - 0
    * - ``L7,L7,L7,L0``
-     - 20535
-     - 10096
-     - 1000
+     - 678
+     - 257
      - 750
-     - 1000
-     - 1000
-   * - uniform full-scale noise, seed 0
+     - 0
+     - 0
+     - 0
+   * - uniform full-scale noise, seed 2
      - 40960
-     - 16384
-     - 461
-     - 463
-     - 467
-     - 474
+     - 8192
+     - 82
+     - 73
+     - 86
+     - 76
 
-* Every position reaches 1000 per mille with some legal input. This is above
-  the 760 per mille of the 2.5 mW limit and the planned 700 per mille.
-* At 1000 per mille a macro takes 3.0 mW plus 0.13 mW of leakage, 3.13 mW.
-  The worst total gives about 12.0 mW in the four active macros, against
-  4 x 2.5 mW.
-* The cause is the trapping filter: ``ATTACK_SHIFT`` applies to the sample
-  after a high one, so a zero sample there halves the trapping state. A
-  pattern of period n then gives up to n distinct trapping states, the
-  column moves at every sample, and three or more entries in turn at one
-  position miss both records at every sample.
-* ``L7,L7,L7,L0`` gives four distinct trapping states, not three: the state
-  after the zero sample lies 0.2% of full scale below the state after the
-  first ``L7``, and the search puts a column line between them.
-* Full-scale noise reaches at most 474 per mille at any position.
+* Every position still reaches 1000 per mille with a legal input, above the
+  760 per mille of the 2.5 mW limit and the planned 700 per mille. At 1000
+  per mille a macro takes 3.0 mW plus 0.13 mW of leakage, 3.13 mW.
+* With the current-comparison rule one axis alone no longer gives three
+  entries in turn: a zero sample after a high one only decays the trapping
+  state by 1/256. The 1000 per mille comes from the two axes together. In
+  ``L7,L0,L0`` each axis has three states per period; a row line between
+  the first state and the other two and a column line between the first two
+  and the third give three entries of one position in turn, so both records
+  miss at every sample. Such lines sit at small scales (row 0 or 1, column
+  0 or 1).
+* For ``L7,L0,L0`` no pair of scales gives more than one position at 1000
+  per mille together; the search's total over every scale pair for that
+  pattern is 1000, 0, 0, 0.
+* Three entries a, b, c in turn have two steady record orders. From records
+  that hold the two entries before, every sample reads; from other contents
+  every other sample hits the held word (500 per mille). The search starts
+  the records invalid and finds the first. From reset, the workload case
+  reached the second, so it writes position 00 once before the window,
+  which clears the records.
+* The worst found among the bursts is 462 per mille and among full-scale
+  noise 86 per mille. Bursts and long patterns are searched over chosen
+  scales only, so their figures are lower bounds.

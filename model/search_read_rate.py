@@ -6,7 +6,7 @@ import random
 import sys
 import time
 
-from tmc_model import FRACTION_BITS, index_of
+from tmc_model import FRACTION_BITS, INDEX_LIMIT, index_of
 
 # Minimum fast, attack and release shifts; SLOW_SHIFT 26 keeps the slow state near 0 over a case
 FAST_SHIFT = 6
@@ -14,10 +14,13 @@ SLOW_SHIFT = 26
 ATTACK_SHIFT = 1
 RELEASE_SHIFT = 8
 
-# Samples before the window and in it, as in the workload case
+# Samples before the window and in it; a periodic pattern is counted over whole periods
 WARMUP_SAMPLES = 2000
 WINDOW_SAMPLES = 512
 RECORD_PREROLL = 64
+
+# Boundary scales kept per axis, evenly spread, so long patterns stay within the time bound
+BOUNDARY_SCALES = 160
 
 # Power levels as (I, Q) amplitudes; every sign and order variant has the same power
 LEVELS = (
@@ -35,6 +38,11 @@ FULL_SCALE_POWER = 1 << 31
 BUDGET_LIMIT_PERMILLE = 760
 PLANNED_PERMILLE = 700
 TOP_SCALES = 6
+REFINED_PATTERNS = 80
+REFINED_TOP_SCALES = 32
+
+# Patterns up to this period are searched over every scale; longer ones over chosen scales
+EXHAUSTIVE_PERIOD = 28
 
 
 def level_power(level):
@@ -55,7 +63,6 @@ def state_trace(powers, warmup, length):
     s_fast = 0
     s_slow = 0
     s_trap = 0
-    flag = 0
     therm_values = []
     trap_values = []
     total = warmup + length
@@ -63,12 +70,10 @@ def state_trace(powers, warmup, length):
     for n in range(total):
         pf = powers[n % count]
         e = pf << FRACTION_BITS
-        k_trap = ATTACK_SHIFT if flag else RELEASE_SHIFT
-        trap_old = s_trap
+        k_trap = ATTACK_SHIFT if pf > (s_trap >> FRACTION_BITS) else RELEASE_SHIFT
         s_fast += (e >> FAST_SHIFT) - (s_fast >> FAST_SHIFT)
         s_slow += (e >> SLOW_SHIFT) - (s_slow >> SLOW_SHIFT)
-        s_trap += (e >> k_trap) - (trap_old >> k_trap)
-        flag = 1 if pf > (trap_old >> FRACTION_BITS) else 0
+        s_trap += (e >> k_trap) - (s_trap >> k_trap)
         if n >= warmup - RECORD_PREROLL:
             therm_values.append((s_fast + s_slow) >> 38)
             trap_values.append(s_trap >> 37)
@@ -119,6 +124,22 @@ def boundary_scales(values):
             scale = -(-(target << 16) // high)
             if scale <= 0xFFFF and index_of(low, scale) < target:
                 scales.add(scale)
+    scales = sorted(scales)
+    if len(scales) > BOUNDARY_SCALES:
+        scales = [scales[(n * len(scales)) // BOUNDARY_SCALES] for n in range(BOUNDARY_SCALES)]
+    return scales
+
+
+def spread_scales(values):
+    """Scales that spread the state range over the grid, and the large scales where a fall moves at most index/64."""
+    scales = set(range(0x8000, 0x10000, 0x800)) | {0xFFFF}
+    highest = max(values)
+    if highest:
+        full = (INDEX_LIMIT << 16) // highest
+        for eighths in range(4, 17):
+            scale = (full * eighths) // 8
+            if 0 < scale <= 0xFFFF:
+                scales.add(scale)
     return sorted(scales)
 
 
@@ -126,16 +147,18 @@ def score(reads):
     return (max(reads), sum(reads))
 
 
-def best_scales(therm_values, trap_values):
-    """Best (reads, therm_scale, trap_scale) for one power sequence."""
+def best_scales(therm_values, trap_values, top):
+    """Best (reads, therm_scale, trap_scale) for one power sequence: the top scales of each axis alone, then paired."""
     trap_ranked = sorted(
-        ((score(position_reads(therm_values, trap_values, 0, scale)), scale) for scale in boundary_scales(trap_values)),
+        ((score(position_reads(therm_values, trap_values, 0, scale)), scale)
+         for scale in sorted(set(boundary_scales(trap_values)) | set(spread_scales(trap_values)))),
         reverse=True,
-    )[:TOP_SCALES]
+    )[:top]
     therm_ranked = sorted(
-        ((score(position_reads(therm_values, trap_values, scale, 0)), scale) for scale in boundary_scales(therm_values)),
+        ((score(position_reads(therm_values, trap_values, scale, 0)), scale)
+         for scale in sorted(set(boundary_scales(therm_values)) | set(spread_scales(therm_values)))),
         reverse=True,
-    )[:TOP_SCALES]
+    )[:top]
     trap_choices = [scale for _, scale in trap_ranked] or [0]
     therm_choices = [scale for _, scale in therm_ranked] or [0]
     results = []
@@ -146,14 +169,82 @@ def best_scales(therm_values, trap_values):
     return results
 
 
-def evaluate_pattern(pattern):
-    # the states do not depend on the scales, so each pattern is filtered once
+def line_breakpoints(values):
+    """Every scale at which some state crosses a grid line, and 0; between them no line moves."""
+    scales = {0}
+    for value in set(values):
+        if value == 0:
+            continue
+        for line in range(1, 31):
+            scale = -(-((line << 8) << 16) // value)
+            if scale <= 0xFFFF:
+                scales.add(scale)
+    return sorted(scales)
+
+
+def pair_forms(values):
+    """For each parity, the distinct pair sequences up to relabelling, each with a scale that gives it."""
+    forms = ({}, {})
+    for scale in line_breakpoints(values):
+        for parity, pairs in enumerate(pair_lists(values, scale)):
+            labels = {}
+            form = tuple(labels.setdefault(pair, len(labels)) for pair in pairs)
+            forms[parity].setdefault(form, scale)
+    return forms
+
+
+def exhaustive_scales(therm_values, trap_values):
+    """For each position, the scales with its most reads over every legal THERM_SCALE and TRAP_SCALE.
+
+    Reads depend only on which samples share an entry, so each axis is reduced to its distinct
+    pair sequences and every pair of them is counted.
+    """
+    row_forms = pair_forms(therm_values)
+    col_forms = pair_forms(trap_values)
+    results = []
+    for row_parity in range(2):
+        for col_parity in range(2):
+            most = (-1, 0, 0)
+            for rows, therm_scale in row_forms[row_parity].items():
+                for cols, trap_scale in col_forms[col_parity].items():
+                    reads = count_reads([row * 64 + col for row, col in zip(rows, cols)])
+                    if reads > most[0]:
+                        most = (reads, therm_scale, trap_scale)
+            _, therm_scale, trap_scale = most
+            results.append((position_reads(therm_values, trap_values, therm_scale, trap_scale), therm_scale, trap_scale))
+    return results
+
+
+def worst_total(family, pattern):
+    """Scales with the most reads over the four positions together, over every pair of line breakpoints."""
     powers = [level_power(level) for level in pattern]
-    therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, WINDOW_SAMPLES)
-    return [
-        ("periodic", pattern, permille(reads, WINDOW_SAMPLES), therm_scale, trap_scale)
-        for reads, therm_scale, trap_scale in best_scales(therm_values, trap_values)
-    ]
+    window = window_length(len(pattern))
+    therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, window)
+    most = None
+    for therm_scale in line_breakpoints(therm_values):
+        for trap_scale in line_breakpoints(trap_values):
+            reads = position_reads(therm_values, trap_values, therm_scale, trap_scale)
+            if most is None or (sum(reads), max(reads)) > (sum(most[0]), max(most[0])):
+                most = (reads, therm_scale, trap_scale)
+    reads, therm_scale, trap_scale = most
+    return (family, pattern, permille(reads, window), therm_scale, trap_scale)
+
+
+def window_length(period):
+    return -(-WINDOW_SAMPLES // period) * period
+
+
+def evaluate_pattern(job):
+    # the states do not depend on the scales, so each pattern is filtered once
+    family, pattern, top = job
+    powers = [level_power(level) for level in pattern]
+    window = window_length(len(pattern))
+    therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, window)
+    if len(pattern) <= EXHAUSTIVE_PERIOD:
+        chosen = exhaustive_scales(therm_values, trap_values)
+    else:
+        chosen = best_scales(therm_values, trap_values, top)
+    return [(family, pattern, permille(reads, window), therm_scale, trap_scale) for reads, therm_scale, trap_scale in chosen]
 
 
 def noise_powers(kind, seed, count):
@@ -184,17 +275,35 @@ def evaluate_noise(job):
 
 
 def patterns(seed):
-    """Two-level runs of every period 2 to 16, then random multi-level patterns."""
-    found = [(7, 7, 7, 0)]
+    """Two-level runs of every period 2 to 16, random multi-level patterns, bursts and thermal ramps."""
+    found = [("periodic", (7, 7, 7, 0))]
     for period in range(2, 17):
         for high_run in range(1, period):
             for low in (0, 2):
-                found.append((7,) * high_run + (low,) * (period - high_run))
+                found.append(("periodic", (7,) * high_run + (low,) * (period - high_run)))
     generator = random.Random(seed)
     for _ in range(160):
         period = generator.randint(2, 16)
         levels = generator.sample(range(len(LEVELS)), generator.randint(3, 4))
-        found.append(tuple(generator.choice(levels) for _ in range(period)))
+        found.append(("periodic", tuple(generator.choice(levels) for _ in range(period))))
+
+    # a burst of high samples lifts the trapping state by half its gap per sample; the low
+    # stretch then lets it fall by 1/256 per sample
+    for high in (7, 5):
+        for low in (0, 2):
+            for high_run in range(1, 9):
+                for low_run in (20, 24, 32, 40, 48, 64, 96, 128, 192, 256):
+                    found.append(("burst", (high,) * high_run + (low,) * low_run))
+
+    # at FAST_SHIFT 6 a full-scale sample lifts the thermal index by up to two rows, a zero
+    # sample lowers it by index/64 at most; ramps of one, two or three levels
+    for period in range(17, 29):
+        for high_run in range(1, 5):
+            found.append(("thermal", (7,) * high_run + (0,) * (period - high_run)))
+    for _ in range(30):
+        period = generator.randint(6, 28)
+        levels = (7, generator.choice((0, 1, 2)), generator.choice((3, 4, 5, 6)))
+        found.append(("thermal", tuple(generator.choice(levels) for _ in range(period))))
     return found
 
 
@@ -202,57 +311,106 @@ def permille(reads, samples):
     return [(2000 * read + samples) // (2 * samples) for read in reads]
 
 
+PATTERN_FAMILIES = ("periodic", "burst", "thermal")
+
+
+def compact(pattern):
+    """L7x3,L0x40 for runs of one level."""
+    runs = []
+    for level in pattern:
+        if runs and runs[-1][0] == level:
+            runs[-1][1] += 1
+        else:
+            runs.append([level, 1])
+    return ",".join(f"L{level}" if count == 1 else f"L{level}x{count}" for level, count in runs)
+
+
 def describe(result):
     kind, pattern, rates, therm_scale, trap_scale = result
-    if kind == "periodic":
-        text = "power pattern " + ",".join(f"L{level}" for level in pattern)
+    if kind in PATTERN_FAMILIES:
+        text = f"{kind} pattern " + compact(pattern)
     else:
         text = f"{kind} seed {pattern}"
     rates = " ".join(f"{rate:4d}" for rate in rates)
     return f"{rates}  THERM_SCALE {therm_scale:5d} TRAP_SCALE {trap_scale:5d}  {text}"
 
 
+def verdict(rate):
+    if rate > BUDGET_LIMIT_PERMILLE:
+        return f"above {BUDGET_LIMIT_PERMILLE}"
+    if rate > PLANNED_PERMILLE:
+        return f"within {BUDGET_LIMIT_PERMILLE}, above {PLANNED_PERMILLE}"
+    return f"within {PLANNED_PERMILLE}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--jobs", type=int, default=2, help="worker processes")
+    parser.add_argument("--jobs", type=int, default=3, help="worker processes")
     parser.add_argument("--seed", type=int, default=7, help="seed of the random patterns")
     arguments = parser.parse_args()
 
     start = time.monotonic()
+    jobs = [(family, pattern, TOP_SCALES) for family, pattern in patterns(arguments.seed)]
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = []
-        for batch in pool.imap_unordered(evaluate_pattern, patterns(arguments.seed), chunksize=4):
+        for batch in pool.imap_unordered(evaluate_pattern, jobs, chunksize=2):
+            results.extend(batch)
+
+        # the worst long patterns again, with more scales of each axis paired
+        ranked = sorted((result for result in results if len(result[1]) > EXHAUSTIVE_PERIOD),
+                        key=lambda result: (max(result[2]), sum(result[2])), reverse=True)
+        refined = []
+        for family, pattern, _, _, _ in ranked:
+            if (family, pattern) not in refined:
+                refined.append((family, pattern))
+            if len(refined) == REFINED_PATTERNS:
+                break
+        refined_jobs = [(family, pattern, REFINED_TOP_SCALES) for family, pattern in refined]
+        for batch in pool.imap_unordered(evaluate_pattern, refined_jobs):
             results.extend(batch)
         noise_jobs = [(kind, seed) for kind in ("uniform", "gauss") for seed in range(3)]
         for batch in pool.imap_unordered(evaluate_noise, noise_jobs):
             results.extend(batch)
+
+        # the pattern with the highest rate of any position, the highest peak level and the shortest
+        # period, over every scale pair: the workload case's pattern
+        worst_rate = max(max(result[2]) for result in results)
+        candidates = sorted({result[:2] for result in results if max(result[2]) == worst_rate and result[0] in PATTERN_FAMILIES},
+                            key=lambda candidate: (-max(candidate[1]), len(candidate[1]), candidate[1]))
+        total = worst_total(*candidates[0])
     elapsed = time.monotonic() - start
 
     print(f"shifts: fast {FAST_SHIFT} slow {SLOW_SHIFT} attack {ATTACK_SHIFT} release {RELEASE_SHIFT}; "
-          f"{WARMUP_SAMPLES} samples settle, {WINDOW_SAMPLES} counted; {elapsed:.0f} s")
+          f"{WARMUP_SAMPLES} samples settle, whole periods of at least {WINDOW_SAMPLES} counted; "
+          f"{len(jobs)} patterns, every scale up to period {EXHAUSTIVE_PERIOD}, the worst {REFINED_PATTERNS} longer ones refined; "
+          f"{elapsed:.0f} s on {arguments.jobs} processes")
     print("levels: " + ", ".join(f"L{n} = {level_power(n) / FULL_SCALE_POWER:.3f}" for n in range(len(LEVELS))) + " of 2^31")
     print("read rate per mille of positions 00 01 10 11")
 
     print("worst per position:")
     for position in range(4):
         worst = max(results, key=lambda result: (result[2][position], sum(result[2])))
-        print(f"  {position:02b}: {describe(worst)}")
+        print(f"  {position:02b}: {describe(worst)}  ({verdict(worst[2][position])})")
 
     print("worst total of the four positions:")
     print("  " + describe(max(results, key=lambda result: (sum(result[2]), max(result[2])))))
+    print("most reads of the four positions together for the worst pattern of the highest peak, every scale pair:")
+    print("  " + describe(total))
 
-    noise = [result for result in results if result[0] != "periodic"]
-    print("worst noise-like signal:")
+    print("worst of each family:")
+    for family in PATTERN_FAMILIES:
+        members = [result for result in results if result[0] == family]
+        print("  " + describe(max(members, key=lambda result: (max(result[2]), sum(result[2])))))
+    noise = [result for result in results if result[0] not in PATTERN_FAMILIES]
     print("  " + describe(max(noise, key=lambda result: (max(result[2]), sum(result[2])))))
 
-    example = [result for result in results if result[0] == "periodic" and result[1] == (7, 7, 7, 0)]
+    example = [result for result in results if result[1] == (7, 7, 7, 0)]
     print("example L7,L7,L7,L0:")
     print("  " + describe(max(example, key=lambda result: (sum(result[2]), max(result[2])))))
 
     worst = max(max(result[2]) for result in results)
-    verdict = "above" if worst > BUDGET_LIMIT_PERMILLE else "within"
-    print(f"worst rate {worst} per mille: {verdict} the {BUDGET_LIMIT_PERMILLE} per mille power limit "
-          f"(planned {PLANNED_PERMILLE})")
+    print(f"worst rate {worst} per mille: {verdict(worst)} "
+          f"(power limit {BUDGET_LIMIT_PERMILLE}, planned {PLANNED_PERMILLE})")
     return 0
 
 

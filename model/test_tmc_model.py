@@ -236,41 +236,76 @@ class Filters(unittest.TestCase):
         self.assertLess(model.s_slow, 1 << 38)
         self.assertEqual(model.indices(), (2048, 2048))
 
-    def test_attack_and_release_follow_previous_sample(self):
+    def trap_model(self):
         model = TmcModel()
         model.packet(packet(ATTACK_SHIFT, 1))
         model.packet(packet(RELEASE_SHIFT, 8))
+        return model
+
+    def test_rising_sample_uses_attack_shift(self):
+        model = self.trap_model()
         e = (1 << 28) << 22
         model.sample(sample(16384, 0))
-        self.assertEqual(model.s_trap, e >> 8)
-        self.assertEqual(model.flag, 1)
+        self.assertEqual(model.s_trap, e >> 1)
         model.sample(sample(16384, 0))
-        first = e >> 8
-        second = first + (e >> 1) - (first >> 1)
-        self.assertEqual(model.s_trap, second)
-        model.sample(sample(0, 0))
-        third = second - (second >> 1)
-        self.assertEqual(model.s_trap, third)
-        self.assertEqual(model.flag, 0)
-        model.sample(sample(0, 0))
-        self.assertEqual(model.s_trap, third - (third >> 8))
+        self.assertEqual(model.s_trap, (e >> 1) + (e >> 1) - (e >> 2))
 
-    def test_flag_compares_with_state_before_update(self):
-        # P = 1: the trapping state halves its distance to 2^22 until it lands on it from 2^22 - 1
-        model = TmcModel()
-        model.packet(packet(ATTACK_SHIFT, 1))
-        model.packet(packet(RELEASE_SHIFT, 8))
-        while model.s_trap != 1 << 22:
-            model.sample(sample(1, 0))
-        self.assertEqual(model.flag, 1)
+    def test_zero_after_high_decays_by_release_shift(self):
+        model = self.trap_model()
+        for _ in range(3):
+            model.sample(sample(16384, 0))
+        high = model.s_trap
         model.sample(sample(0, 0))
-        self.assertEqual(model.s_trap, 1 << 21)
+        self.assertEqual(model.s_trap, high - (high >> 8))
+        model.sample(sample(0, 0))
+        decayed = high - (high >> 8)
+        self.assertEqual(model.s_trap, decayed - (decayed >> 8))
+
+    def test_falling_sample_uses_release_shift(self):
+        # P = 2^28 over a state near 2^31 << 22: the release shift moves it by 1/256 of the gap
+        model = self.trap_model()
+        for _ in range(40):
+            model.sample(sample(32767, 32767))
+        high = model.s_trap
+        e = (1 << 28) << 22
+        model.sample(sample(16384, 0))
+        self.assertEqual(model.s_trap, high + (e >> 8) - (high >> 8))
+
+    def test_equal_sample_uses_release_shift(self):
+        # P = 2 twice gives 3 * 2^21, whose bits [53:22] equal P = 1 of the third sample
+        model = self.trap_model()
+        model.sample(sample(1, 1))
+        model.sample(sample(1, 1))
+        self.assertEqual(model.s_trap, 3 << 21)
+        model.sample(sample(1, 0))
+        self.assertEqual(model.s_trap, (3 << 21) + ((1 << 22) >> 8) - ((3 << 21) >> 8))
+
+    def test_comparison_uses_integer_part_of_state_before_update(self):
+        # 2^22 - 1 has integer part 0, so P = 1 rises and the attack shift lands on 2^22
+        model = self.trap_model()
+        model.s_trap = (1 << 22) - 1
+        model.sample(sample(1, 0))
+        self.assertEqual(model.s_trap, 1 << 22)
+        model.s_trap = (1 << 22) + (1 << 21)
+        model.sample(sample(1, 0))
+        self.assertEqual(model.s_trap, (1 << 22) + (1 << 21) + (1 << 14) - (((1 << 22) + (1 << 21)) >> 8))
+
+    def test_high_and_zero_in_turn(self):
+        # each sample's own comparison picks the shift; only the state carries over
+        model = self.trap_model()
+        expected = 0
+        for n in range(12):
+            power = (1 << 28) if n % 2 else 0
+            shift = 1 if power > (expected >> 22) else 8
+            expected += ((power << 22) >> shift) - (expected >> shift)
+            model.sample(sample(16384, 0) if power else 0)
+            self.assertEqual(model.s_trap, expected)
 
     def test_tx_off_gives_zero_power(self):
         model = TmcModel()
         for _ in range(100):
             model.sample(sample(32767, 32767), tx_on=0)
-        self.assertEqual((model.s_fast, model.s_slow, model.s_trap, model.flag), (0, 0, 0, 0))
+        self.assertEqual((model.s_fast, model.s_slow, model.s_trap), (0, 0, 0))
         model.sample(sample(32767, 32767), tx_on=1)
         held = model.s_fast
         self.assertGreater(held, 0)
@@ -280,10 +315,10 @@ class Filters(unittest.TestCase):
     def test_packets_and_bubbles_do_not_step_filters(self):
         model = TmcModel()
         model.sample(sample(32767, 0))
-        state = (model.s_fast, model.s_slow, model.s_trap, model.flag, model.x1)
+        state = (model.s_fast, model.s_slow, model.s_trap, model.x1)
         model.bubble(5)
         model.packet(packet(0x30, 0))
-        self.assertEqual((model.s_fast, model.s_slow, model.s_trap, model.flag, model.x1), state)
+        self.assertEqual((model.s_fast, model.s_slow, model.s_trap, model.x1), state)
 
 
 class IndexAndBanks(unittest.TestCase):

@@ -126,7 +126,6 @@ class TmcModel:
         self.s_fast = 0
         self.s_slow = 0
         self.s_trap = 0
-        self.flag = 0
         self.x1 = (0, 0)
         self.records = [[None, None] for _ in range(POSITIONS)]
         self.held = [None] * POSITIONS
@@ -201,15 +200,14 @@ class TmcModel:
         p = x[0] * x[0] + x[1] * x[1]
         u = p >> 16
 
-        # State filters, flag from the previous sample
+        # State filters, trapping shift from this sample's comparison
         pf = p if tx_on else 0
         e = pf << FRACTION_BITS
-        k_trap = self.attack_shift if self.flag else self.release_shift
-        trap_old = self.s_trap
+        up = pf > (self.s_trap >> FRACTION_BITS)
+        k_trap = self.attack_shift if up else self.release_shift
         self.s_fast += (e >> self.fast_shift) - (self.s_fast >> self.fast_shift)
         self.s_slow += (e >> self.slow_shift) - (self.s_slow >> self.slow_shift)
-        self.s_trap += (e >> k_trap) - (trap_old >> k_trap)
-        self.flag = 1 if pf > (trap_old >> FRACTION_BITS) else 0
+        self.s_trap += (e >> k_trap) - (self.s_trap >> k_trap)
 
         # Index
         therm = (self.s_fast + self.s_slow) >> 38
