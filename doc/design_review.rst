@@ -95,8 +95,8 @@ run that produced them.
        change entry on every sample and are clocked at 100%, over 2.5 mW,
        while the noise workload stays below.
      - major
-     - One held word with its own record per bank position, so two
-       alternating entries need no read. The power workload is chosen by a
+     - Held words with their own records per bank position, so entries that
+       alternate need no read (one held word first, three after SR-3). The power workload is chosen by a
        search over noise and periodic power patterns.
      - bench ``+test=periodic``; the model's read-rate search
    * - SR-2
@@ -111,5 +111,16 @@ run that produced them.
        sample's comparison, formed in parallel with both candidate updates in
        S4. Rises are then fast and falls slow, so an orbit of any period
        spans little of the grid.
+     - the model's read-rate search; bench ``+test=workload`` and
+       ``+test=periodic``
+   * - SR-3
+     - Found by the read-rate search after SR-2. With one held word, ``L7,L0,L0``
+       at small scales puts a row line between one state and the other two
+       and a column line between another pair, so one position cycles
+       through three entries and misses both records on every sample: 1000
+       per mille.
+     - major
+     - Three held words (four records) per position with FIFO replacement:
+       every orbit within three neighbouring rows and columns fits.
      - the model's read-rate search; bench ``+test=workload`` and
        ``+test=periodic``

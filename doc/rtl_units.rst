@@ -48,8 +48,7 @@ In: ``s0_x[31:0]``. Out: ``s3_p[31:0]``.
 In: ``s3_sample``, ``s3_pkt``, ``s3_addr[7:0]``, ``s3_data[15:0]``,
 ``s3_tx_on``, ``s3_p[31:0]``. Out: ``s5_fast[53:0]``, ``s5_slow[53:0]``,
 ``s5_trap[53:0]`` (the states after this sample's update), ``s4_lut_en``,
-``s4_poly_en``. Holds the four shift registers, ``CTRL``, the three states
-and the flag.
+``s4_poly_en``. Holds the four shift registers, ``CTRL`` and the three states.
 
 ``tmc_index``
 -------------

@@ -442,20 +442,30 @@ Memories
   pins on one long edge on M4, clock to ``rd_out`` 0.218 ns).
 * ``ce_in`` is ``!scan_en``. Each macro's clock passes its own clock gate,
   whose test pin is tied 0, so data is held by not clocking the macro.
-* Read-on-change with one held word. Each bank position (row parity, column
-  parity) keeps two records of ``{valid, set, entry}``: ``rec0`` for the word
-  that the macro of ``rec0.set`` shows on ``rd_out`` and ``rec1`` for a held
-  word register. For a sample with LUT_EN = 1 at S7, each position:
+* Read-on-change with three held words. Each bank position (row parity,
+  column parity) keeps four records of ``{valid, set, entry}``: ``rec0`` for
+  the word that the macro of ``rec0.set`` shows on ``rd_out``, and ``rec1``
+  to ``rec3`` for three held word registers ``held1`` to ``held3``. For a
+  sample with LUT_EN = 1 at S7, each position:
 
   * hit on ``rec0``: no read; S8 takes ``rd_out``;
-  * else hit on ``rec1``: no read; S8 takes the held word;
-  * else: the macro of the beat's set is read at the entry, the held word
-    register loads the word of ``rec0`` (the ``rd_out`` of ``rec0.set``),
-    ``rec1`` takes ``rec0`` and ``rec0`` takes the beat's ``{1, set,
-    entry}``.
+  * else hit on ``rec1``, ``rec2`` or ``rec3``: no read; S8 takes that held
+    word (a record that is valid matches at most one of them);
+  * else: the macro of the beat's set is read at the entry;
+    ``rec3``/``held3`` take ``rec2``/``held2``, ``rec2``/``held2`` take
+    ``rec1``/``held1``, ``rec1``/``held1`` take ``rec0`` and its word (the
+    ``rd_out`` of ``rec0.set``), and ``rec0`` takes the beat's
+    ``{1, set, entry}``. Hits change no record.
 
-* Reset clears ``valid`` in both records of every position. A table write to
-  either macro of a position clears ``valid`` in both records of that
+* Four records hold every entry of a bank position while the indices stay
+  within three neighbouring rows and three neighbouring columns, because a
+  bank then sees at most two row pairs and two column pairs. A periodic input
+  whose index orbit is that small reads each bank only until the records fill
+  (review findings SR-1 and SR-3). A larger orbit needs the filter states to
+  travel, and each fall moves the thermal index by at most 1/64 and the
+  trapping index by at most 1/256 of its value per sample.
+* Reset clears ``valid`` in every record of every position. A table write to
+  either macro of a position clears ``valid`` in every record of that
   position.
 * A write clocks the shadow macro of the position with ``we_in = 1``. It is
   carried by the ``TBL_Q`` packet's slot, which reads no bank.
@@ -465,9 +475,12 @@ Memories
   (``tb/fakeram7_256x32.sv``): a write replaces the word and shows the old
   word on ``rd_out``, a read shows the word, and a clock edge with
   ``ce_in = 0`` makes ``rd_out`` unknown.
-* Power: each macro edge costs 1.345 pJ, 3.0 mW at 1.125 GHz if clocked in
+* Power: each clocked cycle costs 2 x 1.345 pJ (rising and falling clock
+  edge), 3.0 mW at 1.125 GHz if clocked in
   every cycle, plus 0.13 mW of leakage. A bank stays within 2.5 mW up to a
-  read rate of 76%. Shadow banks are clocked only on writes.
+  read rate of 76%. Shadow banks are clocked only on writes. The read rate
+  of a bank position is the share of cycles in which either of its two
+  macros is clocked.
 
 Scan
 ----
