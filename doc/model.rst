@@ -24,8 +24,16 @@ Model
   raises ``WidthError``.
 * A table word that no ``TBL_Q`` packet has written is unknown. A sample that
   reads one raises ``UnknownWordError``. Reset keeps the table.
-* Read-on-change is modelled with both records, the held word and the
-  ``rd_out`` of every macro. The word that a record hit selects is checked
+* Read-on-change is modelled with the four records ``rec0`` to ``rec3`` of
+  each bank position, the held words ``held1`` to ``held3`` and the
+  ``rd_out`` of every macro (specification, Memories). A hit on ``rec0``
+  takes ``rd_out`` of the macro of ``rec0.set``; a hit on ``rec1`` to
+  ``rec3`` takes the matching held word. A miss reads the macro and shifts
+  the records and held words first in, first out: ``held1`` takes the word
+  that the macro of ``rec0.set`` still shows, and ``rec3`` and ``held3``
+  drop out. A hit changes no record.
+* Reset and a table write to either macro of a position clear all four
+  records of that position. The word that a record hit selects is checked
   against the table.
 * The read rate of a bank position is the number of cycles in which either
   of its two macros is clocked (reads of the active macro, writes of the
@@ -41,14 +49,14 @@ Running
    * - Command
      - Result
    * - ``make model-test``
-     - the 49 unit tests of ``model/test_tmc_model.py``
+     - the 53 unit tests of ``model/test_tmc_model.py``
    * - ``python3 model/gen_cases.py``
      - rewrites ``tests/cases``, one summary line per case
    * - ``make cases-check``
      - regenerates the cases into a temporary folder and fails on any
        difference from ``tests/cases``
    * - ``python3 model/search_read_rate.py --jobs 3``
-     - the read-rate search, 123 s on three cores
+     - the read-rate search, 185 s on three cores
 
 ``mk/model.mk`` holds the two make targets. ``PYTHON`` selects the
 interpreter.
@@ -72,9 +80,9 @@ model/gen_cases.py``:
      - Words loaded
    * - ``workload``
      - 5,232
-     - 109
+     - 297
      - 0
-     - 8
+     - 77
    * - ``traffic``
      - 2,396
      - 610
@@ -106,27 +114,31 @@ model/gen_cases.py``:
      - 0
      - 78
    * - ``periodic``
-     - 3,500
-     - 100
+     - 4,300
+     - 127
      - 0
-     - 27
+     - 36
 
-* All cases together: 29,863 beats and idle cycles, before the two-cycle
+* All cases together: 30,878 beats and idle cycles, before the two-cycle
   gaps that the bench adds at ``tx_on`` changes.
-* ``workload``: the pattern ``L7,L0,L0`` of the search below at its scales
-  (``THERM_SCALE`` 1513, ``TRAP_SCALE`` 260), with ``FAST_SHIFT`` 6,
-  ``ATTACK_SHIFT`` 1, ``RELEASE_SHIFT`` 8 and ``LUT_EN`` and ``POLY_EN``
-  set. The thermal and trapping indices take three values in turn, and
-  position 00 reads three entries in turn. One shadow write to position 00
-  before the power window clears its records (see the search below). The
-  window is 3,000 cycles: 1,600 samples without packets, then 32
-  shadow-table writes to position 00 (68 packets, 2.3% of the cycles) among
-  the samples. Read rate per mille of positions 00, 01, 10, 11 in the
-  window: 988, 0, 0, 0.
-* ``periodic``: the window covers the ``L7,L7,L7,L0`` example at the
-  search's scales: 750, 0, 0, 0. The case goes on with full scale and zero
-  in turn at ``FAST_SHIFT`` 6, the thermal index split at 20, and a power
-  triangle of period 16.
+* ``workload``: the pattern ``L7x3,L0x6`` of the search below at its scales
+  (``THERM_SCALE`` 40219, ``TRAP_SCALE`` 1031), with ``FAST_SHIFT`` 6,
+  ``SLOW_SHIFT`` 26, ``ATTACK_SHIFT`` 1, ``RELEASE_SHIFT`` 8 and ``LUT_EN``
+  and ``POLY_EN`` set. Position 01 sees five entries per period of nine
+  samples. One shadow write to position 01 before the power window clears
+  its records, as the search starts them. The window is 3,000 cycles: 1,600
+  samples without packets, then 32 shadow-table writes to position 01 (68
+  packets, 2.3% of the cycles) among the samples. Read rate per mille of
+  positions 00, 01, 10, 11 in the window: 0, 559, 0, 0. At 559 per mille a
+  macro takes about 1.82 mW (1.69 mW clocked, 0.13 mW leakage).
+* ``periodic``: the window covers the ``L7,L7,L7,L0`` example at
+  ``THERM_SCALE`` 678 and ``TRAP_SCALE`` 257, three entries of position 00
+  in turn: 0, 0, 0, 0, since the records filled before the window. Then
+  ``L7x3,L0x5`` at ``THERM_SCALE`` 1335 and ``TRAP_SCALE`` 773 visits four
+  entries of position 00 in turn and hits each of the four records; the
+  table load before its swap clears the records. The case goes on with full
+  scale and zero in turn at ``FAST_SHIFT`` 6, the thermal index split at 20,
+  and a power triangle of period 16.
 * ``config``: every legal value of ``FAST_SHIFT``, ``SLOW_SHIFT``,
   ``ATTACK_SHIFT`` and ``RELEASE_SHIFT`` is written once, with a raw value
   below the range and 0xFFFF above it for the clamps. After each write,
@@ -161,11 +173,11 @@ Read-rate search
   so the thermal index follows the fast state alone.
 * Power levels ``L0`` to ``L7``: 0, 0.039, 0.156, 0.312, 0.466, 0.605, 0.768
   and 1.000 of 2^31 (``L7`` is I = Q = 32767).
-* Inputs, 799 patterns in all:
+* Inputs, 1,083 patterns in all (seed 7):
 
   * two-level patterns of every period from 2 to 16 (``L7`` runs against
     ``L0`` or ``L2``) and 160 random patterns of three or four levels and
-    periods 2 to 16 (seed 7);
+    periods 2 to 16;
   * bursts: 1 to 8 samples of ``L7`` or ``L5``, then 20 to 256 samples of
     ``L0`` or ``L2``. A rising sample lifts the trapping state by half its
     gap, a falling one lowers it by 1/256;
@@ -173,6 +185,14 @@ Read-rate search
     random three-level patterns of periods 6 to 28. At ``FAST_SHIFT`` 6 a
     full-scale sample lifts the thermal index by up to two rows, a zero one
     lowers it by at most index/64;
+  * orbits that can visit five or more entries of one position, which four
+    records can't hold: 100 random patterns of three to five levels and
+    periods 17 to 28; nine level staircases up and down (steps of 1 to 3
+    samples, tops ``L5`` to ``L7``, periods 10 to 46); 39 thermal ramps of 1
+    to 16 samples of ``L7`` in periods 32 to 96 and 40 random three-level
+    patterns of periods 29 to 64, which a large ``THERM_SCALE`` spreads over
+    many rows; 96 bursts of 10 to 24 samples of ``L7`` or ``L6``, then 24 to
+    64 samples of ``L0``, ``L1`` or ``L2``;
   * six full-scale noise signals (uniform and Gaussian).
 
 * Scales: a pattern of period 28 or less is counted over every legal
@@ -188,7 +208,7 @@ Read-rate search
   at least 512 samples. The records start invalid 64 samples before the
   count.
 
-Result of ``python3 model/search_read_rate.py --jobs 3`` (123 s):
+Result of ``python3 model/search_read_rate.py --jobs 3`` (185 s):
 
 .. list-table::
    :header-rows: 1
@@ -200,90 +220,84 @@ Result of ``python3 model/search_read_rate.py --jobs 3`` (123 s):
      - 01
      - 10
      - 11
-   * - ``L7,L0,L0`` (worst of position 00)
-     - 1513
-     - 260
-     - 1000
+   * - ``L7x3,L0x6`` (worst of position 00)
+     - 40219
+     - 1289
+     - 556
      - 0
      - 0
      - 0
-   * - ``L7,L0,L0`` (worst of position 01)
-     - 1513
-     - 519
+   * - ``L7x3,L0x6`` (worst of position 01)
+     - 40219
+     - 1031
      - 0
-     - 1000
-     - 0
-     - 0
-   * - ``L7,L0,L0`` (worst of position 10)
-     - 3025
-     - 260
+     - 556
      - 0
      - 0
-     - 1000
-     - 0
-   * - ``L7,L0,L0`` (worst of position 11)
-     - 3025
-     - 519
+   * - ``L7x3,L0x6`` (worst of position 10)
+     - 41709
+     - 1289
      - 0
      - 0
+     - 556
      - 0
-     - 1000
-   * - ``L7x6,L0x24`` (worst total found)
-     - 65172
-     - 7251
-     - 333
-     - 400
-     - 333
-     - 400
-   * - ``L7x6,L0x20`` (worst burst)
+   * - ``L7x3,L0x6`` (worst of position 11)
+     - 41709
+     - 1031
+     - 0
+     - 0
+     - 0
+     - 556
+   * - ``L7x6,L0x20`` (worst total found, worst burst)
      - 57241
      - 7718
+     - 269
      - 308
+     - 269
      - 385
-     - 308
-     - 462
-   * - ``L7x2,L1x2,L6,L1,L7,L1,L6,L1x2`` (worst thermal ramp)
-     - 1176
-     - 778
-     - 727
+   * - ``L7x2,L4,L7,L0,L7,L0x3,L4,L0x2,L7`` (worst thermal ramp)
+     - 31541
+     - 2825
+     - 385
      - 0
      - 0
      - 0
-   * - ``L7,L7,L7,L0``
-     - 678
-     - 257
-     - 750
-     - 0
-     - 0
-     - 0
-   * - uniform full-scale noise, seed 2
-     - 40960
-     - 8192
-     - 82
-     - 73
-     - 86
-     - 76
+   * - Gaussian full-scale noise, seed 1
+     - 61440
+     - 12288
+     - 57
+     - 54
+     - 52
+     - 54
 
-* Every position still reaches 1000 per mille with a legal input, above the
-  760 per mille of the 2.5 mW limit and the planned 700 per mille. At 1000
-  per mille a macro takes 3.0 mW plus 0.13 mW of leakage, 3.13 mW.
-* With the current-comparison rule one axis alone no longer gives three
-  entries in turn: a zero sample after a high one only decays the trapping
-  state by 1/256. The 1000 per mille comes from the two axes together. In
-  ``L7,L0,L0`` each axis has three states per period; a row line between
-  the first state and the other two and a column line between the first two
-  and the third give three entries of one position in turn, so both records
-  miss at every sample. Such lines sit at small scales (row 0 or 1, column
-  0 or 1).
-* For ``L7,L0,L0`` no pair of scales gives more than one position at 1000
-  per mille together; the search's total over every scale pair for that
-  pattern is 1000, 0, 0, 0.
-* Three entries a, b, c in turn have two steady record orders. From records
-  that hold the two entries before, every sample reads; from other contents
-  every other sample hits the held word (500 per mille). The search starts
-  the records invalid and finds the first. From reset, the workload case
-  reached the second, so it writes position 00 once before the window,
-  which clears the records.
-* The worst found among the bursts is 462 per mille and among full-scale
-  noise 86 per mille. Bursts and long patterns are searched over chosen
-  scales only, so their figures are lower bounds.
+* The worst position reads 556 per mille, within the 760 per mille of the
+  2.5 mW limit and within the planned 700 per mille. At 556 per mille a
+  macro takes about 1.81 mW. With one held word the same search space gave
+  1000 per mille (``L7,L0,L0``); every orbit within three neighbouring rows
+  and three neighbouring columns now reads only while the records fill
+  (``L7,L7,L7,L0`` at its former scales: 0 per mille).
+* ``L7x3,L0x6`` at the worst scales visits five entries of one position per
+  period of nine samples: the three rising samples cross a row line, a
+  column line and a row line, and the six falling samples cross a column
+  line and two row lines. Of the six changes of entry per period one
+  returns to the entry before, a hit; each of the other five finds its
+  entry dropped from the four records, so 5 of 9 samples read.
+* What bounds it: a read needs a change of entry, and a change of entry
+  needs a line crossing. A falling sample moves the thermal index by at
+  most 1/64 and the trapping index by at most 1/256 of its value, at most
+  124 and 31 of the 512 index steps between two lines of one parity, and an
+  orbit rises only as far as it falls. Five entries per period therefore
+  take several falling samples. The search found no orbit that visits five
+  entries of one position in fewer than nine samples; this is a finding of
+  the search, not a proof.
+* For ``L7x3,L0x6`` no pair of scales gives more than one position above 0
+  together; the search's total over every scale pair for that pattern is
+  556 per mille at a single position.
+* The search starts the records invalid. For ``L7x3,L0x6`` at the scales of
+  position 00, no start content of the four records (every choice and order
+  of its five entries and invalid records) gives more reads than the
+  invalid start; the others give 182 to 281 per mille. The workload case
+  clears the records with a write, as the search does.
+* The worst found among the bursts is 385 per mille, among the thermal
+  ramps 385 and among full-scale noise 57. Bursts and long patterns are
+  searched over chosen scales only, so their figures are lower bounds.

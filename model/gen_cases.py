@@ -67,16 +67,21 @@ RESET_CHECK_THERM_SCALE = 40000
 RESET_CHECK_TRAP_SCALE = 14000
 
 # Worst pattern of model/search_read_rate.py (seed 7), at the scales with the most reads of the
-# four positions together: positions 1000, 0, 0, 0 per mille
-WORKLOAD_PATTERN = (7, 0, 0)
-WORKLOAD_THERM_SCALE = 1513
-WORKLOAD_TRAP_SCALE = 260
-WORKLOAD_WRITE_POSITION = 0
+# four positions together: positions 0, 556, 0, 0 per mille
+WORKLOAD_PATTERN = (7, 7, 7, 0, 0, 0, 0, 0, 0)
+WORKLOAD_THERM_SCALE = 40219
+WORKLOAD_TRAP_SCALE = 1031
+WORKLOAD_WRITE_POSITION = 1
 
-# The L7,L7,L7,L0 example of the same search: positions 750, 0, 0, 0 per mille
+# The L7,L7,L7,L0 example of the same search: three entries in turn at position 00
 THREE_STATE_PATTERN = (7, 7, 7, 0)
 THREE_STATE_THERM_SCALE = 678
 THREE_STATE_TRAP_SCALE = 257
+
+# L7x3,L0x5 visits four entries of position 00 in turn, so every record is hit
+FOUR_STATE_PATTERN = (7, 7, 7, 0, 0, 0, 0, 0)
+FOUR_STATE_THERM_SCALE = 1335
+FOUR_STATE_TRAP_SCALE = 773
 
 
 def packet_data(address, data, reserved=0):
@@ -369,16 +374,16 @@ def workload():
     case.write(CTRL, LUT_AND_POLY)
     step = case.pattern_samples(WORKLOAD_PATTERN, 2000)
 
-    # Three entries in turn at one position read at every sample only if the records hold the
-    # two entries before; from other record contents every other sample hits the held word.
-    # A shadow write at that position clears its records and starts the every-sample order.
+    # The pattern visits five entries of one position per period. How many of them the four
+    # records still hold depends on the record contents at the start, so a shadow write at that
+    # position clears its records, as the search starts them.
     entry = case.random.randrange(256)
     case.table_word(WORKLOAD_WRITE_POSITION, entry, case.word_for(0, WORKLOAD_WRITE_POSITION, entry))
     case.mark(True)
     step = case.pattern_samples(WORKLOAD_PATTERN, 1600, step)
 
     # 32 shadow-table writes over 1,400 cycles, four runs of eight consecutive words, all in the
-    # bank position that the pattern reads at every sample
+    # bank position that the pattern reads most
     for _ in range(4):
         first = case.random.randrange(248)
         case.write(TBL_PTR, (WORKLOAD_WRITE_POSITION << 8) | first)
@@ -784,11 +789,17 @@ def periodic():
     case.swap()
     case.write(CTRL, LUT_AND_POLY)
 
-    # L7,L7,L7,L0 in the power window
+    # L7,L7,L7,L0 in the power window: reads only while the records fill
     step = case.pattern_samples(THREE_STATE_PATTERN, 1000)
     case.mark(True)
     step = case.pattern_samples(THREE_STATE_PATTERN, 800, step)
     case.mark(False)
+
+    # four entries in turn; the load before the swap clears the records of position 00
+    case.scales(FOUR_STATE_THERM_SCALE, FOUR_STATE_TRAP_SCALE)
+    case.load()
+    case.swap()
+    step = case.pattern_samples(FOUR_STATE_PATTERN, 800, step)
 
     # Full scale and zero in turn, P0 at thermal index 20: rows 19 and 21 alternate. The trapping
     # state stays near full scale and moves by about 1/256 of it, so the columns alternate at the

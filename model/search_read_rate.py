@@ -6,7 +6,7 @@ import random
 import sys
 import time
 
-from tmc_model import FRACTION_BITS, INDEX_LIMIT, index_of
+from tmc_model import FRACTION_BITS, INDEX_LIMIT, RECORDS, index_of
 
 # Minimum fast, attack and release shifts; SLOW_SHIFT 26 keeps the slow state near 0 over a case
 FAST_SHIFT = 6
@@ -87,15 +87,13 @@ def pair_lists(values, scale):
 
 
 def count_reads(keys):
-    """Reads of one position under read-on-change with one held word."""
-    rec0 = None
-    rec1 = None
+    """Reads of one position under read-on-change with three held words: four records, FIFO on a miss."""
+    records = [None] * RECORDS
     reads = 0
     for n, key in enumerate(keys):
-        if key == rec0 or key == rec1:
+        if key in records:
             continue
-        rec1 = rec0
-        rec0 = key
+        records = [key] + records[:-1]
         if n >= RECORD_PREROLL:
             reads += 1
     return reads
@@ -215,15 +213,26 @@ def exhaustive_scales(therm_values, trap_values):
     return results
 
 
+def joint_forms(values):
+    """Distinct (even-pair, odd-pair) sequences of one axis over every line breakpoint, each with a scale."""
+    forms = {}
+    for scale in line_breakpoints(values):
+        forms.setdefault(tuple(tuple(pairs) for pairs in pair_lists(values, scale)), scale)
+    return forms
+
+
 def worst_total(family, pattern):
-    """Scales with the most reads over the four positions together, over every pair of line breakpoints."""
+    """Scales with the most reads over the four positions together, over every legal scale pair."""
     powers = [level_power(level) for level in pattern]
     window = window_length(len(pattern))
     therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, window)
+    row_forms = joint_forms(therm_values)
+    col_forms = joint_forms(trap_values)
     most = None
-    for therm_scale in line_breakpoints(therm_values):
-        for trap_scale in line_breakpoints(trap_values):
-            reads = position_reads(therm_values, trap_values, therm_scale, trap_scale)
+    for rows, therm_scale in row_forms.items():
+        for cols, trap_scale in col_forms.items():
+            reads = [count_reads([row * 64 + col for row, col in zip(rows[row_parity], cols[col_parity])])
+                     for row_parity in range(2) for col_parity in range(2)]
             if most is None or (sum(reads), max(reads)) > (sum(most[0]), max(most[0])):
                 most = (reads, therm_scale, trap_scale)
     reads, therm_scale, trap_scale = most
@@ -304,6 +313,44 @@ def patterns(seed):
         period = generator.randint(6, 28)
         levels = (7, generator.choice((0, 1, 2)), generator.choice((3, 4, 5, 6)))
         found.append(("thermal", tuple(generator.choice(levels) for _ in range(period))))
+    found.extend(four_record_patterns(generator))
+    return found
+
+
+def four_record_patterns(generator):
+    """Orbits that can visit five or more entries of one position, which four records can't hold."""
+    found = []
+
+    # larger periodic orbits: three to five levels, periods 17 to 28, every scale
+    for _ in range(100):
+        period = generator.randint(17, 28)
+        levels = generator.sample(range(len(LEVELS)), generator.randint(3, 5))
+        found.append(("periodic", tuple(generator.choice(levels) for _ in range(period))))
+
+    # staircases up and down: the thermal index steps through several rows while the trapping
+    # index rises at each step and falls on the way down
+    for width in (1, 2, 3):
+        for top in (5, 6, 7):
+            rise = tuple(level for level in range(top + 1) for _ in range(width))
+            found.append(("thermal", rise + rise[-2:0:-1]))
+
+    # long thermal ramps: a full-scale run of up to 16 samples lifts the thermal index by up to
+    # a quarter of its span, which a large THERM_SCALE spreads over many rows
+    for period in (32, 40, 48, 64, 96):
+        for high_run in (1, 2, 3, 4, 6, 8, 12, 16):
+            if high_run < period // 2:
+                found.append(("thermal", (7,) * high_run + (0,) * (period - high_run)))
+    for _ in range(40):
+        period = generator.randint(29, 64)
+        levels = (7, generator.choice((0, 1, 2)), generator.choice((3, 4, 5, 6)))
+        found.append(("thermal", tuple(generator.choice(levels) for _ in range(period))))
+
+    # bursts whose run moves both indices by several rows and columns
+    for high in (7, 6):
+        for low in (0, 1, 2):
+            for high_run in (10, 12, 16, 24):
+                for low_run in (24, 32, 48, 64):
+                    found.append(("burst", (high,) * high_run + (low,) * low_run))
     return found
 
 

@@ -443,43 +443,91 @@ class Lane(unittest.TestCase):
 
 
 class ReadOnChange(unittest.TestCase):
-    def model_with_words(self, entries):
+    def model_with_words(self, entries, positions=(0,)):
         model = TmcModel()
-        for entry in entries:
-            write_word(model, 0, entry, pack_word(0x4000 + entry, 0))
+        for position in positions:
+            for entry in entries:
+                write_word(model, position, entry, pack_word(0x4000 + entry, position))
         model.packet(packet(SWAP, 0))
         model.clear_counters()
         return model
 
-    def reads(self, model, sequence):
+    def reads(self, model, sequence, position=0):
         for entry in sequence:
-            model._read_position(model.active, 0, entry)
-        return model.clocked[0]
+            model._read_position(model.active, position, entry)
+        return model.clocked[position]
+
+    def record_entries(self, model, position=0):
+        return [None if record is None else record[1] for record in model.records[position]]
 
     def test_two_entries_alternating_read_twice(self):
         model = self.model_with_words((1, 2))
         self.assertEqual(self.reads(model, (1, 2, 1, 2, 1, 2)), 2)
 
-    def test_three_entries_in_turn_read_every_time(self):
+    def test_three_entries_in_turn_read_only_while_filling(self):
         model = self.model_with_words((1, 2, 3))
-        self.assertEqual(self.reads(model, (1, 2, 3, 1, 2, 3)), 6)
+        self.assertEqual(self.reads(model, (1, 2, 3) * 20), 3)
 
-    def test_hit_on_held_word_keeps_records(self):
-        model = self.model_with_words((1, 2, 3))
-        self.assertEqual(self.reads(model, (1, 2, 1, 3, 1)), 4)
+    def test_four_entries_in_turn_read_only_while_filling(self):
+        model = self.model_with_words((1, 2, 3, 4))
+        self.assertEqual(self.reads(model, (1, 2, 3, 4) * 20), 4)
 
-    def test_write_clears_records_and_counts(self):
-        model = self.model_with_words((1, 2))
-        self.reads(model, (1, 2))
+    def test_five_entries_in_turn_read_every_time(self):
+        model = self.model_with_words((1, 2, 3, 4, 5))
+        self.assertEqual(self.reads(model, (1, 2, 3, 4, 5) * 4), 20)
+
+    def test_miss_drops_the_oldest_record(self):
+        model = self.model_with_words((1, 2, 3, 4, 5))
+        self.assertEqual(self.reads(model, (1, 2, 3, 4, 5)), 5)
+        self.assertEqual(self.record_entries(model), [5, 4, 3, 2])
+        self.assertEqual(self.reads(model, (2,)), 5)
+        self.assertEqual(self.reads(model, (1,)), 6)
+        self.assertEqual(self.record_entries(model), [1, 5, 4, 3])
+        self.assertEqual(self.reads(model, (3, 4, 5, 1)), 6)
+        self.assertEqual(self.reads(model, (2,)), 7)
+
+    def test_hit_changes_no_record(self):
+        # a hit on the oldest record leaves it oldest, so the next miss drops it
+        model = self.model_with_words((1, 2, 3, 4, 5))
+        self.reads(model, (1, 2, 3, 4))
+        held = [list(words) for words in model.held]
+        self.assertEqual(self.reads(model, (1, 4, 2, 3, 1)), 4)
+        self.assertEqual(self.record_entries(model), [4, 3, 2, 1])
+        self.assertEqual(model.held, held)
+        self.assertEqual(self.reads(model, (5, 2)), 5)
+        self.assertEqual(self.reads(model, (1,)), 6)
+
+    def test_write_clears_every_record_of_its_position_only(self):
+        model = self.model_with_words((1, 2, 3, 4), positions=(0, 1))
+        self.reads(model, (1, 2, 3, 4), position=0)
+        self.reads(model, (1, 2, 3, 4), position=1)
         write_word(model, 0, 7, pack_word(1, 1))
-        self.assertEqual(self.reads(model, (1,)), 4)
+        self.assertEqual(self.record_entries(model, 0), [None] * 4)
+        self.assertEqual(self.reads(model, (1, 2, 3, 4), position=0), 9)
+        self.assertEqual(self.reads(model, (1, 2, 3, 4), position=1), 4)
 
-    def test_reset_clears_records_and_keeps_table(self):
-        model = self.model_with_words((1,))
-        self.reads(model, (1, 1))
+    def test_reset_clears_every_record_and_keeps_table(self):
+        model = self.model_with_words((1, 2, 3, 4), positions=(0, 3))
+        self.reads(model, (1, 2, 3, 4), position=0)
+        self.reads(model, (4, 3, 2, 1), position=3)
         model.reset()
+        self.assertEqual(model.records, [[None] * 4 for _ in range(4)])
         model.packet(packet(SWAP, 0))
-        self.assertEqual(self.reads(model, (1, 1)), 2)
+        self.assertEqual(self.reads(model, (4, 3, 2, 1) * 2), 8)
+        self.assertEqual(self.reads(model, (1, 2, 3, 4) * 2, position=3), 8)
+
+    def test_record_hits_select_the_table_word(self):
+        # both sets in the records: held1 then takes rd_out of the other set's macro
+        model = TmcModel()
+        for word_set in (1, 0):
+            for entry in (1, 2):
+                write_word(model, 0, entry, pack_word(0x1000 * (word_set + 1) + entry, -entry))
+            model.packet(packet(SWAP, 0))
+        keys = ((0, 1), (1, 1), (0, 2), (1, 2))
+        for word_set, entry in keys * 3:
+            self.assertEqual(model._read_position(word_set, 0, entry), model.table[word_set][0][entry])
+        self.assertEqual(model.clocked[0], 4 + 4)
+        self.assertEqual(model.held[0], [model.table[0][0][2], model.table[1][0][1], model.table[0][0][1]])
 
     def test_read_rate_rounds_half_up(self):
         model = TmcModel()

@@ -4,6 +4,7 @@ FRACTION_BITS = 22
 INDEX_LIMIT = 7935
 TABLE_ENTRIES = 256
 POSITIONS = 4
+RECORDS = 4
 
 SHIFT_RANGES = {
     0x04: ("fast_shift", 6, 18),
@@ -127,8 +128,8 @@ class TmcModel:
         self.s_slow = 0
         self.s_trap = 0
         self.x1 = (0, 0)
-        self.records = [[None, None] for _ in range(POSITIONS)]
-        self.held = [None] * POSITIONS
+        self.records = [[None] * RECORDS for _ in range(POSITIONS)]
+        self.held = [[None] * (RECORDS - 1) for _ in range(POSITIONS)]
 
     @staticmethod
     def _reset_coefficients():
@@ -187,7 +188,7 @@ class TmcModel:
         # the macro shows the old word on rd_out after a write
         self.rd_out[word_set][position] = self.table[word_set][position][entry]
         self.table[word_set][position][entry] = word
-        self.records[position] = [None, None]
+        self.records[position] = [None] * RECORDS
         self.clocked[position] += 1
 
     def sample(self, data, tx_on=1):
@@ -242,7 +243,7 @@ class TmcModel:
         trap = self.s_trap >> 37
         return (index_of(therm, self.therm_scale[self.active]), index_of(trap, self.trap_scale[self.active]))
 
-    # Read-on-change with one held word per position
+    # Read-on-change with three held words per position
     def _lookup(self, beat_set, idx_t, idx_c):
         words_by_point = {}
         for row, col in corner_points(idx_t, idx_c):
@@ -251,14 +252,19 @@ class TmcModel:
         return [words_by_point[point] for point in corner_points(idx_t, idx_c)]
 
     def _read_position(self, beat_set, position, entry):
+        """rec0 names the word on rd_out of its set's macro; rec1 to rec3 name held1 to held3."""
         key = (beat_set, entry)
-        rec0, rec1 = self.records[position]
-        if rec0 == key:
-            word = self.rd_out[rec0[0]][position]
-        elif rec1 == key:
-            word = self.held[position]
+        records = self.records[position]
+        held = self.held[position]
+        if records[0] == key:
+            word = self.rd_out[key[0]][position]
+        elif key in records:
+            word = held[records.index(key) - 1]
         else:
-            self.held[position] = self.rd_out[rec0[0]][position] if rec0 is not None else None
+            # FIFO: rec0 and its rd_out word move to rec1/held1, the oldest record drops out
+            rec0 = records[0]
+            shown = self.rd_out[rec0[0]][position] if rec0 is not None else None
+            self.held[position] = [shown] + held[:-1]
             stored = self.table[beat_set][position][entry]
             if stored is None:
                 if self.fill is None:
@@ -266,7 +272,7 @@ class TmcModel:
                 stored = self.fill(beat_set, position, entry)
                 self.table[beat_set][position][entry] = stored
             self.rd_out[beat_set][position] = stored
-            self.records[position] = [key, rec0]
+            self.records[position] = [key] + records[:-1]
             self.clocked[position] += 1
             word = stored
         stored = self.table[beat_set][position][entry]

@@ -1,8 +1,9 @@
 // Gain table lookup, S7 to S8.
-// At S7 each bank position compares the entry of its corner with its two
+// At S7 each bank position compares the entry of its corner with its four
 // read-on-change records and clocks the macro of the beat's set only on a
-// miss; a TBL_Q packet instead writes the shadow macro at TBL_PTR. At S8 each
-// position takes its macro's rd_out or its held word, and the four words are
+// miss, which shifts the records and held words first in, first out; a TBL_Q
+// packet instead writes the shadow macro at TBL_PTR. At S8 each position takes
+// its macro's rd_out or one of its three held words, and the four words are
 // put into corner order W00, W01, W10, W11.
 module tmc_lut (
     input  logic        clk,
@@ -47,7 +48,15 @@ module tmc_lut (
     logic [3:0]  rec1_valid;
     logic [3:0]  rec1_set;
     logic [7:0]  rec1_entry [POSITIONS];
-    logic [31:0] held_word [POSITIONS];
+    logic [3:0]  rec2_valid;
+    logic [3:0]  rec2_set;
+    logic [7:0]  rec2_entry [POSITIONS];
+    logic [3:0]  rec3_valid;
+    logic [3:0]  rec3_set;
+    logic [7:0]  rec3_entry [POSITIONS];
+    logic [31:0] held1 [POSITIONS];
+    logic [31:0] held2 [POSITIONS];
+    logic [31:0] held3 [POSITIONS];
 
     logic [4:0]  row;
     logic [4:0]  col;
@@ -56,6 +65,8 @@ module tmc_lut (
     logic [7:0]  entry [POSITIONS];
     logic [3:0]  hit0;
     logic [3:0]  hit1;
+    logic [3:0]  hit2;
+    logic [3:0]  hit3;
     logic [3:0]  miss;
     logic        s7_write;
     logic [3:0]  write_position;
@@ -73,7 +84,10 @@ module tmc_lut (
     logic [3:0]  ram_gclk_a;
     logic [3:0]  ram_gclk_b;
 
-    logic [3:0]  s8_held;
+    logic [3:0]  s8_held1;
+    logic [3:0]  s8_held2;
+    logic [3:0]  s8_held3;
+    logic [31:0] s8_held_word [POSITIONS];
     logic        s8_set;
     logic        s8_row_odd;
     logic        s8_col_odd;
@@ -120,7 +134,9 @@ module tmc_lut (
         for (int p = 0; p < POSITIONS; p++) begin
             hit0[p] = rec0_valid[p] && (rec0_set[p] == s7_set) && (rec0_entry[p] == entry[p]);
             hit1[p] = rec1_valid[p] && (rec1_set[p] == s7_set) && (rec1_entry[p] == entry[p]);
-            miss[p] = s7_read && !hit0[p] && !hit1[p];
+            hit2[p] = rec2_valid[p] && (rec2_set[p] == s7_set) && (rec2_entry[p] == entry[p]);
+            hit3[p] = rec3_valid[p] && (rec3_set[p] == s7_set) && (rec3_entry[p] == entry[p]);
+            miss[p] = s7_read && !hit0[p] && !hit1[p] && !hit2[p] && !hit3[p];
         end
     end
 
@@ -172,22 +188,28 @@ module tmc_lut (
         if (rst) begin
             rec0_valid <= 4'd0;
             rec1_valid <= 4'd0;
+            rec2_valid <= 4'd0;
+            rec3_valid <= 4'd0;
         end else begin
             for (int p = 0; p < POSITIONS; p++) begin
                 if (write_position[p]) begin
                     rec0_valid[p] <= 1'b0;
                     rec1_valid[p] <= 1'b0;
+                    rec2_valid[p] <= 1'b0;
+                    rec3_valid[p] <= 1'b0;
                 end else if (miss[p]) begin
                     rec0_valid[p] <= 1'b1;
                     rec1_valid[p] <= rec0_valid[p];
+                    rec2_valid[p] <= rec1_valid[p];
+                    rec3_valid[p] <= rec2_valid[p];
                 end
             end
         end
     end
 
     // Record fields and held words
-    // On a miss the held word takes what the macro of rec0 still shows,
-    // because that macro is not clocked again while rec0 is valid.
+    // On a miss held1 takes what the macro of rec0 still shows, because that
+    // macro is not clocked again while rec0 is valid.
     always_ff @(posedge gclk_s8) begin
         for (int p = 0; p < POSITIONS; p++) begin
             if (miss[p]) begin
@@ -195,15 +217,25 @@ module tmc_lut (
                 rec0_entry[p] <= entry[p];
                 rec1_set[p] <= rec0_set[p];
                 rec1_entry[p] <= rec0_entry[p];
-                held_word[p] <= rd_rec0[p];
+                rec2_set[p] <= rec1_set[p];
+                rec2_entry[p] <= rec1_entry[p];
+                rec3_set[p] <= rec2_set[p];
+                rec3_entry[p] <= rec2_entry[p];
+                held1[p] <= rd_rec0[p];
+                held2[p] <= held1[p];
+                held3[p] <= held2[p];
             end
         end
     end
 
     // S8 selects
+    // Held words change only on a miss, so a hit finds its word unchanged at
+    // S8. Valid records of a position never share an entry: one hit at most.
     always_ff @(posedge gclk_s8) begin
         for (int p = 0; p < POSITIONS; p++) begin
-            s8_held[p] <= hit1[p] && !hit0[p];
+            s8_held1[p] <= hit1[p];
+            s8_held2[p] <= hit2[p];
+            s8_held3[p] <= hit3[p];
         end
         s8_set <= s7_set;
         s8_row_odd <= s7_idx_t[8];
@@ -211,10 +243,19 @@ module tmc_lut (
     end
 
     // Set and held-word select
+    // The held words are registers, so their 3:1 select settles long before
+    // rd_out and leaves a 2:1 select on the macro path.
     always_comb begin
         for (int p = 0; p < POSITIONS; p++) begin
-            if (s8_held[p]) begin
-                s8_word[p] = held_word[p];
+            if (s8_held1[p]) begin
+                s8_held_word[p] = held1[p];
+            end else if (s8_held2[p]) begin
+                s8_held_word[p] = held2[p];
+            end else begin
+                s8_held_word[p] = held3[p];
+            end
+            if (s8_held1[p] || s8_held2[p] || s8_held3[p]) begin
+                s8_word[p] = s8_held_word[p];
             end else if (s8_set) begin
                 s8_word[p] = rd_b[p];
             end else begin
