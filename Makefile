@@ -11,10 +11,10 @@ CONFIG := signoff/$(DESIGN).toml
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: test signoff lock help
+.PHONY: test signoff signoff-run lock help
 
 # What CI runs on every landing
-TEST_STEPS ?= lock model-test cases-check function synth place early eqcheck pins-check
+TEST_STEPS ?= lock model-test cases-check function synth place early pins-check scan-check eqcheck
 
 test:
 	$(PYTHON) scripts/test_suite.py $(TEST_STEPS)
@@ -25,3 +25,13 @@ lock:
 help:
 	@echo "make test       CI steps: $(TEST_STEPS)"
 	@echo "make signoff    every stage to GDS, then the whole signoff run and the project's own checks"
+
+# Every stage to GDS, the whole signoff run, then the project's own checks
+SIGNOFF_CORES ?= 8
+
+signoff: eco views
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory own
+
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff.log

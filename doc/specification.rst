@@ -431,9 +431,13 @@ beat's value while it is at Sk.
 * ``tmc_ctrl`` forms ``adv``, the gate enable ``pipe_en = adv | rst`` and the
   reset pipeline. ``tmc_cgate`` wraps the kit's integrated clock gate with its
   test pin.
-* Each multiplier is split over two stages with nothing else in them: the
-  first stage forms partial products of halves of one operand, the second
-  adds them.
+* Each multiplier is split over two stages. The first stage forms partial
+  products of the halves (bytes) of one operand, after at most a set select
+  of a coefficient or scale or a lerp difference. The second stage adds them,
+  with at most the add that follows the product (``+ C3``, ``+ C1``, the lerp
+  base, the rounding constant).
+* With ``HORNER_STAGES = 1`` the lane pads at its front: ``h`` starts at S5,
+  and ``C1``, ``B1`` and ``y`` keep the stages of the two-stage build.
 
 Memories
 --------

@@ -113,4 +113,5 @@ At most 12 runs, under 40 s together in Verilator. Each prints
      - reset mid-stream with ``in_valid`` held 1, and during a stall
    * - ``+test=periodic``
      - ``periodic``
-     - periodic power patterns that alternate bank entries
+     - periodic power patterns that alternate bank entries, including one
+       that cycles four entries of one position through all four records

@@ -3,6 +3,7 @@
 PYTHON ?= python3
 BENCH_THREADS ?= 3
 BENCH_RUN_SECONDS ?= 120
+FUNCTION_CORES ?= 8
 
 BENCH_DIR := build/bench
 FUNCTION_DIR := build/signoff/function
@@ -36,12 +37,12 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
-# signoff's lock, design and bench groups.
+# signoff's lock, design, bench, coverage and mutants checks.
 # PARTIAL is the verdict of a run limited by --only; any failed item fails the target.
 function:
 	rm -rf $(FUNCTION_DIR)
 	mkdir -p $(dir $(FUNCTION_DIR))
-	signoff run signoff/uist_tmc.toml --only lock,design,bench --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1; \
+	signoff run signoff/uist_tmc.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1; \
 	    cat $(FUNCTION_DIR).log; \
 	    tail -n 1 $(FUNCTION_DIR).log | grep -q '^SIGNOFF PARTIAL'
 	$(PYTHON) -c 'import json, sys; \

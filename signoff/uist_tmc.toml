@@ -1,4 +1,4 @@
-include = "signoff/uist_tmc.limits.toml"
+include = ["signoff/uist_tmc.limits.toml", "signoff/uist_tmc.power.toml"]
 design = "design.json"
 
 [files]
@@ -23,3 +23,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Power window: the workload's steady stretch after the table load
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
