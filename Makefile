@@ -11,7 +11,7 @@ CONFIG := signoff/$(DESIGN).toml
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: test signoff signoff-run lock help
+.PHONY: test signoff signoff-run power-sources lock help
 
 # What CI runs on every landing
 TEST_STEPS ?= lock model-test cases-check function synth place early pins-check scan-check eqcheck
@@ -35,3 +35,8 @@ signoff: eco views
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff.log
+
+# Feed points for signoff's IR check, from the final DEF's M7 supply pins (committed output)
+power-sources: $(BUILD)/uist_tmc/final/uist_tmc.def
+	$(PYTHON) scripts/own/ir_feed_points.py $< --output $(BUILD)/power_sources.toml > /dev/null
+	{ head -n 2 $(BUILD)/power_sources.toml; echo "[power]"; tail -n +3 $(BUILD)/power_sources.toml; } > signoff/uist_tmc.power.toml

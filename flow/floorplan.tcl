@@ -29,7 +29,8 @@ set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
 
 # Core at 53% starting utilisation, die 1.6:1 with west and east short:
-# the row count is rounded and the width takes up the rest of the area.
+# the row count is rounded and the die width is 1.6 times the die height,
+# so the utilisation lands within half a point of 53%.
 # The margin of 2.16 um is a whole number of sites, rows and M4/M5
 # tracks, so the core's edges, rows and the SRAMs' pins share one grid.
 set utilisation 0.53
@@ -43,7 +44,7 @@ set height_target [expr {(-2.0 * $margin * ($aspect - 1.0) + sqrt(pow(2.0 * $mar
 set rows [expr {8 * int(round($height_target / $row_height / 8.0))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-set sites [expr {int(ceil($core_target / $core_height / $site_width))}]
+set sites [expr {int(round(($aspect * $die_height - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set core_x0 $margin

@@ -4,8 +4,9 @@ OWN_BUILD ?= $(BUILD)/own
 OWN_NETLIST ?= $(BUILD)/$(DESIGN)/final/$(DESIGN).v
 OWN_DEF ?= $(BUILD)/$(DESIGN)/final/$(DESIGN).def
 OWN_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
-# The workload leaves set A active; a workload that swaps needs OWN_ACTIVE_SET=b
-OWN_ACTIVE_SET ?= a
+# The workload case loads its tables into set B and swaps once, so set B is
+# active in the power window
+OWN_ACTIVE_SET ?= b
 OWN_MODELS ?= tb/fakeram7_256x32.sv tb/models/ICGx2_ASAP7_75t_L.sv
 # Word array of the fakeram7_256x32 model, read by name to compare the tables before and after shift
 OWN_RAM_ARRAY ?= memory
