@@ -9,13 +9,14 @@ run that produced them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 28 28
+   :widths: 6 26 8 24 18 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - With ``adv = out_ready`` a sink that raises ``out_ready`` only after
        ``out_valid`` never sees a beat: the pipeline holds bubbles forever.
@@ -23,6 +24,7 @@ run that produced them.
      - ``adv = out_ready | !out_valid`` in ``tmc_ctrl``.
      - bench ``+test=stalls`` (sink that waits for ``out_valid``), from
        reset with packets in the stream
+     - passes, signoff bench on 763d23b
    * - DR-2
      - A reset held during a stall reaches no gated register, so random valid
        bits and states survive it.
@@ -30,18 +32,21 @@ run that produced them.
      - Sample-path gate enable ``pipe_en = adv | rst``.
      - bench ``+test=reset`` (reset with the stall bit); gate simulation from
        random starts
+     - passes, bench and gatesim from four starts on 763d23b
    * - DR-3
      - A registered ``in_ready`` stays 1 during reset and beats are lost.
      - major
      - ``in_ready`` cleared by the first reset register, 1 again one cycle
        after the internal reset ends (specification, Reset).
      - bench assertion on the reset window; ``+test=reset``
+     - passes, bench on 763d23b
    * - DR-4
      - A clamp at 31 + 255/256 gives row 32, which wraps to row 0.
      - major
      - Clamp at 7935 (30 + 255/256) in RTL and model.
      - bench ``+test=edges`` with distinct words in rows and columns 0
        and 31
+     - passes, bench on 763d23b
    * - DR-5
      - Read-on-change returns a stale word after swap, write, swap at the
        entry in use, or after a reset.
@@ -49,6 +54,7 @@ run that produced them.
      - Records ``{valid, set, entry}``; reset and a write to either macro of
        a position clear them.
      - bench ``+test=swap`` and ``+test=reset``
+     - passes, bench on 763d23b
    * - DR-6
      - The attack/release select at S3 reads a flag that S4 writes, so gaps
        change the trapping state.
@@ -56,6 +62,7 @@ run that produced them.
      - Both pre-shifts at S3, select at S4. The select now uses the current
        sample's comparison (SR-2), so no flag carries over between samples.
      - bench ``+test=edges`` (gaps before chosen samples) and ``+test=stalls``
+     - passes, bench on 763d23b
    * - DR-7
      - A shift read at S3 and again at S4 changes between the two when a
        packet lies between two samples.
@@ -63,12 +70,14 @@ run that produced them.
      - Each register is read at one stage; the shifts ride with the beat to
        S4.
      - bench ``+test=config`` (a sample right behind each shift write)
+     - passes, bench on 763d23b
    * - DR-8
      - Index add, multiply, clamp, entry and compare do not fit in two
        stages.
      - major
      - Three stages, S5 to S7, with the SRAM read at the S7/S8 edge.
      - placed slack on paths into ``u_lut`` SRAM pins and gate enables
+     - placed slack into the SRAM pins +78.3 ps and gate enables +145.8 ps (make place); routed setup +70.6 ps at SS (signoff on 763d23b)
    * - DR-9
      - At short filter shifts every bank changes entry nearly every sample,
        over 2.5 mW.
@@ -76,11 +85,13 @@ run that produced them.
      - Shift ranges with physical time constants and clamps; power workload
        at the minimum shifts; read rates printed.
      - bench ``+test=workload`` read-rate figures; signoff power run
+     - worst searched read rate 556 per mille; macros 2.73 mW in all (signoff power on 763d23b)
    * - DR-10
      - Two SRAM clusters leave a 9 to 17 um band for the lerps and lane.
      - major
      - One row of eight SRAMs against the north edge, lerps and lane below.
      - placement density and global-route overflow under the SRAM row
+     - lerp region 48.2% dense, worst 10 um window 66.8%, global-route overflow 0 (make place on 763d23b)
    * - DR-11
      - The kit's SRAM model ORs writes, and scan shift would clock and write
        the tables.
@@ -89,6 +100,7 @@ run that produced them.
        ``ce_in`` held 0 while ``scan_en`` is 1.
      - bench ``+test=config`` (rewrite with different bits); shift-mode
        netlist simulation
+     - passes: bench config run; no SRAM clock edge in 2,000 shift cycles (make own-shift-quiet on 763d23b)
    * - SR-1
      - Fast shift 6 with power alternating between P0 and 0 makes the
        thermal index alternate across a row boundary, so both odd-row banks
@@ -99,6 +111,7 @@ run that produced them.
        alternate need no read (one held word first, three after SR-3). The power workload is chosen by a
        search over noise and periodic power patterns.
      - bench ``+test=periodic``; the model's read-rate search
+     - passes, bench on 763d23b; search in Uist-TMC reference model
    * - SR-2
      - Found by the read-rate search of the reference model. With the
        attack/release choice taken from the previous sample, a zero sample
@@ -109,10 +122,11 @@ run that produced them.
      - major
      - The trapping filter chooses attack or release from the current
        sample's comparison, formed in parallel with both candidate updates in
-       S4. Rises are then fast and falls slow, so an orbit of any period
-       spans little of the grid.
+       S4. Rises are then fast and falls slow, so a periodic orbit spans
+       less of the grid.
      - the model's read-rate search; bench ``+test=workload`` and
        ``+test=periodic``
+     - 1000 per mille at every position fell to 1000 at one position (model search); SR-3 closed the rest
    * - SR-3
      - Found by the read-rate search after SR-2. With one held word, ``L7,L0,L0``
        at small scales puts a row line between one state and the other two
@@ -124,3 +138,4 @@ run that produced them.
        every orbit within three neighbouring rows and columns fits.
      - the model's read-rate search; bench ``+test=workload`` and
        ``+test=periodic``
+     - worst 556 per mille (model search); 1.80 mW worst macro (signoff power on 763d23b)
