@@ -525,8 +525,11 @@ Clocking
   the register tree rather than on a separate macro tree.
 * ``pipe_en`` starts at ``out_ready`` on the east edge, which arrives 356 ps
   into the 889 ps period, and reaches the gates at the west end, about
-  160 um away, through a buffered trunk. These gate enables are the tightest
-  endpoints of the block.
+  195 um away along x and y, through buffers. The SRAM gate enables also
+  depend on ``adv``. On the routed layout of commit ``763d23b`` the farthest
+  gate (``u_power.u_cgate_s2``) sees the enable at 727 ps with 165 ps of
+  slack at SS (``make stall-report``), so these enables are not the tightest
+  endpoints; the block's worst setup slack is 70.6 ps elsewhere.
 * The ``tx_on``, ``in_ready`` and skid registers and the reset pipeline run
   on the free clock.
 

@@ -74,7 +74,7 @@ $(FINAL_DIR)/uist_tmc.def $(FINAL_DIR)/uist_tmc.gds $(FINAL_DIR)/uist_tmc.v: $(F
 
 doc/img/layout.png: $(FINAL_DIR)/uist_tmc.def scripts/layout_picture.py
 	mkdir -p doc/img
-	$(PICTURE_PYTHON) scripts/layout_picture.py $(FINAL_DIR)/uist_tmc.def $@ --width 800
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(FINAL_DIR)/uist_tmc.def $@ --width 900
 	test $$(stat -c %s $@) -lt 300000
 
 # ECO on the finished layout; signoff's parasitics count once a signoff run has written them.
