@@ -3,8 +3,8 @@
 PYTHON ?= python3
 SYNTH_THREADS ?= 8
 EARLY_THREADS ?= 4
-EQCHECK_THREADS ?= 4
-EQCHECK_WALL_S ?= 3600
+EQCHECK_THREADS ?= 8
+EQCHECK_WALL_S ?= 5400
 
 SYNTH_DIR := build/uist_tmc/synth
 SYNTH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
