@@ -67,7 +67,8 @@ the data flows from the west edge (input) to the east edge (output).
   no port sequence can show it. It lies within the mutant bars.
 - `make test` proves the synthesized netlist equal to the RTL with eqcheck;
   the placed and routed netlists are compared by signoff's `equiv` and `rtl`
-  checks in `make signoff`, not in CI. The proof takes about 45 minutes.
+  checks in `make signoff`, not in CI. The proof took 28 minutes on 8
+  threads.
 - signoff's `rtl` check rests 1,233 of 12,896 compare points (inside
   `u_gain`'s multipliers) on 20,000 random cycles rather than a proof.
 - `HORNER_STAGES = 1` is checked by unit simulation only; the bench cases are
