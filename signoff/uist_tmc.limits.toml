@@ -91,3 +91,12 @@ max = 0
 [[goal]]
 figure = "macro_power_mw"
 max = 11.2
+
+# Outline, fixed at RTL freeze (Targets: outline). A 1.6:1 die with west and east short, sized
+# for 53% starting utilisation of the frozen netlist and its eight SRAMs: 151.200 x 94.500 um,
+# 14,288 um2 with a 2.16 um core margin. The window admits that die and rejects the next row
+# step on either side.
+[[goal]]
+figure = "die_area_um2"
+min = 14250
+max = 14330
