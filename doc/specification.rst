@@ -536,10 +536,10 @@ Clocking
 Floorplan
 ---------
 
-* The die is a 1.6:1 rectangle with west and east as the short edges. The
-  core area is the standard-cell area of the synthesized netlist plus
-  2,809 um2 of macros, divided by 0.53, the starting utilisation. The
-  outline is fixed at RTL freeze.
+* The die is a 1.6:1 rectangle with west and east as the short edges, sized
+  for 53% starting utilisation of the netlist of the RTL freeze (commit
+  ``763d23b``) and fixed since. The floorplan script holds the numbers below
+  as constants and prints the utilisation they give.
 * Data flows west to east: ingress, power, filters and index in the west
   third, the SRAMs in the middle, interpolation, gain and egress in the east.
   The lane runs the whole length below the SRAMs.
@@ -553,6 +553,50 @@ Floorplan
 * ``tx_on``, ``core_rst_n`` and ``scan_en`` are in the west part of the
   north edge and the scan ports in the east part, clear of the SRAM row.
 * Signals route on M1 to M7. M8 and M9 are left to the SoC's grid.
+
+The outline is derived from the frozen netlist as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value and source
+   * - Standard-cell area
+     - 4,223.6 um2 (synthesized netlist, floorplan log)
+   * - Macro area
+     - 2,809.0 um2 (eight 8.36 x 42.0 um SRAMs)
+   * - Core area at 53%
+     - (4,223.6 + 2,809.0) / 0.53 = 13,269 um2
+   * - Core margin
+     - 2.16 um on every side (8 rows, 40 sites and 45 M4 pitches)
+   * - Die height
+     - 1.6 H\ :sup:`2` - 11.23 H - 13,250 = 0 gives 94.58 um, so 90.26 um
+       of core, which rounds to 334 rows of 0.270 um (90.18 um)
+   * - Die
+     - 151.200 x 94.500 um (1.600:1), 14,288 um2
+   * - Core
+     - 146.880 x 90.180 um, 2,720 sites of 0.054 um by 334 rows
+   * - Starting utilisation
+     - 7,032.6 / 13,245.6 = 53.09% (333 rows would give 53.41%, 335 rows
+       52.78%)
+
+The pin channel between the two SRAMs of a pair carries both macros' 75
+signal pins each out of its south mouth on M3 and M5 (48.6 vertical tracks
+per um together). Counting on 40% of them gives 2 x 75 / (0.4 x 48.6) =
+7.72 um, which rounds up to 7.776 um on the 0.432 um placement grid (the
+common multiple of the site width and the M5 pitch). Each SRAM keeps a
+halo of half a channel (3.888 um) east and west and 2.16 um (8 rows) to the
+south. Below each channel mouth a soft placement blockage 5.4 um deep keeps
+global placement from filling the mouth, where some 150 nets turn down
+into the logic. The row of eight SRAMs is 4 x (2 x 8.36 + 7.776) = 97.98 um
+wide and centred on the core.
+
+The SRAMs' M4 pins lie on multiples of 0.048 um from the macro origin, so
+the row's origin is placed on the M4 track grid, 0.036 um below the core's
+north edge (origin y = 50.304 um, top at 92.304 um). The first full pass
+kept the pins on tracks by a row count in steps of 8, which gave 52.5%; the
+offset lets the core be sized by single rows.
 
 Power grid
 ----------

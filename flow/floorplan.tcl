@@ -28,25 +28,17 @@ set sram_master_db [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
 
-# Core at 53% starting utilisation, die 1.6:1 with west and east short:
-# the row count is rounded and the die width is 1.6 times the die height,
-# so the utilisation lands within half a point of 53%.
-# The margin of 2.16 um is a whole number of sites, rows and M4/M5
-# tracks, so the core's edges, rows and the SRAMs' pins share one grid.
-set utilisation 0.53
-set aspect 1.6
+# Outline, frozen at RTL freeze: 1.6:1 with west and east short, 53% starting
+# utilisation of the frozen netlist (the specification's floorplan section
+# derives these numbers). 334 rows of 0.270 um and 2,720 sites of 0.054 um
+# inside a 2.16 um margin.
+set rows 334
+set sites 2720
 set margin 2.160
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
-# Core height h from (A / h + 2 m) = aspect * (h + 2 m) with A the core area.
-set height_target [expr {(-2.0 * $margin * ($aspect - 1.0) + sqrt(pow(2.0 * $margin * ($aspect - 1.0), 2) + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-# Row counts in steps of 8 put the core's north edge on the M4 track grid,
-# so SRAMs flush with it have their pins on tracks.
-set rows [expr {8 * int(round($height_target / $row_height / 8.0))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set sites [expr {int(round(($aspect * $die_height - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -58,7 +50,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 puts [format "FLOORPLAN cell_area_um2 %.1f macro_area_um2 %.1f" $cell_area $macro_area]
-puts [format "FLOORPLAN core_um %.3f x %.3f die_um %.3f x %.3f aspect %.3f rows %d sites %d utilisation_pct %.1f" \
+puts [format "FLOORPLAN core_um %.3f x %.3f die_um %.3f x %.3f aspect %.3f rows %d sites %d utilisation_pct %.2f" \
     $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] $rows $sites \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -100,7 +92,11 @@ proc sram_by_position {srams bank position} {
 set pair_width [expr {2 * $sram_width + $channel}]
 set row_width [expr {4 * $pair_width}]
 set row_x0 [expr {$placement_grid * round((($core_x0 + $core_x1) / 2.0 - $row_width / 2.0) / $placement_grid)}]
-set sram_y [expr {$core_y1 - $sram_height}]
+# The SRAMs' M4 pins sit on multiples of 0.048 um from the macro's origin,
+# so the origin goes onto the M4 track grid, up to one pitch below the
+# core's north edge (0.036 um here).
+set m4_pitch 0.048
+set sram_y [expr {$m4_pitch * floor(($core_y1 - $sram_height) / $m4_pitch + 1e-6)}]
 set x $row_x0
 set mouths {}
 foreach position {00 01 10 11} {
