@@ -9,12 +9,13 @@ PYTHON ?= python3
 DESIGN := uist_tmc
 CONFIG := signoff/$(DESIGN).toml
 
+include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: test signoff signoff-run power-sources lock help
 
 # What CI runs on every landing
-TEST_STEPS ?= lock model-test cases-check function synth place early pins-check scan-check eqcheck
+TEST_STEPS ?= lock model-test cases-check function synth place early plan-check equiv
 
 test:
 	$(PYTHON) scripts/test_suite.py $(TEST_STEPS)
@@ -24,19 +25,19 @@ lock:
 
 help:
 	@echo "make test       CI steps: $(TEST_STEPS)"
-	@echo "make signoff    every stage to GDS, then the whole signoff run and the project's own checks"
+	@echo "make signoff    every stage to GDS and the views, then the whole signoff run and the project's own checks"
 
 # Every stage to GDS, the whole signoff run, then the project's own checks
 SIGNOFF_CORES ?= 8
 
-signoff: eco views
+signoff: eco gds views
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory own
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff.log
 
-# Feed points for signoff's IR check, from the final DEF's M7 supply pins (committed output)
-power-sources: $(BUILD)/uist_tmc/final/uist_tmc.def
+# Feed points for signoff's IR check, from the last stage's M7 supply pins (committed output)
+power-sources: $(BUILD)/uist_tmc/eco/uist_tmc.def
 	$(PYTHON) scripts/own/ir_feed_points.py $< --output $(BUILD)/power_sources.toml > /dev/null
 	{ head -n 2 $(BUILD)/power_sources.toml; echo "[power]"; tail -n +3 $(BUILD)/power_sources.toml; } > signoff/uist_tmc.power.toml

@@ -4,7 +4,7 @@ namespace eval uist_tmc {}
 
 # Signoff helper
 # at_mean_arrival comes from the sdc.tcl of the installed signoff command, found through PATH so that no
-# machine path is written here. A flow that reads the SDC in a confined interpreter (gatesyn) sets
+# machine path is written here. A flow that reads the SDC in a confined interpreter (synthesis) sets
 # ::signoff_helper itself and grants that folder.
 proc uist_tmc::signoff_helper {} {
     if {[info exists ::signoff_helper]} {

@@ -1,88 +1,22 @@
-# ECO of uist_tmc: times the finished layout on signoff's parasitics where they are newer than it, else on its
-# own extraction, and mends setup, hold, slew and load misses by sizing and buffers with incremental global and
-# detailed routing. Without a miss it passes the finished views through unchanged.
+# ECO of uist_tmc: times the finished layout on its own extraction at every corner and mends setup, hold, slew
+# and load misses by sizing and buffers with incremental global and detailed routing. Without a miss it passes
+# the finished database through unchanged.
 
 source flow/common.tcl
 
-set sdc_shift [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/${design}_shift.sdc"}]
-set spef_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/$design"}]/parasitics
-set hold_margin 6
-set rules $platform_dir/rcx_patterns.rules
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
 set in_dir $build_dir/final
 set out_dir $build_dir/eco
 file mkdir $out_dir
 
-# Corners and modes
-# func at SS, FF and TT (TT for the clock-pin slew), shift at SS and FF for the hold of the scan chains.
-proc read_corner_libraries {corners} {
-    define_corners {*}$corners
-    set flavours [lsort -unique [concat [pnr_netlist_flavours] R]]
-    foreach corner $corners {
-        set tag [string toupper $corner]
-        set files {}
-        foreach flavour $flavours {
-            foreach group {AO_VT_X_nldm_211120.lib.gz INVBUF_VT_X_nldm_220122.lib.gz OA_VT_X_nldm_211120.lib.gz
-                           SEQ_VT_X_nldm_220123.lib SIMPLE_VT_X_nldm_211120.lib.gz} {
-                lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[string map [list VT ${flavour}VT X $tag] $group]
-            }
-        }
-        lappend files $::platform_dir/lib/NLDM/$::sram_master.lib
-        foreach file $files {
-            read_liberty -corner $corner $file
-        }
-        dict set ::corner_libraries $corner $files
-    }
-}
-
-proc read_modes {} {
-    read_sdc -mode func $::sdc_file
-    read_sdc -mode shift $::sdc_shift
-    foreach mode {shift func} {
-        set_mode $mode
-        set_propagated_clock [all_clocks]
-    }
-}
-
 # Load the finished design
-read_corner_libraries {ss ff tt}
-read_db $in_dir/$design.odb
-set_mode func
-set ::clock_tree_built 0
-pnr_timing_setup
-read_sdc -mode shift $sdc_shift
-foreach corner {ss ff} {
-    define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
-}
-set_extraction_rules_file $rules
+pnr_read_timed_checkpoint $in_dir/$design.odb
+set_extraction_rules_file $extraction_rules
 
 # Parasitics
-# signoff's SPEF counts only where each corner has one written after the finished database.
-proc signoff_spef {corner} {
-    foreach name [list [string toupper $corner] $corner] {
-        set path [file join $::spef_dir $name.spef]
-        if {[file exists $path] && [file mtime $path] >= [file mtime $::in_dir/$::design.odb]} {
-            return $path
-        }
-    }
-    return ""
-}
-set spefs [dict create]
-foreach corner {ss ff tt} {
-    set path [signoff_spef $corner]
-    if {$path ne ""} {
-        dict set spefs $corner $path
-    }
-}
-if {[dict size $spefs] == 3} {
-    dict for {corner path} $spefs {
-        read_spef -corner $corner $path
-    }
-    puts "ECO parasitics from signoff: [join [dict values $spefs]]"
-} else {
-    extract_parasitics -for_timing -ext_model_file $rules
-    puts "ECO parasitics from own extraction"
-}
+# The stage's own extraction, with the rules that sign-off extracts with. It depends only on the database, so a
+# rebuild repeats it; sign-off's SPEF of an earlier run is not read.
+hook_extract_for_timing $extraction_rules
+puts "ECO parasitics from own extraction of $in_dir/$design.odb"
 set ::clock_tree_built 1
 read_modes
 
@@ -110,7 +44,7 @@ report_check_types -violators -max_delay -min_delay -max_slew -max_capacitance -
 if {![llength $found]} {
     puts "ECO no miss: the finished views pass through unchanged"
     # file copy keeps the source's date, and make dates the stage by its outputs.
-    foreach suffix {odb def v gds} {
+    foreach suffix {odb def v} {
         file copy -force $in_dir/$design.$suffix $out_dir/$design.$suffix
         file mtime $out_dir/$design.$suffix [clock seconds]
     }
@@ -184,31 +118,18 @@ global_route -end_incremental
 detailed_route -output_drc [pnr_report_file eco drc_route.rpt] {*}$route_args
 
 # Fill and checks
-set fillers {}
-foreach flavour {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
+filler_placement $filler_masters
 global_connect
 check_placement
-drt::check_drc -output_file [pnr_report_file eco drc.rpt]
-set markers [$block findMarkerCategory DRC]
-if {$markers eq "NULL"} {
-    pnr_fail "drt::check_drc left no marker category"
-}
-set drc_count [$markers getMarkerCount]
-set wiring_faults [check_wiring]
+lassign [pnr_route_checks eco] drc_count wiring_faults
 puts "ECO drc_markers $drc_count wiring_faults $wiring_faults"
 
 # Views
 pnr_write_checkpoint eco $design
-write_verilog -remove_cells $fillers $out_dir/$design.v
-write_gds -tech $platform_dir/KLayout/asap7.lyt \
-    -cells [lmap flavour {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds }] \
-    -allow_empty $sram_master $out_dir/$design.gds
+write_verilog -remove_cells $filler_masters $out_dir/$design.v
 
 # Timing after the ECO
-extract_parasitics -for_timing -ext_model_file $rules
+hook_extract_for_timing $extraction_rules
 set left [misses]
 puts "ECO left [expr {[llength $left] ? [join $left {; }] : {no miss}}]"
 if {$drc_count > 0 || $wiring_faults > 0} {

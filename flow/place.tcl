@@ -14,7 +14,7 @@ set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 3}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global placement
-global_placement -timing_driven -density $density -random_seed $seed
+hook_global_placement $density $seed
 pnr_write_checkpoint place 1_global
 
 # Scan stitch
@@ -28,12 +28,13 @@ pnr_write_checkpoint place 2_stitched
 # Repair at SS: electrical limits, then setup in func. Ports keep their
 # own pins (no buffer_ports); scan_en gets its buffer tree here.
 estimate_parasitics -placement
-repair_design -case_ports
+hook_repair_design_ports
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
 pnr_write_checkpoint place $design
+write_verilog $build_dir/place/$design.v
 
 # Reports
 source scripts/place_report.tcl

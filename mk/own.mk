@@ -1,8 +1,8 @@
 # The project's own measurements: the targets that signoff does not measure
 
 OWN_BUILD ?= $(BUILD)/own
-OWN_NETLIST ?= $(BUILD)/$(DESIGN)/final/$(DESIGN).v
-OWN_DEF ?= $(BUILD)/$(DESIGN)/final/$(DESIGN).def
+OWN_NETLIST ?= $(BUILD)/$(DESIGN)/eco/$(DESIGN).v
+OWN_DEF ?= $(BUILD)/$(DESIGN)/eco/$(DESIGN).def
 OWN_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
 # The workload case loads its tables into set B and swaps once, so set B is
 # active in the power window

@@ -1,4 +1,4 @@
-# Uist-TMC floorplan and placement with laypnr: make -f mk/pnr.mk floorplan|place|pins-check|scan-check|picture
+# Uist-TMC floorplan and placement: make floorplan|place|picture
 
 PYTHON ?= python3
 PICTURE_PYTHON ?= $(PYTHON_EXE)
@@ -18,15 +18,14 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 KIT_FILES := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/setRC.tcl
 CONSTRAINTS := constraints/common.tcl constraints/uist_tmc_func.sdc
-LAYPNR_VERSION = $(shell laypnr --version)
 PNR_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) THREADS=$(PNR_THREADS)
 
 # Runs one stage script and shows the end of its log on failure.
 define run_stage
-	$(PNR_ENV) $(2) laypnr -exit $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+	$(PNR_ENV) $(2) $(PNR) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
-.PHONY: floorplan place pins-check scan-check picture FORCE
+.PHONY: floorplan place picture FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(FLOORPLAN_DIR)/3_scan_swap.odb
@@ -35,7 +34,7 @@ place: $(PLACE_DIR)/uist_tmc.odb
 # Floorplan: die, SRAM row, taps and pins
 $(FLOORPLAN_DIR)/floorplan.stamp: $(NETLIST) FORCE
 	$(PYTHON) scripts/stamp.py $@ $(NETLIST) flow/common.tcl flow/floorplan.tcl $(KIT_FILES) \
-	    --text "$(LAYPNR_VERSION)" --text "threads $(PNR_THREADS)"
+	    $(PNR_HOOKS) --text "$(PNR_VERSION)" --text "threads $(PNR_THREADS)"
 
 $(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.stamp
 	$(call run_stage,flow/floorplan.tcl,,$(FLOORPLAN_DIR)/floorplan.log)
@@ -44,7 +43,7 @@ $(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.stamp
 # Power grid
 $(FLOORPLAN_DIR)/pdn.stamp: $(FLOORPLAN_DIR)/1_floorplan.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DIR)/1_floorplan.odb flow/common.tcl flow/pdn.tcl \
-	    --text "$(LAYPNR_VERSION)"
+	    $(PNR_HOOKS) --text "$(PNR_VERSION)"
 
 $(FLOORPLAN_DIR)/2_pdn.odb: $(FLOORPLAN_DIR)/pdn.stamp
 	$(call run_stage,flow/pdn.tcl,,$(FLOORPLAN_DIR)/pdn.log)
@@ -52,7 +51,7 @@ $(FLOORPLAN_DIR)/2_pdn.odb: $(FLOORPLAN_DIR)/pdn.stamp
 # Scan swap
 $(FLOORPLAN_DIR)/scan_swap.stamp: $(FLOORPLAN_DIR)/2_pdn.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DIR)/2_pdn.odb flow/common.tcl flow/scan_swap.tcl \
-	    --text "$(LAYPNR_VERSION)"
+	    $(PNR_HOOKS) --text "$(PNR_VERSION)"
 
 $(FLOORPLAN_DIR)/3_scan_swap.odb: $(FLOORPLAN_DIR)/scan_swap.stamp
 	$(call run_stage,flow/scan_swap.tcl,,$(FLOORPLAN_DIR)/scan_swap.log)
@@ -62,37 +61,14 @@ $(FLOORPLAN_DIR)/3_scan_swap.odb: $(FLOORPLAN_DIR)/scan_swap.stamp
 $(PLACE_DIR)/place.stamp: $(FLOORPLAN_DIR)/3_scan_swap.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DIR)/3_scan_swap.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
 	    scripts/place_report.tcl $(CONSTRAINTS) \
-	    --text "$(LAYPNR_VERSION)" --text "threads $(PNR_THREADS)" --text "density $(PLACE_DENSITY)" --text "seed $(PLACE_SEED)"
+	    $(PNR_HOOKS) --text "$(PNR_VERSION)" --text "threads $(PNR_THREADS)" --text "density $(PLACE_DENSITY)" --text "seed $(PLACE_SEED)"
 
 $(PLACE_DIR)/uist_tmc.odb: $(PLACE_DIR)/place.stamp
 	$(call run_stage,flow/place.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED),$(PLACE_DIR)/place.log)
 	cat $(PLACE_DIR)/reports/place.rpt
-	grep -A12 'GRT-0096' $(PLACE_DIR)/place.log
-	grep 'GRT-9011' $(PLACE_DIR)/place.log
+	$(call pnr_congestion_summary,$(PLACE_DIR)/place.log)
 
-$(PLACE_DIR)/uist_tmc.def: $(PLACE_DIR)/uist_tmc.odb
-
-# Pin edges and orders, on the floorplan and the placed DEF. The check must
-# also fail on a copy with two bus bits swapped.
-pins-check: $(PLACE_DIR)/uist_tmc.odb
-	$(PYTHON) scripts/check_pins.py $(FLOORPLAN_DIR)/1_floorplan.def
-	$(PYTHON) scripts/check_pins.py $(PLACE_DIR)/uist_tmc.def
-	$(PYTHON) scripts/swap_pins.py $(PLACE_DIR)/uist_tmc.def 'in_data[5]' 'in_data[6]' $(PLACE_DIR)/reports/pins_swapped.def
-	! $(PYTHON) scripts/check_pins.py $(PLACE_DIR)/reports/pins_swapped.def
-
-# Scan chains traced against the stitch list. The check must also fail on
-# a copy with the SI pins of two flops exchanged.
-CHAIN_LIST := $(PLACE_DIR)/reports/scan_chains.txt
-
-scan-check: $(PLACE_DIR)/uist_tmc.odb
-	$(PNR_ENV) CHECK_ODB=$(PLACE_DIR)/uist_tmc.odb CHAIN_LIST=$(CHAIN_LIST) \
-	    laypnr -exit scripts/check_scan_chains.tcl > $(PLACE_DIR)/scan_check.log 2>&1 || { tail -30 $(PLACE_DIR)/scan_check.log; exit 1; }
-	grep '^SCAN' $(PLACE_DIR)/scan_check.log
-	$(PNR_ENV) CHECK_ODB=$(PLACE_DIR)/uist_tmc.odb BROKEN_ODB=$(PLACE_DIR)/reports/chain_broken.odb CHAIN_LIST=$(CHAIN_LIST) \
-	    laypnr -exit scripts/break_scan_chain.tcl > $(PLACE_DIR)/scan_break.log 2>&1 || { tail -30 $(PLACE_DIR)/scan_break.log; exit 1; }
-	! $(PNR_ENV) CHECK_ODB=$(PLACE_DIR)/reports/chain_broken.odb CHAIN_LIST=$(CHAIN_LIST) \
-	    laypnr -exit scripts/check_scan_chains.tcl > $(PLACE_DIR)/scan_check_broken.log 2>&1
-	grep '^SCAN FAIL' $(PLACE_DIR)/scan_check_broken.log
+$(PLACE_DIR)/uist_tmc.def $(PLACE_DIR)/uist_tmc.v: $(PLACE_DIR)/uist_tmc.odb
 
 # Picture of the placed layout
 picture: doc/img/placed.png

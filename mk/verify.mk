@@ -1,4 +1,4 @@
-# Uist-TMC bench runs and function sign-off: make -f mk/verify.mk bench|function
+# Uist-TMC bench runs and function sign-off: make bench|function
 
 PYTHON ?= python3
 BENCH_THREADS ?= 3
@@ -22,8 +22,7 @@ bench:
 	while IFS= read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	    log=$(BENCH_DIR)/runs/$$name.log; \
-	    timeout $(BENCH_RUN_SECONDS) poppy sim -f tb/uist_tmc_tb.f --top uist_tmc_tb --timescale 1ns/1ps --seed 1 \
-	        --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/cache \
+	    timeout $(BENCH_RUN_SECONDS) $(call sim_bench,tb/uist_tmc_tb.f,uist_tmc_tb,$(BENCH_THREADS),$(BENCH_DIR)/cache) \
 	        $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 	    status=$$?; \
 	    last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
@@ -37,17 +36,12 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
-# signoff's lock, design, bench, coverage and mutants checks.
-# PARTIAL is the verdict of a run limited by --only; any failed item fails the target.
+# signoff's lock, design, bench, coverage and mutants checks. Its verdict and exit code are the result: a run
+# limited by --only ends in SIGNOFF PARTIAL when every check it ran passed.
 function:
 	rm -rf $(FUNCTION_DIR)
 	mkdir -p $(dir $(FUNCTION_DIR))
-	signoff run signoff/uist_tmc.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1; \
-	    cat $(FUNCTION_DIR).log; \
-	    tail -n 1 $(FUNCTION_DIR).log | grep -q '^SIGNOFF PARTIAL'
-	$(PYTHON) -c 'import json, sys; \
-	    report = json.load(open(sys.argv[1])); \
-	    failed = [name + "/" + item["name"] for name, check in report["checks"].items() for item in check["items"] if item["status"] not in ("pass", "n/a")]; \
-	    failed += [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]; \
-	    print("failed items: " + (", ".join(failed) if failed else "none")); \
-	    sys.exit(1 if failed else 0)' $(FUNCTION_DIR)/report.json
+	signoff run signoff/uist_tmc.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(FUNCTION_DIR) \
+	    > $(FUNCTION_DIR).log 2>&1 || { cat $(FUNCTION_DIR).log; exit 1; }
+	cat $(FUNCTION_DIR).log
+	tail -n 1 $(FUNCTION_DIR).log | grep -q '^SIGNOFF PARTIAL'

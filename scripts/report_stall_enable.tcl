@@ -3,7 +3,7 @@
 
 source flow/common.tcl
 
-set def_file $build_dir/final/$design.def
+set def_file $build_dir/eco/$design.def
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/$design"}]
 set spef_file $signoff_dir/parasitics/SS.spef
 set rules_file $platform_dir/rcx_patterns.rules

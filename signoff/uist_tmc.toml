@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/uist_tmc/synth/uist_tmc.v"
-def = "build/uist_tmc/final/uist_tmc.def"
-gds = "build/uist_tmc/final/uist_tmc.gds"
+def = "build/uist_tmc/eco/uist_tmc.def"
+gds = "build/uist_tmc/eco/uist_tmc.gds"
 
 [[mode]]
 name = "func"

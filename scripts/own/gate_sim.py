@@ -1,11 +1,13 @@
-"""Runs a Poppy testbench on the final netlist, with cell models written from Liberty."""
+"""Runs a testbench on the final netlist in the simulator, with cell models written from Liberty."""
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
 import sim_models  # noqa: E402
+import simulator  # noqa: E402
 
 THREADS = 2
 
@@ -17,7 +19,7 @@ def require(paths):
 
 
 def run(name, netlist, models, testbench, top, plusargs, work, seed, timeout_s, cache, include=None):
-    """Builds the models and the file list in work, runs Poppy, and returns (passed, output)."""
+    """Builds the models and the file list in work, runs the simulator, and returns (passed, output)."""
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
     cell_models = work / "cells.v"
@@ -32,15 +34,14 @@ def run(name, netlist, models, testbench, top, plusargs, work, seed, timeout_s, 
     lines = [f"+incdir+{include}"] if include else []
     lines += [str(Path(path).resolve()) for path in files]
     listing.write_text("\n".join(lines) + "\n")
-    command = ["poppy", "sim", "-f", str(listing), "--top", top, "--seed", str(seed), "-nospecify", "--timescale", "1ns/1ps",
-               "--threads", str(THREADS), "--build-threads", str(THREADS), *plusargs]
+    command = simulator.command(listing, top, seed, THREADS, plusargs, gate_level=True)
     (work / "command.txt").write_text(" ".join(command) + "\n")
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout_s)
     except subprocess.TimeoutExpired:
-        return False, f"{name}: poppy did not finish in {timeout_s} s"
+        return False, f"{name}: the simulator did not finish in {timeout_s} s"
     except FileNotFoundError:
-        return False, f"{name}: missing tool: poppy"
+        return False, f"{name}: missing tool: {command[0]}"
     output = result.stdout + result.stderr
     (work / "sim.log").write_text(output)
     return result.returncode == 0, output

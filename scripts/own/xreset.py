@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Four-state reset check: a Poppy run of the RTL from an unknown start in which no control output is unknown after reset."""
+"""Four-state reset check: a simulator run of the RTL from an unknown start in which no control output is unknown after reset."""
 import argparse
 import json
 import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
+import simulator  # noqa: E402
 
 TESTBENCH = Path(__file__).resolve().parent / "xreset_tb.sv"
 THREADS = 2
@@ -39,17 +42,16 @@ def main():
     lines += [str(path.resolve()) for path in [*map(Path, arguments.model), *sources, TESTBENCH]]
     listing = work / "files.f"
     listing.write_text("\n".join(lines) + "\n")
-    command = ["poppy", "sim", "-f", str(listing), "--top", "xreset_tb", "--seed", str(arguments.seed), "--timescale", "1ns/1ps",
-               "--threads", str(THREADS), "--build-threads", str(THREADS)]
+    command = simulator.command(listing, "xreset_tb", arguments.seed, THREADS)
     (work / "command.txt").write_text(" ".join(command) + "\n")
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
         output = result.stdout + result.stderr
         passed = result.returncode == 0 and "XRESET PASS" in output
     except subprocess.TimeoutExpired:
-        output, passed = f"poppy did not finish in {arguments.timeout} s\n", False
+        output, passed = f"the simulator did not finish in {arguments.timeout} s\n", False
     except FileNotFoundError:
-        output, passed = "missing tool: poppy\n", False
+        output, passed = f"missing tool: {command[0]}\n", False
     (work / "sim.log").write_text(output)
     print(output, end="")
     print(f"own-xreset: {'PASS' if passed else 'FAIL'}: four-state RTL run of {design['top']} from {design_path}, "
