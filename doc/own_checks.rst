@@ -87,6 +87,115 @@ Checks
      - A copy of the RTL without the reset of ``out_valid`` in
        ``tmc_egress``: ``out_valid`` unknown at 4.450 ns.
 
+Plan check
+----------
+
+``make plan-check`` holds the floorplan, the placed design and the flow's
+layer settings to the frozen outline of the specification's Floorplan
+section and to its Scan section. CI runs it after placement. It is plain
+Python (``scripts/check_plan.py``) on DEF and LEF text and needs no layout
+tool. It reads ``floorplan/1_floorplan.def``, ``floorplan/2_pdn.def``,
+``place/uist_tmc.def`` and the stitch list ``place/reports/scan_chains.txt``
+under ``BUILD_DIR``, the Tcl scripts in ``flow/``, and the kit's cell, SRAM
+and technology LEFs. A routed DEF can be added with ``PLAN_ROUTED_DEF`` for
+the metal and supply checks. Each check prints one PASS or FAIL line with
+its figure and the file it read, and the script exits 1 on any failure or on
+any input that it cannot read. It builds nothing, so a missing DEF is a FAIL.
+
+``make plan-self-test`` (``scripts/damage_plan.py``) writes one damaged copy
+per class into ``PLAN_SCRATCH`` and passes only if the named check, which
+passes on the real input, then fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - Class
+     - Holds
+     - Reads
+     - Seen to fail on
+   * - outline
+     - Die 151.200 x 94.500 um (1.6:1, west and east short), core (2.160,
+       2.160) to (149.040, 92.340) um, 334 rows of 0.270 um and 2,720 sites
+       of 0.054 um.
+     - Floorplan and placed DEF.
+     - A die of 152.064 x 95.040 um.
+   * - utilisation
+     - Standard cells of the netlist plus the eight macros, by their LEF
+       sizes, over the core area from the rows. 53% within 0.5 points. Taps
+       and endcaps (``SOURCE DIST``) are not counted, as in the floorplan
+       log.
+     - Floorplan DEF.
+     - Every fourth netlist cell removed: 45.16%.
+   * - macros
+     - ``u_ram_a00``, ``b00``, ``a01``, ``b01``, ``a10``, ``b10``, ``a11``,
+       ``b11`` from west to east. ``a`` is FN (MY) and ``b`` is N (R0),
+       FIXED or FIRM, inside the core. One row whose top is less than one M4
+       pitch (0.048 um) below the core's north edge. An 8.056 um channel
+       between the two macros of each pair. Origin y on the 0.048 um M4
+       track grid and origin x on the 0.432 um placement grid.
+     - Floorplan and placed DEF.
+     - ``u_ram_a00`` flipped to N.
+   * - halos
+     - No row and no placed standard cell within 4.028 um (x) or 2.160 um
+       (y) of an SRAM. The four soft placement blockages, 5.400 um deep,
+       under the channel mouths.
+     - Floorplan and placed DEF. The blockages in the floorplan DEF only.
+     - A row two rows below ``u_ram_a00``.
+   * - pins
+     - Edges and orders of the specification's Ports table, by
+       ``scripts/check_pins.py``.
+     - Floorplan and placed DEF.
+     - ``in_data[5]`` and ``in_data[6]`` swapped.
+   * - scan
+     - 24 chains from ``scan_in[i]`` through ``SI`` and ``QN`` of SDFH
+       flops, buffers and inverters to ``scan_out[i]``, at most 400 flops
+       each. Every SDFH flop on exactly one chain. An even number of
+       inverters between two flops. The traced order equals the stitch list.
+     - Placed DEF (``NETS``), stitch list.
+     - The ``SI`` pins of the second and third flop of chain 0 exchanged:
+       one flop on no chain.
+   * - settings
+     - Every ``set_routing_layers -signal`` is M2-M7 and every ``-clock``
+       lies within M2 to M7. Every bottom routing layer is M2 and every top
+       routing layer M7. The flow sets each of the four at least once.
+     - ``flow/*.tcl``.
+     - A copy of ``place.tcl`` with ``-signal M2-M8``.
+   * - metal
+     - No pin shape, wire or via on M8, M9 or Pad.
+     - Every DEF read.
+     - The ``in_valid`` pin moved to M8.
+   * - supply
+     - Every ``VDD`` and ``VSS`` pin shape on M7, at least one per net.
+     - Power-grid and placed DEF.
+     - One ``VDD`` pin shape moved to M6.
+
+The checks that the self-test does not damage were each seen to fail once
+on a copy made by hand: the die turned by 90 degrees (aspect), the first row
+removed (core, rows), ``u_ram_a00`` renamed (order), an SRAM set to PLACED
+(status) or moved 10 um north (inside core), an SRAM moved down by one row
+(north row, y grid, cells in the halos), ``u_ram_b01`` moved east by
+0.432 um (pairs), one mouth blockage removed, a chain buffer turned into an
+inverter (inversion), the chain limit lowered to 150 (chains), the
+``route_args`` of ``flow/common.tcl`` without layers (settings present), a
+routed M7 wire and an M6-M7 via moved up to M8 and M7-M8 (metal), the
+``VSS`` pin removed (supply), and a missing DEF, stitch list or LEF folder.
+
+Buffers, inverters and scan flops are recognised by their names (``BUF*``
+and ``INV*`` with pins ``A`` and ``Y``, ``SDFH*`` with ``SI`` and ``QN``),
+because the cell LEFs carry no pin directions. A chain through any other
+cell is reported broken. The settings check reads literal layer names in
+``flow/*.tcl`` only. A layer set through a variable is a FAIL, and Tcl
+outside ``flow/`` is not read.
+
+The first trial of the frozen outline kept the first pass's 7.776 um
+channel. There only ``u_ram_a00`` was on the 0.432 um grid, and the M5
+straps of six macros' grids sat 8 to 40 nm off the M5 tracks, which the
+check failed. The floorplan now widens the channel to 8.056 um and sets the
+pairs 0.280 um apart, so every origin is on the grid (the specification's
+Floorplan section). On that floorplan every check passes and all nine
+damages of ``make plan-self-test`` are caught.
+
 Assumptions
 -----------
 

@@ -584,13 +584,18 @@ The outline is derived from the frozen netlist as follows.
 The pin channel between the two SRAMs of a pair carries both macros' 75
 signal pins each out of its south mouth on M3 and M5 (48.6 vertical tracks
 per um together). Counting on 40% of them gives 2 x 75 / (0.4 x 48.6) =
-7.72 um, which rounds up to 7.776 um on the 0.432 um placement grid (the
-common multiple of the site width and the M5 pitch). Each SRAM keeps a
-halo of half a channel (3.888 um) east and west and 2.16 um (8 rows) to the
-south. Below each channel mouth a soft placement blockage 5.4 um deep keeps
-global placement from filling the mouth, where some 150 nets turn down
-into the logic. The row of eight SRAMs is 4 x (2 x 8.36 + 7.776) = 97.98 um
-wide and centred on the core.
+7.72 um. Every SRAM origin sits on the 0.432 um placement grid (the common
+multiple of the site width and the M5 pitch), so that the macro grid's M5
+straps, which are placed from each origin, fall on M5 tracks. The channel is
+therefore the least width above 7.72 um that puts the b macro on the grid:
+8.360 + 8.056 = 16.416 um, 38 grid steps. Neighbouring pairs stand back to
+back 0.280 um apart, which puts the next a macro on the grid (8.360 + 0.280 =
+8.640 um, 20 steps). Each SRAM keeps a halo of half a channel (4.028 um) east
+and west and 2.16 um (8 rows) to the south. Below each channel mouth a soft
+placement blockage 5.4 um deep keeps global placement from filling the
+mouth, where some 150 nets turn down into the logic. The row of eight SRAMs
+is 4 x (2 x 8.360 + 8.056) + 3 x 0.280 = 99.94 um wide and centred on the
+core.
 
 The SRAMs' M4 pins lie on multiples of 0.048 um from the macro origin, so
 the row's origin is placed on the M4 track grid, 0.036 um below the core's

@@ -69,17 +69,23 @@ set track_share 0.4
 # Common multiple of the site width (0.054) and the M5 pitch (0.048)
 set placement_grid 0.432
 set channel_raw [expr {2 * $signal_pins / ($vertical_tracks_per_um * $track_share)}]
-set channel [expr {$placement_grid * ceil($channel_raw / $placement_grid)}]
+# Every SRAM origin stays on the placement grid, so the macro grid's M5
+# straps, placed from each origin, land on M5 tracks. The channel is the
+# least width that keeps the b macro on the grid, and the pairs stand a
+# small gap apart that keeps the next a macro on it.
+set sram_step [expr {$placement_grid * ceil($sram_width / $placement_grid - 1e-6)}]
+set channel [expr {$placement_grid * ceil(($sram_width + $channel_raw) / $placement_grid - 1e-6) - $sram_width}]
+set pair_gap [expr {$sram_step - $sram_width}]
 # Rows stop half a channel from every SRAM side, which clears the channels
 # of rows, and 8 rows below the SRAM row.
 set halo_x [expr {$channel / 2.0}]
 set halo_y 2.160
-puts [format "FLOORPLAN sram_signal_pins %d channel_um %.3f halo_x_um %.3f halo_y_um %.3f" \
-    $signal_pins $channel $halo_x $halo_y]
+puts [format "FLOORPLAN sram_signal_pins %d channel_um %.3f pair_gap_um %.3f halo_x_um %.3f halo_y_um %.3f" \
+    $signal_pins $channel $pair_gap $halo_x $halo_y]
 
 # SRAM row: pairs a00|b00, a01|b01, a10|b10, a11|b11 from west to east.
 # The a macro is mirrored (MY) so that its pins face the b macro's across
-# the channel; neighbouring pairs abut back to back.
+# the channel; neighbouring pairs stand back to back, pair_gap apart.
 proc sram_by_position {srams bank position} {
     foreach inst $srams {
         if {[regexp "u_ram_${bank}${position}\$" [$inst getName]]} {
@@ -90,7 +96,7 @@ proc sram_by_position {srams bank position} {
 }
 
 set pair_width [expr {2 * $sram_width + $channel}]
-set row_width [expr {4 * $pair_width}]
+set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
 set row_x0 [expr {$placement_grid * round((($core_x0 + $core_x1) / 2.0 - $row_width / 2.0) / $placement_grid)}]
 # The SRAMs' M4 pins sit on multiples of 0.048 um from the macro's origin,
 # so the origin goes onto the M4 track grid, up to one pitch below the
@@ -106,9 +112,9 @@ foreach position {00 01 10 11} {
     set channel_x0 [expr {$x + $sram_width}]
     lappend mouths $channel_x0
     place_macro -macro_name [$b getName] -location [list [expr {$channel_x0 + $channel}] $sram_y] -orientation R0 -exact
-    set x [expr {$channel_x0 + $channel + $sram_width}]
+    set x [expr {$channel_x0 + $channel + $sram_width + $pair_gap}]
 }
-set row_x1 $x
+set row_x1 [expr {$x - $pair_gap}]
 foreach inst $srams {
     $inst setPlacementStatus FIRM
 }

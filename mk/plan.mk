@@ -1,0 +1,19 @@
+# Floorplan, SRAM row, pins, scan chains and routing layers of uist_tmc against the frozen plan: make plan-check|plan-self-test
+
+BUILD_DIR ?= build/uist_tmc
+PYTHON ?= python3
+PLAN_FLOW ?= flow
+PLAN_SCRATCH ?= $(BUILD_DIR)/plan_self_test
+# A routed DEF, when given, is checked for layers and supply pins as well
+PLAN_ROUTED_DEF ?=
+PLAN_INPUTS = --floorplan $(BUILD_DIR)/floorplan/1_floorplan.def --pdn $(BUILD_DIR)/floorplan/2_pdn.def \
+    --placed $(BUILD_DIR)/place/uist_tmc.def --stitch-list $(BUILD_DIR)/place/reports/scan_chains.txt --flow $(PLAN_FLOW)
+
+.PHONY: plan-check plan-self-test
+
+# Reads the stage outputs as they are and builds nothing, so a missing DEF fails the check
+plan-check:
+	$(PYTHON) scripts/check_plan.py $(PLAN_INPUTS) $(if $(PLAN_ROUTED_DEF),--routed $(PLAN_ROUTED_DEF))
+
+plan-self-test:
+	$(PYTHON) scripts/damage_plan.py $(PLAN_INPUTS) --scratch $(PLAN_SCRATCH)
