@@ -1,0 +1,61 @@
+Runs of Uist-TMC
+================
+
+This is the list of ``uist_tmc`` runs that decided something about the
+block, failed ones included. Each row is one run, and its record gives the
+report lines, the cause, the fix and the figures before and after. The
+early runs kept no logs, so most of their figures are "not recorded". Rows
+whose name starts with ``rerun`` were built again from the old commits on
+2 threads to stand in for them, and every figure comes from the run of its
+own row.
+
+The columns read as follows.
+
+* WNS: worst setup slack at SS in mode ``func`` at the last stage reached,
+  in ps. The layout stages read timing as sign-off reads it, but with their
+  own parasitics. A sign-off figure is marked as such.
+* TNS: total negative slack in the same reading, in ps.
+* Hold: worst hold slack over the SS, TT and FF corners, in ps. Placement
+  does not time hold.
+* Overflow: total overflow in the final congestion report of the last
+  global route.
+* DRC: markers of the router's check after detailed routing, or the
+  violations of the sign-off DRC check.
+* Area: standard-cell area in um2 as the legaliser gives it after the last
+  repair, and the share of the core taken by cells, taps and macros (the
+  legaliser's figure at placement, the design area after routing).
+* Date: the commit's date for a recorded run, the day of the rerun for a
+  rerun.
+
+.. csv-table::
+   :header: "Run", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area", "Commit", "Date", "Record"
+
+   "trial-place", "placement", "+33 on plain tables, -97 read as sign-off", "not recorded", "n/a", "not recorded", "not routed", "not recorded, 32,297 cells", "8f0b06c, placement scripts from d410871", "2026-12-25", "`trial placement <trial_placement.rst>`__"
+   "place-d060-s1", "placement", "-2.7", "not recorded", "n/a", "not recorded", "not routed", "not recorded", "d410871", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "place-d060-s2", "placement", "+17.2", "not recorded", "n/a", "not recorded", "not routed", "not recorded", "d410871", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "place-d060-s3", "placement", "+23.2", "not recorded", "n/a", "not recorded", "not routed", "not recorded", "d410871", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "place-d060-s4", "placement", "-3.0", "not recorded", "n/a", "not recorded", "not routed", "not recorded", "d410871", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "place-d060-s5", "placement", "+24.5", "not recorded", "n/a", "not recorded", "not routed", "not recorded", "d410871", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "place-d056", "placement", "10 to 20 below 0.60, seeds not recorded", "not recorded", "n/a", "not recorded", "not routed", "not recorded", "d410871", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d060-s1", "placement", "+9.0", "0", "n/a", "0", "not routed", "4,764, 59.4%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d060-s2", "placement", "+18.3", "0", "n/a", "0", "not routed", "4,885, 60.3%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d060-s3", "placement", "+40.1", "0", "n/a", "0", "not routed", "5,021, 61.4%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d060-s4", "placement", "+22.6", "0", "n/a", "0", "not routed", "4,932, 60.7%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d060-s5", "placement", "+13.0", "0", "n/a", "0", "not routed", "4,838, 59.9%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d056-s1", "placement", "+29.5", "0", "n/a", "0", "not routed", "4,998, 61.2%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d056-s2", "placement", "+26.0", "0", "n/a", "0", "not routed", "4,921, 60.6%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d056-s3", "placement", "+26.4", "0", "n/a", "0", "not routed", "4,874, 60.2%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d056-s4", "placement, failed setup", "-5.4", "-6.9", "n/a", "0", "not routed", "4,786, 59.5%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "rerun-lut1-d056-s5", "placement", "+32.8", "0", "n/a", "0", "not routed", "4,926, 60.6%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`density and seed <density_seed.rst>`__"
+   "sr2-before", "model search and bench, no layout", "no layout", "no layout", "no layout", "no layout", "no layout", "no layout", "7690d04", "2026-12-25", "`SR-2 <sr2_trapping.rst>`__"
+   "sr2-after", "model search and bench, layout as trial-place", "as trial-place", "as trial-place", "as trial-place", "as trial-place", "as trial-place", "as trial-place", "8f0b06c (RTL), 9ab3dfc (model and cases)", "2026-12-25", "`SR-2 <sr2_trapping.rst>`__"
+   "lut1-route", "finish", "not recorded", "not recorded", "not recorded", "not recorded", "not recorded", "not recorded", "258625d", "2026-12-25", "`SR-3 <sr3_held_words.rst>`__"
+   "rerun-lut1-route", "finish", "+8.2", "0", "+7.8 (FF)", "0", "0", "5,245, 62.9%", "258625d with the synthesis of 73efcf3", "2026-12-25", "`SR-3 <sr3_held_words.rst>`__"
+   "sr3-after", "synthesis, bench and mutants", "-69.2, synthesis estimate before repair", "-7,038.8, synthesis estimate", "n/a", "n/a", "n/a", "not placed", "894cc63", "2026-12-25", "`SR-3 <sr3_held_words.rst>`__"
+   "lut3-route", "finish", "not recorded", "not recorded", "not recorded", "not recorded", "not recorded", "not recorded", "d3bc762", "2026-12-25", "`SR-3 <sr3_held_words.rst>`__"
+   "rerun-lut3-route", "finish, placement failed setup", "+5.8 (placement -2.7)", "0 (placement -6.6)", "+7.7 (FF)", "0", "0", "5,386, 62.2%", "73efcf3", "2026-12-25", "`SR-3 <sr3_held_words.rst>`__, `first pass <first_pass.rst>`__"
+   "first-pass", "sign-off, SIGNOFF PASS", "+70.6 sign-off, +8.8 route stage", "0", "+12.1 (FF) sign-off", "0", "0 sign-off, 0 router", "5,480, 62.3%", "763d23b", "2026-12-25", "`first pass <first_pass.rst>`__"
+   "outline-53", "sign-off of a scratch configuration, all checks but record passed", "+69.0 sign-off, +12.0 route stage", "0", "+10.4 (FF) sign-off", "0", "0 sign-off, 0 router", "5,410, 62.5%", "e7996b0", "2026-12-25", "`outline at 53% <outline_53.rst>`__"
+   "outline-53-grid", "sign-off of timing, layout and logic", "+68.9 sign-off, +4.9 route stage", "0", "+12.4 (FF) sign-off", "0", "0 router", "5,343, 62.0%", "3e04e91", "2026-12-25", "`outline at 53% <outline_53.rst>`__"
+
+.. Closure runs go on at the end of the table, one line and one record each.
