@@ -29,13 +29,17 @@ help:
 
 # Every stage to GDS, the whole signoff run, then the project's own checks
 SIGNOFF_CORES ?= 8
+# --record after a change that moves the figures, --release for the release bars
+SIGNOFF_ARGS ?=
 
 signoff: eco gds views
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory own
+	$(MAKE) --no-print-directory views-check plan-check PLAN_ROUTED_DEF=$(BUILD)/$(DESIGN)/eco/$(DESIGN).def
+	$(MAKE) --no-print-directory stall-report port-hold-report
 
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff.log
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
 
 # Feed points for signoff's IR check, from the last stage's M7 supply pins (committed output)
 power-sources: $(BUILD)/uist_tmc/eco/uist_tmc.def

@@ -24,9 +24,12 @@ proc uist_tmc::signoff_helper {} {
 }
 
 # Neighbour's driver and load
-# Every input, core_clk too, sees the driver of the hand-off sheet; every output its load.
+# Every input, core_clk too, sees the driver of the hand-off sheet; every output its load. A flow that
+# sets ::uist_tmc_port_drivers to 0 before reading the SDC leaves the inputs undriven.
 proc uist_tmc::port_environment {} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    if {![info exists ::uist_tmc_port_drivers] || $::uist_tmc_port_drivers} {
+        set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    }
     set_load 5 [all_outputs]
 }
 

@@ -86,6 +86,27 @@ Checks
      - No unknown bit; at least one output sample.
      - A copy of the RTL without the reset of ``out_valid`` in
        ``tmc_egress``: ``out_valid`` unknown at 4.450 ns.
+   * - ``views-check``
+     - Hand-off views (``scripts/check_views.py``, run by ``make
+       views-check``, which ``make signoff`` runs after ``make own``). The LEF has the DEF's pins with
+       the same direction, edge, layer and rectangle, and obstructions that
+       cover the die on M1 to M7 and on no other metal or cut layer (the
+       implant layers are listed, not judged). Each Liberty model has
+       ``core_clk`` as its one clock pin, setup and hold arcs on every other
+       input and a clock-to-output arc on every output. In the SS model, at
+       ideal edges and 5 fF, every input's setup plus its budget and every
+       output's clock-to-output plus its budget fit in the period. The
+       budgets count from the mean clock arrival at the registers, so the
+       model's latest clock-tree path is added to the inputs and its
+       earliest taken off the outputs. ``scan_en`` is held by case analysis
+       in mode func and has no arc, so it is not judged.
+     - LEF and Liberty of the views build, the last stage's DEF, the kit's
+       technology LEF, the specification's limits (period and budgets) and
+       the func SDC (case analysis).
+     - The DEF's pins exactly; 889 ps.
+     - ``make views-self-test``: a copy with ``in_data[0]`` one M4 track
+       off, an M8 obstruction, no setup arc on ``in_valid`` and
+       ``scan_out[8]`` 500 ps later at SS. All four are caught.
 
 Plan check
 ----------

@@ -1,4 +1,4 @@
-# Uist-TMC reports on the finished layout: make stall-report
+# Uist-TMC reports on the finished layout: make stall-report|port-hold-report
 
 BUILD ?= build
 DESIGN ?= uist_tmc
@@ -8,7 +8,7 @@ REPORTS_SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)
 STALL_REPORT := $(REPORTS_BUILD_DIR)/reports/stall_enable.txt
 STALL_LOG := $(REPORTS_BUILD_DIR)/reports/stall_enable.log
 
-.PHONY: stall-report
+.PHONY: stall-report port-hold-report
 
 # Clock gate enables at SS on the routed layout
 stall-report:
@@ -18,3 +18,15 @@ stall-report:
 	    openroad -no_splash -exit scripts/report_stall_enable.tcl > $(STALL_LOG) 2>&1 || { grep -v STA-1212 $(STALL_LOG) | tail -20; exit 1; }
 	test -s $(STALL_REPORT)
 	grep '^STALL' $(STALL_REPORT)
+
+# Hold slack at the port registers at FF, left to the SoC's flat timing
+PORT_HOLD_REPORT := $(REPORTS_BUILD_DIR)/reports/port_hold.txt
+PORT_HOLD_LOG := $(REPORTS_BUILD_DIR)/reports/port_hold.log
+
+port-hold-report:
+	mkdir -p $(dir $(PORT_HOLD_REPORT))
+	rm -f $(PORT_HOLD_REPORT)
+	BUILD_DIR=$(REPORTS_BUILD_DIR) SIGNOFF_DIR=$(REPORTS_SIGNOFF_DIR) THREADS=$(REPORTS_THREADS) \
+	    openroad -no_splash -exit scripts/report_port_hold.tcl > $(PORT_HOLD_LOG) 2>&1 || { grep -v STA-1212 $(PORT_HOLD_LOG) | tail -20; exit 1; }
+	test -s $(PORT_HOLD_REPORT)
+	grep '^PORT_HOLD' $(PORT_HOLD_REPORT)

@@ -6,7 +6,6 @@ source flow/common.tcl
 set def_file $build_dir/eco/$design.def
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/$design"}]
 set spef_file $signoff_dir/parasitics/SS.spef
-set rules_file $platform_dir/rcx_patterns.rules
 set report_dir $build_dir/reports
 set report_file $report_dir/stall_enable.txt
 set lib_dir $platform_dir/lib/NLDM
@@ -26,7 +25,7 @@ foreach flavour {L R SL} {
     }
 }
 lappend liberty_files $lib_dir/$sram_master.lib
-foreach file [concat [list $def_file $sdc_file] $lef_files $liberty_files] {
+foreach file [concat [list $def_file $sdc_file $spef_file] $lef_files $liberty_files] {
     if {![file isfile $file]} {
         pnr_fail "input $file not found"
     }
@@ -44,23 +43,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Parasitics
-# signoff's SS parasitics count only where they were written after the DEF; otherwise the platform's rules
-# extract the routed wires here.
-if {[file isfile $spef_file] && [file mtime $spef_file] >= [file mtime $def_file]} {
-    read_spef $spef_file
-    set parasitics "spef $spef_file (signoff)"
-} else {
-    if {![file isfile $rules_file]} {
-        pnr_fail "extraction rules $rules_file not found"
-    }
-    file mkdir $report_dir
-    set own_spef $report_dir/stall_enable_SS.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules_file
-    write_spef $own_spef
-    read_spef $own_spef
-    set parasitics "spef $own_spef (extract_parasitics with $rules_file)"
-}
+# signoff's SS extraction of this layout: the make target runs after the sign-off run on the same DEF.
+read_spef $spef_file
+set parasitics "spef $spef_file (signoff)"
 
 # Every net with a load has parasitics; the drivers left bare are outputs that drive nothing.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

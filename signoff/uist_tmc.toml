@@ -24,6 +24,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# Hand-off views: the copies under views/ (make views-commit) equal those rebuilt from this layout
+[[rebuilt]]
+committed = "views/uist_tmc.lef"
+built = "build/uist_tmc/views/uist_tmc.lef"
+
+[[rebuilt]]
+committed = "views/uist_tmc_ss.lib"
+built = "build/uist_tmc/views/uist_tmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/uist_tmc_ff.lib"
+built = "build/uist_tmc/views/uist_tmc_ff.lib"
+
+[[rebuilt]]
+committed = "views/uist_tmc_tt.lib"
+built = "build/uist_tmc/views/uist_tmc_tt.lib"
+
 # Power window: the workload's steady stretch after the table load
 [power]
 workload = "test=workload"
