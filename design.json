@@ -32,6 +32,7 @@
       "+test=config",
       "+test=edges",
       "+test=reset",
+      "+test=inflight",
       "+test=periodic"
     ]
   },

@@ -101,6 +101,24 @@ run that produced them.
      - bench ``+test=config`` (rewrite with different bits); shift-mode
        netlist simulation
      - passes: bench config run; no SRAM clock edge in 2,000 shift cycles (make own-shift-quiet on 763d23b)
+   * - DR-12
+     - Found after RTL freeze in the verification plan. Every bench reset
+       came 24 packet-free beats after the last packet, and no document said
+       what a reset does to a write in flight, so a table write done by
+       half or a register write that outlives the reset would pass unseen.
+     - minor
+     - No RTL change. The outcome is stated by stage (Uist-TMC interface,
+       Requests that meet): every register at its reset value, and a
+       ``TBL_Q`` written only if it has left S7 when the internal reset
+       rises.
+     - bench ``+test=inflight``: 132 resets with one packet in flight, each
+       register write at every stage up to the first one at which it is
+       done, ``TBL_Q`` at S0 to S8 stalled and S2 to S8 unstalled
+     - passes: signoff lock, design, bench, coverage and mutants with the
+       ``inflight`` run added (lines and branches 100%, mutants 30 of 30 and
+       19 of 20). On copies of the RTL without the internal reset or
+       without ``adv`` in the SRAM gate enable, the ``inflight`` run fails
+       at a ``TBL_Q`` cut at S7 and the ``reset`` run passes.
    * - SR-1
      - Fast shift 6 with power alternating between P0 and 0 makes the
        thermal index alternate across a row boundary, so both odd-row banks
@@ -139,3 +157,21 @@ run that produced them.
      - the model's read-rate search; bench ``+test=workload`` and
        ``+test=periodic``
      - worst 556 per mille (model search); 1.80 mW worst macro (signoff power on 763d23b)
+   * - SR-4
+     - Found after RTL freeze, while looking for a bound on the read rate,
+       and confirmed by the model's search. The set bit is part of each
+       record and a table write clears the records of its position.
+       ``L0,L2,L0,L3`` visits four entries of position 00 in turn and reads
+       nothing on its own, but with a ``SWAP`` after every period it reads
+       on every sample (800 per mille for the position, 400 for each
+       macro), and with a table write to the position after every period
+       the active macro is clocked on 800 per mille of cycles (about
+       2.55 mW) and the shadow macro on 200 (about 0.74 mW).
+     - major
+     - None, the RTL is frozen. The write input is listed as a miss of the
+       active-set and shadow-set power limits. The ``SWAP`` input stays
+       within the limit of each macro. No bound on the read rate is derived
+       (Uist-TMC specification, Read rate).
+     - the model's read-rate search, short orbits (``--short``)
+     - open: 800 per mille active and 200 shadow (model search); not run on
+       the bench or in the signoff power check

@@ -81,6 +81,28 @@ register, table word or bank.
      - No transfer happens while the internal reset is 1 (the Reset section
        gives the cycles). The first beat transferred after it is the first
        one that leaves.
+   * - Reset while a register write is in flight, at any stage
+     - The register holds its reset value after the reset, and set A is
+       active. A packet writes its register at the end of the advancing
+       cycle that it spends at the register's stage: S3 for ``CTRL``, the
+       shifts and ``C5``, S4 for ``C3``, S5 for the scales, S6 for ``C1``
+       and S7 for ``B1``, ``TBL_PTR`` and ``TBL_I``. ``SWAP`` flips the set
+       as it enters S0. A write done before the internal reset rose is
+       cleared by it, and one not yet done is dropped with the packet.
+   * - Reset while a ``TBL_Q`` is in flight
+     - The word is written if the packet is at S8 or later in the first
+       cycle of internal reset, which means that it spent an advancing cycle
+       at S7 before the reset. At S7 or earlier the table keeps its old
+       word, because a macro is clocked only in an advancing cycle with the
+       internal reset at 0. ``TBL_PTR`` and ``TBL_I`` are 0 after the reset
+       either way.
+   * - The same, counted from ``core_rst_n``
+     - With ``core_rst_n`` low from cycle ``j`` on, the internal reset rises
+       in cycle ``j + 2``. With ``out_ready`` held 1 the pipeline advances in
+       cycles ``j`` and ``j + 1``, so a ``TBL_Q`` at S6 or later in cycle
+       ``j`` is written. If the output holds a sample with ``out_ready`` at
+       0 in those cycles, the pipeline holds, and the packet must already be
+       at S8 in cycle ``j``.
 
 Reset values
 ------------
@@ -88,3 +110,5 @@ Reset values
 Every register's reset value is in the register map. After reset the block
 passes ``in_data`` to ``out_data`` unchanged. The tables keep their contents
 through a reset, but the block reads every bank again before it uses a word.
+Once ``LUT_EN`` is set again, samples find the table as the rows above for
+a reset with a packet in flight leave it.

@@ -35,6 +35,12 @@ Model
 * Reset and a table write to either macro of a position clear all four
   records of that position. The word that a record hit selects is checked
   against the table.
+* A packet that the internal reset meets in flight is applied with
+  ``cut(data, stage)``, where ``stage`` is where the packet is in the first
+  cycle of internal reset. ``commit_stage(data)`` gives the first stage at
+  which the packet's write is done (Uist-TMC interface, Requests that meet),
+  and the packet is applied only from that stage on. The reset that follows
+  clears every register, so only a ``TBL_Q`` write can outlive it.
 * The read rate of a bank position is the number of cycles in which either
   of its two macros is clocked (reads of the active macro, writes of the
   shadow macro) per 1,000 cycles of the power window, rounded half up. One
@@ -49,14 +55,16 @@ Running
    * - Command
      - Result
    * - ``make model-test``
-     - the 53 unit tests of ``model/test_tmc_model.py``
+     - the 59 unit tests of ``model/test_tmc_model.py``
    * - ``python3 model/gen_cases.py``
      - rewrites ``tests/cases``, one summary line per case
    * - ``make cases-check``
      - regenerates the cases into a temporary folder and fails on any
        difference from ``tests/cases``
-   * - ``python3 model/search_read_rate.py --jobs 3``
-     - the read-rate search, 185 s on three cores
+   * - ``python3 model/search_read_rate.py --jobs 2``
+     - the read-rate search, 935 s on two cores
+   * - ``python3 model/search_read_rate.py --jobs 2 --short``
+     - only its short orbits with a ``SWAP`` or a table write, 14 s
 
 ``mk/model.mk`` holds the two make targets. ``PYTHON`` selects the
 interpreter.
@@ -113,13 +121,18 @@ model/gen_cases.py``:
      - 288
      - 0
      - 78
+   * - ``inflight``
+     - 4,224
+     - 862
+     - 242
+     - 24
    * - ``periodic``
      - 4,300
      - 127
      - 0
      - 36
 
-* All cases together: 30,878 beats and idle cycles, before the two-cycle
+* All cases together: 36,206 beats and idle cycles, before the two-cycle
   gaps that the bench adds at ``tx_on`` changes.
 * ``workload``: the pattern ``L7x3,L0x6`` of the search below at its scales
   (``THERM_SCALE`` 40219, ``TRAP_SCALE`` 1031), with ``FAST_SHIFT`` 6,
@@ -160,6 +173,21 @@ model/gen_cases.py``:
   written for the check), and the filters starting from 0 at the reset
   shifts. The generator checks that keeping any one register, a filter
   state or the active set over a reset would change an output.
+* ``inflight``: 132 resets, each with one packet in flight that follows 24
+  samples. Each register write of the map is cut at every stage from S0 up
+  to the first stage at which it is done, and up to S2 at least. ``TBL_Q``
+  is cut at S0 to S8 with the output stalled and at S2 to S8 without. With
+  the output stalled the pipeline holds from the first cycle of the reset,
+  so n idle cycles after the packet leave it at Sn; unstalled it advances
+  twice more and reaches S(n + 2). After each reset the case makes set B
+  active (set A stays active after a cut ``SWAP``), writes the scales and
+  ``CTRL`` unless one of them is the cut register, and sends eight samples
+  of high and low power in turn. A cut ``TBL_PTR`` or ``TBL_I`` shows
+  through a ``TBL_Q`` after the reset, a table word through index 0. The
+  generator checks that the other outcome would change the first sample
+  after the reset: the write kept over the reset, or for ``TBL_Q`` the other
+  side of S8. For ``RELEASE_SHIFT`` and ``B1`` it checks the second sample,
+  because the first one rises from zero states and meets ``x1 = 0``.
 * ``traffic`` and ``swap``: at every swap after the set-up, sets A and B
   differ in each half of ``C1``, ``C3``, ``C5`` and ``B1`` and in both
   scales; the generator stops with an error otherwise. Their table words
@@ -173,7 +201,7 @@ Read-rate search
   so the thermal index follows the fast state alone.
 * Power levels ``L0`` to ``L7``: 0, 0.039, 0.156, 0.312, 0.466, 0.605, 0.768
   and 1.000 of 2^31 (``L7`` is I = Q = 32767).
-* Inputs, 1,083 patterns in all (seed 7):
+* Inputs, 12,243 patterns in all (seed 7), and 400 short ones:
 
   * two-level patterns of every period from 2 to 16 (``L7`` runs against
     ``L0`` or ``L2``) and 160 random patterns of three or four levels and
@@ -193,7 +221,18 @@ Read-rate search
     patterns of periods 29 to 64, which a large ``THERM_SCALE`` spreads over
     many rows; 96 bursts of 10 to 24 samples of ``L7`` or ``L6``, then 24 to
     64 samples of ``L0``, ``L1`` or ``L2``;
-  * six full-scale noise signals (uniform and Gaussian).
+  * every pattern of period 7 over ``L0``, ``L1``, ``L3``, ``L5`` and ``L7``,
+    once per rotation (11,160 patterns). With one set and no writes, only
+    an orbit of period 7 could pass 760 per mille (Uist-TMC specification,
+    Read rate);
+  * six full-scale noise signals (uniform and Gaussian);
+  * short orbits: every pattern of period 2, 3 or 4 over ``L0`` to ``L3``
+    and ``L7``, once per rotation (200 patterns), once with a ``SWAP``
+    after every period and both sets at the same scales, and once with a
+    table write to the counted position after every period. Each ``SWAP``
+    or write is a cycle of its own, and a write's cycle clocks the shadow
+    macro. These are counted apart from the rest, and the workload case
+    does not take them.
 
 * Scales: a pattern of period 28 or less is counted over every legal
   ``THERM_SCALE`` and ``TRAP_SCALE``. Reads depend only on which samples
@@ -208,7 +247,8 @@ Read-rate search
   at least 512 samples. The records start invalid 64 samples before the
   count.
 
-Result of ``python3 model/search_read_rate.py --jobs 3`` (185 s):
+Result of ``python3 model/search_read_rate.py --jobs 2`` (935 s), inputs
+without ``SWAP`` or table writes:
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +310,13 @@ Result of ``python3 model/search_read_rate.py --jobs 3`` (185 s):
      - 52
      - 54
 
-* The worst position reads 556 per mille, within the 760 per mille of the
-  2.5 mW limit and within the planned 700 per mille. At 556 per mille a
-  macro takes about 1.81 mW. With one held word the same search space gave
-  1000 per mille (``L7,L0,L0``); every orbit within three neighbouring rows
-  and three neighbouring columns now reads only while the records fill
-  (``L7,L7,L7,L0`` at its former scales: 0 per mille).
+* Without ``SWAP`` or table writes, the worst position reads 556 per mille,
+  within the 760 per mille of the 2.5 mW limit and within the planned 700
+  per mille. At 556 per mille a macro takes about 1.81 mW. With one held
+  word the same search space gave 1000 per mille (``L7,L0,L0``); every
+  orbit within three neighbouring rows and three neighbouring columns now
+  reads only while the records fill (``L7,L7,L7,L0`` at its former scales:
+  0 per mille).
 * ``L7x3,L0x6`` at the worst scales visits five entries of one position per
   period of nine samples: the three rising samples cross a row line, a
   column line and a row line, and the six falling samples cross a column
@@ -289,7 +330,9 @@ Result of ``python3 model/search_read_rate.py --jobs 3`` (185 s):
   orbit rises only as far as it falls. Five entries per period therefore
   take several falling samples. The search found no orbit that visits five
   entries of one position in fewer than nine samples; this is a finding of
-  the search, not a proof.
+  the search, not a proof. Among the orbits of period 7 the worst reads 2
+  per mille (``L0x4,L1,L7,L1``): one read in the count, when the slow state's
+  drift moves the thermal index across a line.
 * For ``L7x3,L0x6`` no pair of scales gives more than one position above 0
   together; the search's total over every scale pair for that pattern is
   556 per mille at a single position.
@@ -301,3 +344,38 @@ Result of ``python3 model/search_read_rate.py --jobs 3`` (185 s):
 * The worst found among the bursts is 385 per mille, among the thermal
   ramps 385 and among full-scale noise 57. Bursts and long patterns are
   searched over chosen scales only, so their figures are lower bounds.
+
+Result of ``python3 model/search_read_rate.py --jobs 2 --short`` (14 s), the
+short orbits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - ``THERM_SCALE``
+     - ``TRAP_SCALE``
+     - Position 00
+     - Each macro
+   * - ``L0,L2,L0,L3``, ``SWAP`` after every period
+     - 4359
+     - 831
+     - 800
+     - 400 (sets A and B)
+   * - ``L0,L2,L0,L3``, write to position 00 after every period
+     - 4359
+     - 831
+     - 1000
+     - 800 active, 200 shadow
+
+* Both inputs visit four entries of position 00 in turn, one per sample,
+  which the records hold without a ``SWAP`` or a write. A ``SWAP`` after
+  every period makes the same entries new keys of the other set, and a write
+  empties the records, so every sample reads.
+* The write input is a listed miss: its active macro passes 760 per mille
+  (about 2.55 mW) and its shadow macro the 0.3 mW shadow-set limit (about
+  0.74 mW). The ``SWAP`` input passes 760 per mille only for the position,
+  whose two macros share the reads (Uist-TMC specification, Read rate).
+* The other positions read nothing in both rows. The search clears the
+  records of the written position only. In the block ``TBL_PTR`` steps at
+  each ``TBL_Q``, so the writes stay at one position for 256 of them, and
+  one ``TBL_PTR`` packet every 1,280 cycles brings them back.

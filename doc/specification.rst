@@ -486,6 +486,62 @@ Memories
   of a bank position is the share of cycles in which either of its two
   macros is clocked.
 
+Read rate
+~~~~~~~~~
+
+No bound below 1000 per mille is derived for the read rate of a bank
+position. The power workload is the worst input without swaps or frequent
+table writes that the model's search has found (Uist-TMC reference model,
+Read-rate search), so the 760 per mille line of one macro rests on that
+search. The steps of the filters show why no short bound exists.
+
+* A position changes entry only where the thermal index crosses a row line
+  of the position's row parity or the trapping index crosses a column line
+  of its column parity. Lines of one parity lie 512 index steps apart.
+* Rises are large. At ``FAST_SHIFT`` 6 a sample lifts ``s_fast`` by at most
+  2^53 >> 6 = 2^47, which is 512 units of ``therm`` and up to 511 index
+  steps at the largest ``THERM_SCALE``, about two rows. At ``ATTACK_SHIFT`` 1
+  a sample lifts ``s_trap`` by half its gap, up to 2^52 or 32,768 units of
+  ``trap``, which takes the trapping index from 0 to the clamp for any
+  ``TRAP_SCALE`` of 15,870 or more. One sample can therefore cross a line of
+  each parity on both axes, and the largest step alone allows a read on
+  every sample.
+* Falls are small. A sample lowers the thermal index by at most 1/64 of its
+  value (124 steps at the clamp) and the trapping index by at most 1/256
+  (31 steps). Four falls move the thermal index by about 485 steps at most,
+  less than 512, and 512 steps of the trapping index take 18 falls.
+* Four records hold four entries, so with one set and no table writes a
+  periodic input reads in its steady state only if a position sees five or
+  more entries. That needs two lines of one parity crossed each way on one
+  axis. The cheapest orbit crosses two row lines and one column line: at
+  least five falling and two rising samples per period, and at most six
+  changes of entry. Six changes in seven samples would be 857 per mille.
+  Where the column changes can fall in the period rules out seven samples
+  and leaves six in eight (750 per mille), but that count leaves out the
+  floors of the index arithmetic, the slow filter and inputs that are not
+  periodic, so it is not a bound. The search tries every orbit of period 7
+  over five power levels, and none of them reads more than 2 per mille.
+* ``SWAP`` and table writes need no index travel, because the set is part of
+  each record and a write clears the records of its position. The orbit
+  ``L0,L2,L0,L3`` at ``THERM_SCALE`` 4359 and ``TRAP_SCALE`` 831 visits four
+  entries of position 00 in turn and reads nothing once the records fill.
+  With a ``SWAP`` after every fourth sample and both sets at these scales it
+  reads on every sample: 800 per mille for the position, 400 per mille and
+  about 1.34 mW for each of its two macros. With a ``TBL_Q`` to position 00
+  after every fourth sample instead, the active macro is clocked on 800 per
+  mille of cycles (about 2.55 mW) and the shadow macro on 200 per mille
+  (about 0.74 mW). Both figures come from the search's short orbits
+  (Uist-TMC reference model, Read-rate search).
+
+The input with a table write every fifth cycle is legal and breaks both the
+2.5 mW active-set limit and the 0.3 mW shadow-set limit. It is a listed miss:
+800 per mille on the active macro, from the model's search, with the power
+worked out from the energy per cycle above rather than measured. The input
+with a ``SWAP`` every fifth cycle passes 760 per mille for the position but
+not for either macro, and stays within the power limits. Table writes within
+the shadow-set limit take at most 56 per mille of one macro's cycles, and the
+worst read rate that they allow on the active macro is not derived either.
+
 Scan
 ----
 

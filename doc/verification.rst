@@ -24,9 +24,12 @@ Stimulus, ``tests/cases/NAME.stim``:
      - ``[33]`` tx_on, ``[32]`` tag, ``[31:0]`` data
      - present one beat on ``in_valid``/``in_tag``/``in_data``
    * - 1, reset
-     - ``[7:0]`` cycles (3 or more), ``[8]`` stall
+     - ``[7:0]`` cycles (3 or more), ``[8]`` stall, ``[24]`` stage check,
+       ``[23:16]`` stage
      - hold ``core_rst_n`` low for that many cycles while ``in_valid`` stays
-       1 with the next beat; with ``[8]`` set, ``out_ready`` is 0 throughout
+       1 with the next beat; with ``[8]`` set, ``out_ready`` is 0 throughout;
+       with ``[24]`` set, fail unless the latest packet is at that stage in
+       the first cycle of internal reset
    * - 2, idle
      - ``[15:0]`` cycles
      - drive ``in_valid`` 0 for that many cycles
@@ -42,7 +45,13 @@ Stimulus, ``tests/cases/NAME.stim``:
   from the level on the port, it first drives ``in_valid`` 0 for 2 cycles with
   the new level, so that the ``tx_on`` port register holds it at the transfer.
 * Reset ops are placed only where no packet was sent in the 24 beats before,
-  so which in-flight beats are lost changes no later output.
+  so which in-flight beats are lost changes no later output. The one
+  exception is the ``inflight`` case, where exactly one packet is sent after
+  those 24 beats and the reset op states its stage. The model then applies
+  the packet only if it has reached the stage from which its write is done
+  (Uist-TMC interface, Requests that meet).
+* The bench finds the stage of the latest packet from the ports: it counts
+  the advancing cycles since the packet entered the input port register.
 
 Expected data, ``tests/cases/NAME.exp``:
 
@@ -111,6 +120,11 @@ At most 12 runs, under 40 s together in Verilator. Each prints
    * - ``+test=reset``
      - ``reset``
      - reset mid-stream with ``in_valid`` held 1, and during a stall
+   * - ``+test=inflight``
+     - ``inflight``
+     - reset with one register or table write in flight, at each stage from
+       S0 to the first stage at which the write is done; the samples right
+       after each reset show whether the write stands
    * - ``+test=periodic``
      - ``periodic``
      - periodic power patterns that alternate bank entries, including one

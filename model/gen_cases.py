@@ -66,6 +66,26 @@ RESET_CHECK_C1 = 0x3000
 RESET_CHECK_THERM_SCALE = 40000
 RESET_CHECK_TRAP_SCALE = 14000
 
+# Reset with one packet in flight: each register write at every stage up to the one from which it
+# is done, with a value away from the reset value, and the scales, table word and samples after
+# the reset that show it
+CUT_WRITES = (
+    (SWAP, 0), (CTRL, LUT_AND_POLY), (FAST_SHIFT, 6), (SLOW_SHIFT, 14), (ATTACK_SHIFT, 1), (RELEASE_SHIFT, 8),
+    (C5_RE, 0x0C00), (C5_IM, -0x0A00), (C3_RE, -0x0800), (C3_IM, 0x0600), (THERM_SCALE, 40000),
+    (TRAP_SCALE, 30000), (C1_RE, 0x3000), (C1_IM, 0x0800), (B1_RE, 0x0800), (B1_IM, -0x0600),
+    (TBL_PTR, 0x0155), (TBL_I, 0x2345),
+)
+CUT_PROBE_SCALES = (60000, 30000)
+CUT_PROBE_WORD_Q = 0x3000
+
+# High and low power in turn after the cut reset: the filters rise, then fall at the release shift
+CUT_PROBE_SAMPLES = ((32767, 32767), (300, -200), (-32768, 20000), (0, 150), (25000, -25000), (100, 100),
+                     (-20000, -30000), (50, -80))
+
+# The first sample after a reset rises from zero states and meets x1 = 0, so the release shift and
+# B1 show from the second sample on; every other cut write shows in the first
+SECOND_SAMPLE_WRITES = (RELEASE_SHIFT, B1_RE, B1_IM)
+
 # Worst pattern of model/search_read_rate.py (seed 7), at the scales with the most reads of the
 # four positions together: positions 0, 556, 0, 0 per mille
 WORKLOAD_PATTERN = (7, 7, 7, 0, 0, 0, 0, 0, 0)
@@ -160,11 +180,33 @@ class Case:
         self.ops.append(("idle", cycles))
         self.probe.bubble(cycles)
 
-    def reset(self, cycles=3, stall=False):
-        recent = [op for op in self.ops if op[0] in ("beat", "load")][-RESET_CLEARANCE:]
-        if len(recent) < RESET_CLEARANCE or any(op[0] == "load" or op[2] for op in recent):
+    def check_clearance(self):
+        recent = [op for op in self.ops if op[0] in ("beat", "load", "cut")][-RESET_CLEARANCE:]
+        if len(recent) < RESET_CLEARANCE or any(op[0] != "beat" or op[2] for op in recent):
             raise ValueError(f"{self.name}: reset op without {RESET_CLEARANCE} packet-free beats before it")
-        self.ops.append(("reset", cycles, 1 if stall else 0))
+
+    def reset(self, cycles=3, stall=False):
+        self.check_clearance()
+        self.ops.append(("reset", cycles, 1 if stall else 0, None))
+        self.probe.reset()
+
+    def cut_reset(self, address, data, stage, stall, cycles=3):
+        """Sends one packet and resets so that the internal reset rises while the packet is at stage.
+
+        With the sink stalled the pipeline holds from the first cycle of the reset op, because the
+        output port register holds a sample. Unstalled, it advances twice more before the internal
+        reset rises, so S2 is the earliest stage.
+        """
+        self.check_clearance()
+        idle = stage if stall else stage - 2
+        if idle < 0 or (stall and stage >= 16):
+            raise ValueError(f"{self.name}: no {'stalled' if stall else 'unstalled'} reset at S{stage}")
+        word = packet_data(address, data)
+        self.ops.append(("cut", self.tx_on, word, stage))
+        self.probe.cut(word, stage)
+        if idle:
+            self.idle(idle)
+        self.ops.append(("reset", cycles, 1 if stall else 0, stage))
         self.probe.reset()
 
     def mark(self, start):
@@ -328,12 +370,18 @@ class Case:
                     outputs.append(out)
                     expected.append(f"{out:010x}")
                     counts["samples"] += 1
+            elif kind == "cut":
+                _, tx_on, data, stage = op
+                stim.append(f"{(OP_BEAT << 36) | (tx_on << 33) | (1 << 32) | data:010x}")
+                model.cut(data, stage)
+                counts["packets"] += 1
             elif kind == "idle":
                 stim.append(f"{(OP_IDLE << 36) | op[1]:010x}")
                 model.bubble(op[1])
                 counts["idle"] += op[1]
             elif kind == "reset":
-                stim.append(f"{(OP_RESET << 36) | (op[2] << 8) | op[1]:010x}")
+                stage = 0 if op[3] is None else (1 << 8) | op[3]
+                stim.append(f"{(OP_RESET << 36) | (stage << 16) | (op[2] << 8) | op[1]:010x}")
                 expected.append(f"{OP_RESET << 36:010x}")
                 model.reset()
                 counts["resets"] += 1
@@ -769,6 +817,102 @@ def reset():
     return case
 
 
+def after_cut(case, address, stage):
+    """Beats after a cut reset that bring the cut register or table word to the outputs.
+
+    The cut packet wrote set B, so set B is made active, except for SWAP, whose cut must leave
+    set A active. TBL_PTR and TBL_I show through a TBL_Q that lands at their reset values, and a
+    table word through index 0, where the gain is the word at entry 0 of position 00.
+    """
+    if address in (TBL_PTR, TBL_I):
+        case.write(TBL_Q, CUT_PROBE_WORD_Q + 0x40 * stage)
+    elif address not in (SWAP, TBL_Q):
+        for scale_address, scale in zip((THERM_SCALE, TRAP_SCALE), CUT_PROBE_SCALES):
+            if scale_address != address:
+                case.write(scale_address, scale)
+    if address != SWAP:
+        case.swap()
+    if address != CTRL:
+        case.write(CTRL, LUT_AND_POLY)
+    for i, q in CUT_PROBE_SAMPLES:
+        case.sample(sample_data(i, q))
+
+
+def observe_cut(case, before, data, stage, reset_op, reset_output):
+    """The other outcome of a cut write would change the first sample after the reset.
+
+    For a table write the other outcome is the other side of its commit stage; for a register it
+    is the written value kept over the reset, in the set that the packet wrote.
+    """
+    address = data >> 24
+    other = copy.deepcopy(before)
+    if address == TBL_Q:
+        if stage >= other.commit_stage(data):
+            other.count_cycles()
+        else:
+            other.packet(data)
+        other.reset()
+    else:
+        other.reset()
+        other.active = before.active
+        other.packet(data)
+        if address != SWAP:
+            other.active = 0
+    shown_by = 2 if address in SECOND_SAMPLE_WRITES else 1
+    outputs = []
+    for op in case.ops[reset_op + 1:]:
+        if len(outputs) == shown_by:
+            break
+        if op[0] == "beat":
+            if op[2]:
+                other.packet(op[3])
+            else:
+                outputs.append(other.sample(op[3], op[1]))
+    if outputs == case.probe_outputs[reset_output:reset_output + len(outputs)]:
+        raise ValueError(f"{case.name}: packet {data:08x} cut at S{stage} changes no output either way")
+
+
+def inflight():
+    """Resets that meet a register or table write at each stage of its path; the samples right
+    after each reset show whether the write was done."""
+    case = Case("inflight", seed=9)
+    case.load()
+    case.swap()
+    case.load()
+    case.swap()
+    cuts = []
+
+    def cut(address, data, stage, stall):
+        if case.probe.active:
+            case.swap()
+        case.noise_samples(RESET_CLEARANCE, 9000)
+        before = case.trial()
+        case.cut_reset(address, data, stage, stall)
+        cuts.append((before, packet_data(address, data), stage, len(case.ops) - 1, len(case.probe_outputs)))
+        after_cut(case, address, stage)
+
+    # register writes: stalled at S0 and S1, unstalled from S2 on
+    for address, data in CUT_WRITES:
+        commit = case.probe.commit_stage(packet_data(address, data))
+        for stage in range(max(commit, 2) + 1):
+            cut(address, data, stage, stall=stage < 2)
+
+    # table writes at entry 0 of position 00 of set B, old and new word apart in both halves
+    for n, (stage, stall) in enumerate([(stage, True) for stage in range(9)] + [(stage, False) for stage in range(2, 9)]):
+        old = pack_word(0x3800 + 0x80 * n, 0x0400 - 0x40 * n)
+        new = pack_word(0x4800 - 0x80 * n, -0x0300 + 0x40 * n)
+        if case.probe.active:
+            case.swap()
+        case.table_word(0, 0, old)
+        case.write(TBL_PTR, 0)
+        case.write(TBL_I, new >> 16)
+        cut(TBL_Q, new & 0xFFFF, stage, stall)
+
+    for before, data, stage, reset_op, reset_output in cuts:
+        observe_cut(case, before, data, stage, reset_op, reset_output)
+    return case
+
+
 def split_scale(states, axis, lines):
     """Scale that maps the mean of two states to the first line possible, with one state on each side."""
     low, high = sorted(state[axis] for state in states)
@@ -827,7 +971,7 @@ def periodic():
     return case
 
 
-CASES = (workload, traffic, swap, tdd, config, edges, reset, periodic)
+CASES = (workload, traffic, swap, tdd, config, edges, reset, inflight, periodic)
 
 
 def main():

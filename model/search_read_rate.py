@@ -1,6 +1,7 @@
 """Search for the legal input with the highest SRAM read rate of one bank position."""
 
 import argparse
+import itertools
 import multiprocessing
 import random
 import sys
@@ -44,6 +45,18 @@ REFINED_TOP_SCALES = 32
 # Patterns up to this period are searched over every scale; longer ones over chosen scales
 EXHAUSTIVE_PERIOD = 28
 
+# Every orbit of this period over these levels. Two row lines of one parity crossed each way take
+# five falling samples and two rising ones, and give at most six changes of entry, so only a
+# period of seven can pass 760 per mille with one set and no writes.
+ORBIT_PERIOD = 7
+ORBIT_LEVELS = (0, 1, 3, 5, 7)
+
+# Short orbits with a SWAP after every period, both sets at the same scales, or with a table write
+# to the position after every period. A SWAP makes each entry two keys and a write clears the
+# records, so four entries in turn then miss on every sample.
+SHORT_PERIODS = (2, 3, 4)
+SHORT_LEVELS = (0, 1, 2, 3, 7)
+
 
 def level_power(level):
     a, b = LEVELS[level]
@@ -86,27 +99,40 @@ def pair_lists(values, scale):
     return [(line + 1) >> 1 for line in lines], [line >> 1 for line in lines]
 
 
-def count_reads(keys):
-    """Reads of one position under read-on-change with three held words: four records, FIFO on a miss."""
+def count_reads(keys, word_set=None, clears=None):
+    """Reads of one position under read-on-change with three held words: four records, FIFO on a miss.
+
+    With word_set, only the reads of that set's macro (key >> 12) are counted. A table write before
+    sample n, where clears[n] is true, clears the records.
+    """
     records = [None] * RECORDS
     reads = 0
     for n, key in enumerate(keys):
+        if clears and clears[n]:
+            records = [None] * RECORDS
         if key in records:
             continue
         records = [key] + records[:-1]
-        if n >= RECORD_PREROLL:
+        if n >= RECORD_PREROLL and (word_set is None or key >> 12 == word_set):
             reads += 1
     return reads
 
 
-def position_reads(therm_values, trap_values, therm_scale, trap_scale):
+def set_bits(sets, count):
+    """Set of each sample as a key bit; no sets means set A throughout."""
+    return [word_set << 12 for word_set in sets] if sets else [0] * count
+
+
+def position_reads(therm_values, trap_values, therm_scale, trap_scale, sets=None, word_set=None, written=None, clears=None):
+    """Reads of each position; clears apply to the written position only."""
     rows = pair_lists(therm_values, therm_scale)
     cols = pair_lists(trap_values, trap_scale)
+    bits = set_bits(sets, len(therm_values))
     reads = []
     for row_parity in range(2):
         for col_parity in range(2):
-            keys = [row * 16 + col for row, col in zip(rows[row_parity], cols[col_parity])]
-            reads.append(count_reads(keys))
+            keys = [bit | (row << 6) | col for bit, row, col in zip(bits, rows[row_parity], cols[col_parity])]
+            reads.append(count_reads(keys, word_set, clears if len(reads) == written else None))
     return reads
 
 
@@ -191,7 +217,7 @@ def pair_forms(values):
     return forms
 
 
-def exhaustive_scales(therm_values, trap_values):
+def exhaustive_scales(therm_values, trap_values, sets=None, clears=None):
     """For each position, the scales with its most reads over every legal THERM_SCALE and TRAP_SCALE.
 
     Reads depend only on which samples share an entry, so each axis is reduced to its distinct
@@ -199,17 +225,19 @@ def exhaustive_scales(therm_values, trap_values):
     """
     row_forms = pair_forms(therm_values)
     col_forms = pair_forms(trap_values)
+    bits = set_bits(sets, len(therm_values))
     results = []
     for row_parity in range(2):
         for col_parity in range(2):
             most = (-1, 0, 0)
             for rows, therm_scale in row_forms[row_parity].items():
                 for cols, trap_scale in col_forms[col_parity].items():
-                    reads = count_reads([row * 64 + col for row, col in zip(rows, cols)])
+                    reads = count_reads([bit | (row << 6) | col for bit, row, col in zip(bits, rows, cols)], clears=clears)
                     if reads > most[0]:
                         most = (reads, therm_scale, trap_scale)
             _, therm_scale, trap_scale = most
-            results.append((position_reads(therm_values, trap_values, therm_scale, trap_scale), therm_scale, trap_scale))
+            reads = position_reads(therm_values, trap_values, therm_scale, trap_scale, sets, written=len(results), clears=clears)
+            results.append((reads, therm_scale, trap_scale))
     return results
 
 
@@ -243,17 +271,67 @@ def window_length(period):
     return -(-WINDOW_SAMPLES // period) * period
 
 
+def swap_sets(period, count):
+    """Set of each traced sample with a SWAP before every period."""
+    first = WARMUP_SAMPLES - RECORD_PREROLL
+    return [((first + n) // period) % 2 for n in range(count)]
+
+
+def write_clears(period, count):
+    """Samples that follow a table write, with one write before every period."""
+    first = WARMUP_SAMPLES - RECORD_PREROLL
+    return [(first + n) % period == 0 for n in range(count)]
+
+
 def evaluate_pattern(job):
     # the states do not depend on the scales, so each pattern is filtered once
     family, pattern, top = job
     powers = [level_power(level) for level in pattern]
     window = window_length(len(pattern))
     therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, window)
-    if len(pattern) <= EXHAUSTIVE_PERIOD:
+    if family == "swap":
+        # both sets at the same scales; each SWAP costs a cycle that reads nothing
+        sets = swap_sets(len(pattern), len(therm_values))
+        chosen = exhaustive_scales(therm_values, trap_values, sets)
+        cycles = window + window // len(pattern)
+    elif family == "write":
+        # each write clocks the shadow macro of the position that it clears
+        clears = write_clears(len(pattern), len(therm_values))
+        chosen = exhaustive_scales(therm_values, trap_values, clears=clears)
+        cycles = window + window // len(pattern)
+        for position, (reads, _, _) in enumerate(chosen):
+            reads[position] += window // len(pattern)
+    elif len(pattern) <= EXHAUSTIVE_PERIOD:
         chosen = exhaustive_scales(therm_values, trap_values)
+        cycles = window
     else:
         chosen = best_scales(therm_values, trap_values, top)
-    return [(family, pattern, permille(reads, window), therm_scale, trap_scale) for reads, therm_scale, trap_scale in chosen]
+        cycles = window
+    return [(family, pattern, permille(reads, cycles), therm_scale, trap_scale) for reads, therm_scale, trap_scale in chosen]
+
+
+def write_permille(period):
+    """Share of cycles taken by the table writes of the write family."""
+    window = window_length(period)
+    return permille([window // period], window + window // period)[0]
+
+
+def macro_permille(result):
+    """Clocked cycles of each macro of the worst position: sets A and B for a swap result, the
+    active and the written shadow macro for a write result."""
+    family, pattern, rates, therm_scale, trap_scale = result
+    position = rates.index(max(rates))
+    powers = [level_power(level) for level in pattern]
+    window = window_length(len(pattern))
+    therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, window)
+    cycles = window + window // len(pattern)
+    if family == "write":
+        clears = write_clears(len(pattern), len(therm_values))
+        reads = position_reads(therm_values, trap_values, therm_scale, trap_scale, written=position, clears=clears)
+        return [permille(reads, cycles)[position], write_permille(len(pattern))]
+    sets = swap_sets(len(pattern), len(therm_values))
+    return [permille(position_reads(therm_values, trap_values, therm_scale, trap_scale, sets, word_set), cycles)[position]
+            for word_set in range(2)]
 
 
 def noise_powers(kind, seed, count):
@@ -314,7 +392,24 @@ def patterns(seed):
         levels = (7, generator.choice((0, 1, 2)), generator.choice((3, 4, 5, 6)))
         found.append(("thermal", tuple(generator.choice(levels) for _ in range(period))))
     found.extend(four_record_patterns(generator))
+    found.extend(("orbit", pattern) for pattern in every_orbit(ORBIT_PERIOD, ORBIT_LEVELS))
     return found
+
+
+def every_orbit(period, levels):
+    """Every pattern of exactly this period over the levels, once per rotation."""
+    found = []
+    for pattern in itertools.product(levels, repeat=period):
+        rotations = [pattern[n:] + pattern[:n] for n in range(period)]
+        if pattern == min(rotations) and len(set(rotations)) == period:
+            found.append(pattern)
+    return found
+
+
+def short_patterns():
+    """Every short orbit, with a SWAP and with a table write after every period."""
+    orbits = [pattern for period in SHORT_PERIODS for pattern in every_orbit(period, SHORT_LEVELS)]
+    return [(family, pattern) for family in ("swap", "write") for pattern in orbits]
 
 
 def four_record_patterns(generator):
@@ -358,7 +453,7 @@ def permille(reads, samples):
     return [(2000 * read + samples) // (2 * samples) for read in reads]
 
 
-PATTERN_FAMILIES = ("periodic", "burst", "thermal")
+PATTERN_FAMILIES = ("periodic", "burst", "thermal", "orbit")
 
 
 def compact(pattern):
@@ -376,6 +471,10 @@ def describe(result):
     kind, pattern, rates, therm_scale, trap_scale = result
     if kind in PATTERN_FAMILIES:
         text = f"{kind} pattern " + compact(pattern)
+    elif kind == "swap":
+        text = "pattern " + compact(pattern) + ", SWAP after every period"
+    elif kind == "write":
+        text = "pattern " + compact(pattern) + ", table write to the position after every period"
     else:
         text = f"{kind} seed {pattern}"
     rates = " ".join(f"{rate:4d}" for rate in rates)
@@ -390,13 +489,43 @@ def verdict(rate):
     return f"within {PLANNED_PERMILLE}"
 
 
+def report_short(short):
+    # a position's rate counts both macros; the power limits hold for each macro. The write family
+    # is ranked by its active macro, the position's rate less the write cycles.
+    for family, title, macros, rank in (
+            ("swap", "a SWAP after every period, both sets at the same scales", "sets A and B",
+             lambda result: (max(result[2]), sum(result[2]))),
+            ("write", "a table write to the position after every period", "active and shadow",
+             lambda result: (max(result[2]) - write_permille(len(result[1])), max(result[2])))):
+        worst_short = max((result for result in short if result[0] == family), key=rank)
+        rates = macro_permille(worst_short)
+        print(f"with {title}:")
+        print(f"  {describe(worst_short)}  ({verdict(max(worst_short[2]))} for the position)")
+        print(f"  macros of that position, {macros}: {rates[0]} {rates[1]} per mille "
+              f"({verdict(max(rates))} for one macro)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--jobs", type=int, default=3, help="worker processes")
     parser.add_argument("--seed", type=int, default=7, help="seed of the random patterns")
+    parser.add_argument("--short", action="store_true",
+                        help="only the short orbits with a SWAP or a table write after every period")
     arguments = parser.parse_args()
 
     start = time.monotonic()
+    short_jobs = [(family, pattern, TOP_SCALES) for family, pattern in short_patterns()]
+    if arguments.short:
+        with multiprocessing.Pool(arguments.jobs) as pool:
+            short = []
+            for batch in pool.imap_unordered(evaluate_pattern, short_jobs, chunksize=4):
+                short.extend(batch)
+        print(f"shifts: fast {FAST_SHIFT} slow {SLOW_SHIFT} attack {ATTACK_SHIFT} release {RELEASE_SHIFT}; "
+              f"{len(short_jobs)} short orbits with a SWAP or a table write after every period; "
+              f"{time.monotonic() - start:.0f} s on {arguments.jobs} processes")
+        report_short(short)
+        return 0
+
     jobs = [(family, pattern, TOP_SCALES) for family, pattern in patterns(arguments.seed)]
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = []
@@ -418,6 +547,9 @@ def main():
         noise_jobs = [(kind, seed) for kind in ("uniform", "gauss") for seed in range(3)]
         for batch in pool.imap_unordered(evaluate_noise, noise_jobs):
             results.extend(batch)
+        short = []
+        for batch in pool.imap_unordered(evaluate_pattern, short_jobs, chunksize=4):
+            short.extend(batch)
 
         # the pattern with the highest rate of any position, the highest peak level and the shortest
         # period, over every scale pair: the workload case's pattern
@@ -429,7 +561,8 @@ def main():
 
     print(f"shifts: fast {FAST_SHIFT} slow {SLOW_SHIFT} attack {ATTACK_SHIFT} release {RELEASE_SHIFT}; "
           f"{WARMUP_SAMPLES} samples settle, whole periods of at least {WINDOW_SAMPLES} counted; "
-          f"{len(jobs)} patterns, every scale up to period {EXHAUSTIVE_PERIOD}, the worst {REFINED_PATTERNS} longer ones refined; "
+          f"{len(jobs)} patterns, every scale up to period {EXHAUSTIVE_PERIOD}, the worst {REFINED_PATTERNS} longer ones refined, "
+          f"{len(short_jobs)} short ones with a SWAP or a table write after every period; "
           f"{elapsed:.0f} s on {arguments.jobs} processes")
     print("levels: " + ", ".join(f"L{n} = {level_power(n) / FULL_SCALE_POWER:.3f}" for n in range(len(LEVELS))) + " of 2^31")
     print("read rate per mille of positions 00 01 10 11")
@@ -458,6 +591,8 @@ def main():
     worst = max(max(result[2]) for result in results)
     print(f"worst rate {worst} per mille: {verdict(worst)} "
           f"(power limit {BUDGET_LIMIT_PERMILLE}, planned {PLANNED_PERMILLE})")
+
+    report_short(short)
     return 0
 
 

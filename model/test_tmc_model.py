@@ -536,5 +536,76 @@ class ReadOnChange(unittest.TestCase):
         self.assertEqual(model.read_rate_permille(), [1, 1, 2, 1000])
 
 
+class CutByReset(unittest.TestCase):
+    # registers, set bit and filter states; the table, rd_out and the counters outlive a reset
+    KEPT = ("table", "rd_out", "cycles", "clocked", "fill")
+
+    def registers(self, model):
+        return {name: value for name, value in vars(model).items() if name not in self.KEPT}
+
+    def test_commit_stages(self):
+        expected = {SWAP: 0, CTRL: 4, FAST_SHIFT: 4, SLOW_SHIFT: 4, ATTACK_SHIFT: 4, RELEASE_SHIFT: 4,
+                    C5_RE: 4, C3_RE: 5, THERM_SCALE: 6, TRAP_SCALE: 6, C1_RE: 7, B1_RE: 8,
+                    TBL_PTR: 8, TBL_I: 8, TBL_Q: 8, 0x03: None, 0xFF: None}
+        model = TmcModel()
+        for address, stage in expected.items():
+            self.assertEqual(model.commit_stage(packet(address, 1)), stage, hex(address))
+        third = TmcModel(horner_stages=1)
+        self.assertEqual(third.commit_stage(packet(C3_RE, 1)), 6)
+        self.assertIsNone(third.commit_stage(packet(C5_RE, 1)))
+        self.assertEqual(third.commit_stage(packet(C1_RE, 1)), 7)
+
+    def test_reserved_field_never_commits(self):
+        model = TmcModel()
+        write_word(model, 0, 0, 0x11112222)
+        model.packet(packet(TBL_PTR, 0))
+        data = (TBL_Q << 24) | (0x40 << 16) | 0x3333
+        self.assertIsNone(model.commit_stage(data))
+        model.cut(data, 16)
+        model.reset()
+        self.assertEqual(model.table[1][0][0], 0x11112222)
+
+    def test_table_write_at_s7_or_before_is_lost(self):
+        for stage in range(8):
+            model = TmcModel()
+            write_word(model, 2, 5, 0x11112222)
+            model.packet(packet(TBL_PTR, (2 << 8) | 5))
+            model.packet(packet(TBL_I, 0x3333))
+            clocked = list(model.clocked)
+            model.cut(packet(TBL_Q, 0x4444), stage)
+            model.reset()
+            self.assertEqual(model.table[1][2][5], 0x11112222, stage)
+            self.assertEqual(model.clocked, clocked)
+            self.assertEqual(model.tbl_ptr, 0)
+
+    def test_table_write_from_s8_on_is_done(self):
+        for stage in (8, 9, 16):
+            model = TmcModel()
+            write_word(model, 2, 5, 0x11112222)
+            model.packet(packet(TBL_PTR, (2 << 8) | 5))
+            model.packet(packet(TBL_I, 0x3333))
+            model.cut(packet(TBL_Q, 0x4444), stage)
+            model.reset()
+            self.assertEqual(model.table[1][2][5], 0x33334444, stage)
+            self.assertEqual(model.clocked[2], 2)
+            self.assertEqual((model.tbl_ptr, model.tbl_i), (0, 0))
+
+    def test_cut_register_write_leaves_reset_value_at_every_stage(self):
+        fresh = self.registers(TmcModel())
+        for address in (SWAP, CTRL, FAST_SHIFT, SLOW_SHIFT, ATTACK_SHIFT, RELEASE_SHIFT, C1_RE, C3_RE, C5_RE,
+                        B1_RE, THERM_SCALE, TRAP_SCALE, TBL_PTR, TBL_I):
+            for stage in range(17):
+                model = TmcModel()
+                model.cut(packet(address, 0x0123), stage)
+                model.reset()
+                self.assertEqual(self.registers(model), fresh, (hex(address), stage))
+
+    def test_cut_counts_its_cycle(self):
+        model = TmcModel()
+        model.cut(packet(C1_RE, 0x3000), 2)
+        model.cut(packet(C1_RE, 0x3000), 12)
+        self.assertEqual(model.cycles, 2)
+
+
 if __name__ == "__main__":
     unittest.main()

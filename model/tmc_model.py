@@ -32,6 +32,21 @@ ADDRESS_TBL_PTR = 0x20
 ADDRESS_TBL_I = 0x21
 ADDRESS_TBL_Q = 0x22
 
+# First stage at which a packet's write is done (Uist-TMC interface, Requests that meet). A register
+# is written at the end of the advancing cycle that the packet spends at the register's stage, and
+# SWAP flips the set as the packet enters S0.
+COMMIT_STAGES = {
+    ADDRESS_SWAP: 0,
+    ADDRESS_CTRL: 4,
+    ADDRESS_THERM_SCALE: 6,
+    ADDRESS_TRAP_SCALE: 6,
+    ADDRESS_TBL_PTR: 8,
+    ADDRESS_TBL_I: 8,
+    ADDRESS_TBL_Q: 8,
+}
+COMMIT_STAGES.update({address: 4 for address in SHIFT_RANGES})
+COEFFICIENT_COMMIT_STAGES = ({"c5": 4, "c3": 5, "c1": 7, "b1": 8}, {"c5": None, "c3": 6, "c1": 7, "b1": 8})
+
 
 class UnknownWordError(Exception):
     """A sample read a table word that no packet has written."""
@@ -183,6 +198,28 @@ class TmcModel:
         elif address == ADDRESS_TBL_Q:
             self._write_word(shadow, self.tbl_ptr >> 8, self.tbl_ptr & 0xFF, (self.tbl_i << 16) | value)
             self.tbl_ptr = (self.tbl_ptr + 1) & 0x3FF
+
+    def commit_stage(self, data):
+        """First stage at which the packet's write is done, or None for a packet that writes nothing."""
+        address = (data >> 24) & 0xFF
+        if (data >> 16) & 0xFF:
+            return None
+        if address in COEFFICIENT_ADDRESSES:
+            # with HORNER_STAGES = 1, C3 is held at S5 and C5 has no register
+            name, _ = COEFFICIENT_ADDRESSES[address]
+            return COEFFICIENT_COMMIT_STAGES[2 - self.horner_stages][name]
+        return COMMIT_STAGES.get(address)
+
+    def cut(self, data, stage):
+        """A packet that is at stage when the internal reset rises: done only from its commit stage on.
+
+        The reset that follows clears every register, so only a table write outlives it.
+        """
+        commit = self.commit_stage(data)
+        if commit is not None and stage >= commit:
+            self.packet(data)
+        else:
+            self.count_cycles()
 
     def _write_word(self, word_set, position, entry, word):
         # the macro shows the old word on rd_out after a write

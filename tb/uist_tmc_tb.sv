@@ -93,6 +93,8 @@ module uist_tmc_tb;
   int tx_on_settle = 0;
   int init_reset_left = RESET_CYCLES;
   bit reset_stall = 1'b0;
+  bit reset_stage_check = 1'b0;
+  int reset_stage = 0;
   bit source_done = 1'b0;
   bit mark_pending [$];
   bit sink_waiting = 1'b0;
@@ -104,7 +106,9 @@ module uist_tmc_tb;
   flight_t flight [$];
   bit skid_full = 1'b0;
   bit skid_sample = 1'b0;
+  bit skid_packet = 1'b0;
   int skid_beat = 0;
+  int packet_edge_index = -1;
   int s16_beat = 0;
   bit prev_adv = 1'b1;
   bit prev_rst = 1'b0;
@@ -331,6 +335,8 @@ module uist_tmc_tb;
             op_left = int'(word[7:0]);
             op_started = 1'b1;
             segment_switch_pending = 1'b1;
+            reset_stage_check = word[24];
+            reset_stage = int'(word[23:16]);
           end
           core_rst_n = 1'b0;
           reset_stall = word[8];
@@ -400,6 +406,20 @@ module uist_tmc_tb;
       return;
     end
     sample_pointer++;
+  endtask
+
+  // A reset op with a stage names where the latest packet must be as the internal reset rises.
+  task automatic check_reset_stage();
+    int stage;
+
+    if (skid_full && skid_packet) begin
+      fail($sformatf("reset op for S%0d, but the latest packet is still in the skid register", reset_stage));
+      return;
+    end
+    stage = adv_edges - packet_edge_index;
+    if (packet_edge_index < 0 || stage != reset_stage)
+      fail($sformatf("reset op for S%0d, but the latest packet is at S%0d as the internal reset rises",
+                     reset_stage, stage));
   endtask
 
   task automatic print_mark(input real edge_ns);
@@ -489,10 +509,13 @@ module uist_tmc_tb;
       sink_waiting = 1'b0;
     end
 
+    if (rst_now && segment_switch_pending && reset_stage_check) check_reset_stage();
+
     if (adv) begin
       adv_edges++;
       if (skid_full) begin
         if (skid_sample) flight.push_back('{beat: skid_beat, edge_index: adv_edges});
+        if (skid_packet) packet_edge_index = adv_edges;
         skid_full = 1'b0;
       end
     end
@@ -505,9 +528,11 @@ module uist_tmc_tb;
       print_mark($realtime + low_ns);
       if (adv) begin
         if (!in_tag) flight.push_back('{beat: beat_index, edge_index: adv_edges});
+        else packet_edge_index = adv_edges;
       end else begin
         skid_full = 1'b1;
         skid_sample = !in_tag;
+        skid_packet = in_tag;
         skid_beat = beat_index;
       end
       presenting = 1'b0;
