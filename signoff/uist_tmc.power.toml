@@ -1,4 +1,4 @@
-# Written by scripts/own/ir_feed_points.py from build/uist_tmc/final/uist_tmc.def; goes under [power] in signoff/uist_tmc.toml
+# Written by scripts/own/ir_feed_points.py from build/uist_tmc/eco/uist_tmc.def; goes under [power] in signoff/uist_tmc.toml
 # Assumed: the SoC's M8 straps every 20 um per rail, VDD at y = 0 + 20k um and VSS at y = 10 + 20k um above the die's lower edge
 [power]
 sources.VDD = [
