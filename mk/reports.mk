@@ -5,28 +5,24 @@ DESIGN ?= uist_tmc
 REPORTS_THREADS ?= 3
 REPORTS_BUILD_DIR ?= $(BUILD)/$(DESIGN)
 REPORTS_SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)
-STALL_REPORT := $(REPORTS_BUILD_DIR)/reports/stall_enable.txt
-STALL_LOG := $(REPORTS_BUILD_DIR)/reports/stall_enable.log
+REPORTS_DIR := $(REPORTS_BUILD_DIR)/reports
 
 .PHONY: stall-report port-hold-report
 
-# Clock gate enables at SS on the routed layout
-stall-report:
-	mkdir -p $(dir $(STALL_REPORT))
-	rm -f $(STALL_REPORT)
+# $(call routed_report,SCRIPT,NAME,TAG): an openroad report on the routed layout with signoff's parasitics
+define routed_report
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/$(2).txt
 	BUILD_DIR=$(REPORTS_BUILD_DIR) SIGNOFF_DIR=$(REPORTS_SIGNOFF_DIR) THREADS=$(REPORTS_THREADS) \
-	    openroad -no_splash -exit scripts/report_stall_enable.tcl > $(STALL_LOG) 2>&1 || { grep -v STA-1212 $(STALL_LOG) | tail -20; exit 1; }
-	test -s $(STALL_REPORT)
-	grep '^STALL' $(STALL_REPORT)
+	    openroad -no_splash -exit $(1) > $(REPORTS_DIR)/$(2).log 2>&1 || { grep -v STA-1212 $(REPORTS_DIR)/$(2).log | tail -20; exit 1; }
+	test -s $(REPORTS_DIR)/$(2).txt
+	grep '^$(3)' $(REPORTS_DIR)/$(2).txt
+endef
+
+# Clock gate enables at SS
+stall-report:
+	$(call routed_report,scripts/report_stall_enable.tcl,stall_enable,STALL)
 
 # Hold slack at the port registers at FF, left to the SoC's flat timing
-PORT_HOLD_REPORT := $(REPORTS_BUILD_DIR)/reports/port_hold.txt
-PORT_HOLD_LOG := $(REPORTS_BUILD_DIR)/reports/port_hold.log
-
 port-hold-report:
-	mkdir -p $(dir $(PORT_HOLD_REPORT))
-	rm -f $(PORT_HOLD_REPORT)
-	BUILD_DIR=$(REPORTS_BUILD_DIR) SIGNOFF_DIR=$(REPORTS_SIGNOFF_DIR) THREADS=$(REPORTS_THREADS) \
-	    openroad -no_splash -exit scripts/report_port_hold.tcl > $(PORT_HOLD_LOG) 2>&1 || { grep -v STA-1212 $(PORT_HOLD_LOG) | tail -20; exit 1; }
-	test -s $(PORT_HOLD_REPORT)
-	grep '^PORT_HOLD' $(PORT_HOLD_REPORT)
+	$(call routed_report,scripts/report_port_hold.tcl,port_hold,PORT_HOLD)

@@ -1,47 +1,11 @@
 # Hold slack at the port registers of uist_tmc at FF in mode func, on the routed layout with signoff's FF
 # parasitics: what the block leaves to the SoC's flat timing at each port. Runs in openroad.
 
-source flow/common.tcl
+source scripts/routed_design.tcl
 
-set def_file $build_dir/eco/$design.def
-set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/$design"}]
-set spef_file $signoff_dir/parasitics/FF.spef
 set report_dir $build_dir/reports
 set report_file $report_dir/port_hold.txt
-set lib_dir $platform_dir/lib/NLDM
-
-# Inputs
-set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
-foreach flavour {L R SL} {
-    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-lappend lef_files $platform_dir/lef/$sram_master.lef
-set liberty_files {}
-foreach flavour {L R SL} {
-    foreach group {AO_VT_FF_nldm_211120.lib.gz INVBUF_VT_FF_nldm_220122.lib.gz OA_VT_FF_nldm_211120.lib.gz
-                   SEQ_VT_FF_nldm_220123.lib SIMPLE_VT_FF_nldm_211120.lib.gz} {
-        lappend liberty_files $lib_dir/asap7sc7p5t_[string map [list VT ${flavour}VT] $group]
-    }
-}
-lappend liberty_files $lib_dir/$sram_master.lib
-foreach file [concat [list $def_file $sdc_file $spef_file] $lef_files $liberty_files] {
-    if {![file isfile $file]} {
-        pnr_fail "input $file not found"
-    }
-}
-
-# Routed design at FF
-foreach file $lef_files {
-    read_lef $file
-}
-foreach file $liberty_files {
-    read_liberty $file
-}
-read_def $def_file
-read_spef $spef_file
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+lassign [load_routed_design ff] def_file spef_file
 
 # Worst hold path of each port
 proc worst_hold {direction port} {

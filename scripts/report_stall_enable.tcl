@@ -1,50 +1,13 @@
 # Stall-enable report of uist_tmc: data arrival, required time and slack at SS of every clock gate enable on the
 # routed design, with each gate's distance from the out_ready port. Runs in openroad, as signoff's timing does.
 
-source flow/common.tcl
+source scripts/routed_design.tcl
 
-set def_file $build_dir/eco/$design.def
-set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/$design"}]
-set spef_file $signoff_dir/parasitics/SS.spef
 set report_dir $build_dir/reports
 set report_file $report_dir/stall_enable.txt
-set lib_dir $platform_dir/lib/NLDM
-
-# Inputs
-# All three Vt families at SS: repair may leave any of them in the final layout.
-set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
-foreach flavour {L R SL} {
-    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-lappend lef_files $platform_dir/lef/$sram_master.lef
-set liberty_files {}
-foreach flavour {L R SL} {
-    foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz OA_VT_SS_nldm_211120.lib.gz
-                   SEQ_VT_SS_nldm_220123.lib SIMPLE_VT_SS_nldm_211120.lib.gz} {
-        lappend liberty_files $lib_dir/asap7sc7p5t_[string map [list VT ${flavour}VT] $group]
-    }
-}
-lappend liberty_files $lib_dir/$sram_master.lib
-foreach file [concat [list $def_file $sdc_file $spef_file] $lef_files $liberty_files] {
-    if {![file isfile $file]} {
-        pnr_fail "input $file not found"
-    }
-}
-
-# Routed design
-foreach file $lef_files {
-    read_lef $file
-}
-foreach file $liberty_files {
-    read_liberty $file
-}
-read_def $def_file
+lassign [load_routed_design ss] def_file spef_file liberty_count
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-# Parasitics
-# signoff's SS extraction of this layout: the make target runs after the sign-off run on the same DEF.
-read_spef $spef_file
 set parasitics "spef $spef_file (signoff)"
 
 # Every net with a load has parasitics; the drivers left bare are outputs that drive nothing.
@@ -69,12 +32,6 @@ foreach {line driver} $bare_drivers {
         pnr_fail "net [$net getName] has a load and no parasitics"
     }
 }
-
-# Constraints
-# With the tree built the SDC sets the port budgets against the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 
 # Clock gates
 # A sample-path gate is enabled by pipe_en, so out_ready is in the fan-in of its ENA; the SRAM gates are named
@@ -131,7 +88,7 @@ if {$sram_gate_count != [llength [pnr_sram_instances]]} {
 # Report
 set lines [list [join [list "STALL inputs def $def_file" \
     "lef asap7 tech, L R SL cells, $sram_master" \
-    "liberty SS LVT RVT SLVT ([expr {[llength $liberty_files] - 1}] files), $sram_master.lib" \
+    "liberty SS LVT RVT SLVT ([expr {$liberty_count - 1}] files), $sram_master.lib" \
     "sdc $sdc_file (clock_tree_built 1, propagated clocks)" \
     "$parasitics;" \
     "distance_um is Manhattan from the out_ready pin to the ENA pin"]]]
