@@ -173,5 +173,9 @@ run that produced them.
        within the limit of each macro. No bound on the read rate is derived
        (Uist-TMC specification, Read rate).
      - the model's read-rate search, short orbits (``--short``)
-     - open: 800 per mille active and 200 shadow (model search); not run on
-       the bench or in the signoff power check
+     - open: 800 per mille active and 200 shadow with writes on 200 per
+       mille of cycles, beyond the 56 per mille that the shadow-set limit
+       allows (model search, ``--short``). With writes within 56 per mille
+       the worst found is 579 active and 53 shadow, within 50 per mille 574
+       and 43 (model search, ``--max-write-permille 56`` and ``50``). None of
+       these inputs is run on the bench or in the signoff power check.

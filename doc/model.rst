@@ -55,7 +55,7 @@ Running
    * - Command
      - Result
    * - ``make model-test``
-     - the 59 unit tests of ``model/test_tmc_model.py``
+     - the 71 unit tests of ``model/test_tmc_model.py``
    * - ``python3 model/gen_cases.py``
      - rewrites ``tests/cases``, one summary line per case
    * - ``make cases-check``
@@ -65,6 +65,9 @@ Running
      - the read-rate search, 935 s on two cores
    * - ``python3 model/search_read_rate.py --jobs 2 --short``
      - only its short orbits with a ``SWAP`` or a table write, 14 s
+   * - ``python3 model/search_read_rate.py --jobs 2 --max-write-permille N``
+     - only inputs with table writes to the counted position on at most N
+       per mille of cycles, 305 s for N = 56 and 330 s for N = 50
 
 ``mk/model.mk`` holds the two make targets. ``PYTHON`` selects the
 interpreter.
@@ -379,3 +382,109 @@ short orbits:
   records of the written position only. In the block ``TBL_PTR`` steps at
   each ``TBL_Q``, so the writes stay at one position for 256 of them, and
   one ``TBL_PTR`` packet every 1,280 cycles brings them back.
+
+Table writes within a cap
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table write clocks the shadow macro, so the shadow-set limit keeps the
+writes to one position at 56 per mille of cycles (Uist-TMC specification,
+Read rate). With ``--max-write-permille N`` the search looks for the input
+that reads the active macro most often while its writes to the counted
+position stay on at most N per mille of all cycles.
+
+* Patterns, 16,311 in all: ``L5``, ``L6`` or ``L7`` runs of 1 to 6 samples
+  against ``L0``, ``L1`` or ``L2`` runs of 1 to 16; every pattern that one
+  changed, added or removed sample makes of ``L7x3,L0x6`` or
+  ``L0,L2,L0,L3``; the 200 short orbits; every orbit of period 8 or 9 over
+  ``L0``, ``L3`` and ``L7``; and every pattern of the main search, the
+  orbits of period 7 included.
+* Schedules, each write and ``SWAP`` a cycle of its own:
+
+  * one write every G samples, G from the smallest gap that the cap allows
+    (17 for 56 per mille, 19 for 50) to one period above it, at every
+    phase of the pattern;
+  * two writes in turn at unequal gaps, over the same span of totals;
+  * one write and one excursion per gap, in which 1 to 4 samples run on set
+    B between two ``SWAP`` packets. Set B then takes those reads as well as
+    the write. Excursions are tried for periods up to 9 and for the 60
+    worst longer patterns of the write-only schedules.
+
+* Scales: a pattern of period 28 or less is counted at every scale pair, as
+  the distinct key sequences of one steady period. Longer patterns take the
+  six best scales of each axis, paired as in the first pass of the main
+  search, so their figures are lower bounds. Both sets use the same scales.
+* A read needs a new key, a write or a ``SWAP`` just before it, so the share
+  of samples that change key bounds what a sequence can give. Sequences whose
+  bound can't pass the worst figure that their process has found are
+  skipped. On 650 of the patterns the search with and without this skip
+  gave the same worst input of each kind.
+* The 12 worst inputs of each kind are recounted over whole schedule
+  periods of at least 512 samples from the traced states, as the main search
+  counts, and that count is reported.
+
+Results of ``python3 model/search_read_rate.py --jobs 2 --max-write-permille 56``
+(305 s) and of the same run with 50 (330 s), per mille of all cycles. Every
+row is position 00 of ``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and
+``TRAP_SCALE`` 1289. Sample 6 of the pattern is the third ``L0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cap
+     - Schedule
+     - Set A (active)
+     - Set B
+     - Writes
+   * - 56
+     - a write every 18 samples, before sample 6
+     - 579
+     - 53
+     - 53
+   * - 56
+     - writes 1 and 35 samples apart in turn, the first before sample 6
+     - 579
+     - 53
+     - 53
+   * - 56 and 50
+     - a write every 18 samples, before sample 6, and sample 1 after it on
+       set B
+     - 524
+     - 95
+     - 48
+   * - 50
+     - a write every 27 samples, before sample 6
+     - 571
+     - 36
+     - 36
+   * - 50
+     - writes 1 and 44 samples apart in turn, the first before sample 6
+     - 574
+     - 43
+     - 43
+
+* The worst active-macro figure within 56 per mille of writes is 579, and
+  within 50 per mille it is 574. Both are within the 760 per mille of the
+  active-set limit, and the shadow macro stays within 56 per mille. This is
+  a finding of the search, not a proof.
+* Without writes the pattern reads 5 of every 9 samples. A write empties the
+  records, so the sample after it reads even though its entry has not
+  changed. With a write every 18 samples that is 11 reads in 19 cycles.
+  ``L7x3,L1x6`` (position 10) and ``L5,L7x2,L0x6`` give the same figures at
+  their own scales.
+* Excursions give less than writes alone (524 against 579), because each
+  costs two ``SWAP`` cycles and a sample on set B. They help only orbits
+  that the records hold. ``L0,L2,L0,L3`` reads 222 per mille of its active
+  macro with a write every 17 samples, and 444 with a write every 15 samples
+  and the fifth sample after it on set B. In the worst excursion set B is
+  read while it is active, so its 95 per mille is held to the active-set
+  line, as the ``SWAP`` input above.
+* The search runs the schedules above only. Write schedules with three or
+  more different gaps, more than one excursion per gap, ``SWAP`` without
+  writes other than in the short orbits, and the noise signals are not
+  searched with writes. Which of several tied inputs the run lists can
+  depend on how the patterns are split between the two processes.
+* A unit test runs the worst input through ``TmcModel``: position 00 is
+  clocked on 632 per mille, the 579 reads and 53 writes together. Another
+  counts ``L0,L2,L0,L3`` with writes on at most 200 per mille of cycles and
+  gets 800 with a write every four samples, as the short orbits do. The
+  whole search was not run with a cap of 200.

@@ -533,14 +533,32 @@ search. The steps of the filters show why no short bound exists.
   (about 0.74 mW). Both figures come from the search's short orbits
   (Uist-TMC reference model, Read-rate search).
 
-The input with a table write every fifth cycle is legal and breaks both the
+Every table write clocks the shadow macro of its position, and only writes
+to a position clear its records. The 0.3 mW shadow-set limit therefore bounds
+the table writes to one bank position at 56 per mille of cycles (0.13 mW of
+leakage plus 0.056 x 3.03 mW). The input with a table write every fifth cycle
+writes on 200 per mille of cycles, far beyond that bound, and breaks both the
 2.5 mW active-set limit and the 0.3 mW shadow-set limit. It is a listed miss:
 800 per mille on the active macro, from the model's search, with the power
 worked out from the energy per cycle above rather than measured. The input
 with a ``SWAP`` every fifth cycle passes 760 per mille for the position but
-not for either macro, and stays within the power limits. Table writes within
-the shadow-set limit take at most 56 per mille of one macro's cycles, and the
-worst read rate that they allow on the active macro is not derived either.
+not for either macro, and stays within the power limits.
+
+Within the 56 per mille bound, the worst input that the search found is
+``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and ``TRAP_SCALE`` 1289 with a
+``TBL_Q`` to position 00 every 18 samples, placed before the third ``L0`` of
+every second period. Its active macro is clocked on 579 per mille of cycles
+(about 1.88 mW) and its shadow macro on 53 (about 0.29 mW), so both stay
+within their limits. With the writes held to the planned 50 per mille, the
+worst found is 574 per mille on the active macro and 43 on the shadow macro,
+from the same pattern with writes 1 and 44 samples apart in turn. These
+figures come from the runs
+``python3 model/search_read_rate.py --jobs 2 --max-write-permille 56`` and
+``--max-write-permille 50`` (Uist-TMC reference model, Read-rate search).
+They are search results, not a bound. Note that
+579 per mille is above the 556 of the power workload, which has no table
+writes, and the power check does not run this input, so its power is worked
+out from the energy per cycle and not measured.
 
 Scan
 ----

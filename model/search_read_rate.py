@@ -2,6 +2,7 @@
 
 import argparse
 import itertools
+import math
 import multiprocessing
 import random
 import sys
@@ -56,6 +57,28 @@ ORBIT_LEVELS = (0, 1, 3, 5, 7)
 # records, so four entries in turn then miss on every sample.
 SHORT_PERIODS = (2, 3, 4)
 SHORT_LEVELS = (0, 1, 2, 3, 7)
+
+# Table writes within a cap on their share of all cycles. Each TBL_Q clocks the shadow macro of its
+# position, so the shadow-set limit alone keeps writes to 56 per mille of cycles. Patterns up to
+# CAPPED_PERIOD are counted over one steady period at every scale, longer ones at the scale pairs of
+# the main search. Gaps run from the smallest that the cap allows to one period above it.
+SHADOW_LIMIT_PERMILLE = 56
+CAPPED_PERIOD = 28
+RELATIVE_HIGH_RUNS = range(1, 7)
+RELATIVE_LOW_RUNS = range(1, 17)
+
+# A SWAP excursion runs a few samples on set B between two writes, which evicts records of set A.
+# Excursions are tried up to EXCURSION_PERIOD and for the worst longer patterns of the write-only
+# schedules.
+EXCURSION_PERIOD = 9
+EXCURSION_SAMPLES = 4
+EXCURSION_PATTERNS = 60
+CONFIRMED_INPUTS = 12
+REPORTED_INPUTS = 3
+
+# Every orbit of these periods over three levels, in the capped search only
+CAPPED_ORBIT_PERIODS = (8, 9)
+CAPPED_ORBIT_LEVELS = (0, 3, 7)
 
 
 def level_power(level):
@@ -449,6 +472,330 @@ def four_record_patterns(generator):
     return found
 
 
+def capped_patterns(seed):
+    """Two-level relatives of L7x3,L0x6, every one-sample change of it and of L0,L2,L0,L3, the short
+    orbits, orbits of periods 8 and 9 over three levels, then every pattern of the main search."""
+    found = []
+    for high in (7, 6, 5):
+        for low in (0, 1, 2):
+            for high_run in RELATIVE_HIGH_RUNS:
+                for low_run in RELATIVE_LOW_RUNS:
+                    found.append(("periodic", (high,) * high_run + (low,) * low_run))
+    for base in ((7, 7, 7, 0, 0, 0, 0, 0, 0), (0, 2, 0, 3)):
+        for place in range(len(base) + 1):
+            if place < len(base):
+                found.append(("periodic", base[:place] + base[place + 1:]))
+            for level in range(len(LEVELS)):
+                found.append(("periodic", base[:place] + (level,) + base[place:]))
+                if place < len(base):
+                    found.append(("periodic", base[:place] + (level,) + base[place + 1:]))
+    found.extend(("orbit", pattern) for period in SHORT_PERIODS for pattern in every_orbit(period, SHORT_LEVELS))
+    found.extend(("orbit", pattern) for period in CAPPED_ORBIT_PERIODS
+                 for pattern in every_orbit(period, CAPPED_ORBIT_LEVELS))
+    # longer patterns last, at the scale pairs of the main search, once the floors stand
+    found.extend(sorted(patterns(seed), key=lambda item: len(item[1]) > CAPPED_PERIOD))
+    unique = {}
+    for family, pattern in found:
+        if len(pattern) > 1:
+            unique.setdefault(pattern, family)
+    return [(family, pattern) for pattern, family in unique.items()]
+
+
+def steady_period(therm_values, trap_values, period):
+    """Shortest multiple of the pattern period over which the end of the trace repeats; the pattern
+    period itself where the slow state still moves the states."""
+    for repeats in range(1, 9):
+        length = repeats * period
+        if 3 * length > len(therm_values):
+            break
+        if all(values[-length:] == values[-2 * length:-length] == values[-3 * length:-2 * length]
+               for values in (therm_values, trap_values)):
+            return length
+    return period
+
+
+def period_values(values, length):
+    """The last length values, item i taken at a sample whose number is i modulo length."""
+    first = WARMUP_SAMPLES - RECORD_PREROLL + len(values) - length
+    ordered = [0] * length
+    for n, value in enumerate(values[-length:]):
+        ordered[(first + n) % length] = value
+    return ordered
+
+
+def relabel(keys):
+    labels = {}
+    return tuple(labels.setdefault(key, len(labels)) for key in keys)
+
+
+def period_sequences(therm_values, trap_values, length):
+    """Distinct key sequences of one steady period, for each position at every scale pair, each
+    with the first position and scale pair that gives it."""
+    row_forms = pair_forms(period_values(therm_values, length))
+    col_forms = pair_forms(period_values(trap_values, length))
+    found = {}
+    for row_parity in range(2):
+        for col_parity in range(2):
+            for rows, therm_scale in row_forms[row_parity].items():
+                for cols, trap_scale in col_forms[col_parity].items():
+                    found.setdefault(relabel(zip(rows, cols)), (2 * row_parity + col_parity, therm_scale, trap_scale))
+    return found
+
+
+def chosen_sequences(therm_values, trap_values, length):
+    """Key sequences of one steady period at the scale pairs that the main search pairs for a long pattern."""
+    therm_period = period_values(therm_values, length)
+    trap_period = period_values(trap_values, length)
+    found = {}
+    for _, therm_scale, trap_scale in best_scales(therm_values, trap_values, TOP_SCALES):
+        rows = pair_lists(therm_period, therm_scale)
+        cols = pair_lists(trap_period, trap_scale)
+        for position in range(4):
+            found.setdefault(relabel(zip(rows[position >> 1], cols[position & 1])), (position, therm_scale, trap_scale))
+    return found
+
+
+def fresh_counts(keys, start, length):
+    """Reads after each of length samples of the periodic keys from item start, with empty records."""
+    records = [None] * RECORDS
+    counts = [0]
+    for n in range(length):
+        key = keys[(start + n) % len(keys)]
+        if key not in records:
+            records = [key] + records[:-1]
+            counts.append(counts[-1] + 1)
+        else:
+            counts.append(counts[-1])
+    return counts
+
+
+def excursion_reads(keys, start, length, first, count):
+    """Reads of the set A and set B macro over length samples from item start, with empty records
+    and samples first to first + count - 1 on set B."""
+    records = [None] * RECORDS
+    reads = [0, 0]
+    for n in range(length):
+        word_set = 1 if first <= n < first + count else 0
+        key = (word_set, keys[(start + n) % len(keys)])
+        if key not in records:
+            records = [key] + records[:-1]
+            reads[word_set] += 1
+    return reads
+
+
+def smallest_gap(cap, writes, packets):
+    """Fewest samples between writes (over writes of them) that keep the writes within cap per mille."""
+    return -(-1000 * writes // cap) - writes * (1 + packets)
+
+
+def capped_schedules(keys, cap, excursions, floor):
+    """Worst schedule of each kind for one key sequence: (kind, score, reads of A, clocked of B,
+    cycles, phase, segments). A segment is a write, then gap samples, with an optional excursion.
+
+    A read needs a new key, a write or a SWAP just before it, so the share of samples that change
+    key bounds each kind. Gaps whose bound can't pass floor[kind] are skipped.
+    """
+    size = len(keys)
+    changes = sum(keys[n] != keys[n - 1] for n in range(size))
+    regular = smallest_gap(cap, 1, 0)
+    paired = smallest_gap(cap, 2, 0)
+    extended = smallest_gap(cap, 1, 2)
+    found = {}
+
+    def bound(kind, resets, gap, packets):
+        return (1000000 * (resets * size + gap * changes)) // (size * (gap + packets)) > floor.get(kind, -1)
+
+    # The bounds fall as the gap grows, so the smallest gaps decide whether the counts are needed.
+    # An excursion is bounded with three resets (write, SWAP back and one spare) to keep that true.
+    if not (bound("writes", 1, regular, 1) or bound("two gaps", 2, paired, 2)
+            or (excursions and bound("excursion", 3, extended, 3))):
+        return []
+    longest = max(regular, paired) + size
+    counts = [fresh_counts(keys, start, longest) for start in range(size)]
+
+    def consider(kind, phase, segments, reads, clocked, cycles):
+        score = (1000000 * reads) // cycles
+        if kind not in found or score > found[kind][1]:
+            found[kind] = (kind, score, reads, clocked, cycles, phase, segments)
+
+    # one write every gap samples
+    for gap in range(regular, regular + size):
+        if not bound("writes", 1, gap, 1):
+            continue
+        turns = size // math.gcd(size, gap)
+        for phase in range(math.gcd(size, gap)):
+            reads = sum(counts[(phase + turn * gap) % size][gap] for turn in range(turns))
+            consider("writes", phase, ((gap, None),), reads, turns, turns * (gap + 1))
+
+    # two writes with unequal gaps in turn
+    for total in range(paired, paired + size):
+        if not bound("two gaps", 2, total, 2):
+            continue
+        turns = size // math.gcd(size, total)
+        for short in range(1, (total + 1) // 2):
+            for phase in range(math.gcd(size, total)):
+                reads = 0
+                for turn in range(turns):
+                    start = (phase + turn * total) % size
+                    reads += counts[start][short] + counts[(start + short) % size][total - short]
+                consider("two gaps", phase, ((short, None), (total - short, None)), reads, 2 * turns, turns * (total + 2))
+
+    # one write and one excursion on set B per gap, two SWAP packets each
+    for gap in range(extended, extended + size):
+        if not excursions or not bound("excursion", 3, gap, 3):
+            continue
+        turns = size // math.gcd(size, gap)
+        cache = {}
+        for count in range(1, EXCURSION_SAMPLES + 1):
+            for first in range(gap - count + 1):
+                for phase in range(math.gcd(size, gap)):
+                    reads = [0, 0]
+                    for turn in range(turns):
+                        start = (phase + turn * gap) % size
+                        if (start, first, count) not in cache:
+                            cache[(start, first, count)] = excursion_reads(keys, start, gap, first, count)
+                        part = cache[(start, first, count)]
+                        reads[0] += part[0]
+                        reads[1] += part[1]
+                    consider("excursion", phase, ((gap, (first, count)),), reads[0], reads[1] + turns,
+                             turns * (gap + 3))
+    return list(found.values())
+
+
+# Per process: results of each key sequence, and the worst score of each kind so far
+SEQUENCE_RESULTS = {}
+FLOORS = {}
+
+
+def evaluate_capped(job):
+    """The worst schedule of each kind for one pattern, over every position and scale pair."""
+    family, pattern, cap, excursions = job
+    powers = [level_power(level) for level in pattern]
+    window = window_length(len(pattern))
+    therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, window)
+    length = steady_period(therm_values, trap_values, len(pattern))
+    excursions = excursions or length <= EXCURSION_PERIOD
+    floor = FLOORS.setdefault(cap, {})
+    if len(pattern) <= CAPPED_PERIOD:
+        sequences = period_sequences(therm_values, trap_values, length)
+    else:
+        sequences = chosen_sequences(therm_values, trap_values, length)
+    worst = {}
+    for keys, (position, therm_scale, trap_scale) in sequences.items():
+        # A sequence skipped below the floor of its process can't be the worst; its memo entry may be
+        # partial, which is safe for the same reason.
+        memo = (keys, cap, excursions)
+        if memo not in SEQUENCE_RESULTS:
+            SEQUENCE_RESULTS[memo] = capped_schedules(keys, cap, excursions, floor)
+        for kind, score, reads, clocked, cycles, phase, segments in SEQUENCE_RESULTS[memo]:
+            if kind not in worst or score > worst[kind][0]:
+                worst[kind] = (score, family, pattern, position, therm_scale, trap_scale, length, phase, segments)
+            floor[kind] = max(floor.get(kind, -1), score)
+    return [(kind,) + result for kind, result in worst.items()]
+
+
+def schedule_packets(phase, segments, count):
+    """Packets before each traced sample (W for a table write to the position, S for a SWAP) and the
+    set that is active before the first of them."""
+    total = sum(gap for gap, _ in segments)
+    cycle = [""] * total
+    base = 0
+    for gap, excursion in segments:
+        cycle[base] += "W"
+        if excursion:
+            first, samples = excursion
+            cycle[base + first] += "S"
+            # an excursion that ends at the next write swaps back ahead of it, so the write still goes to set B
+            end = (base + first + samples) % total
+            cycle[end] = "S" + cycle[end]
+        base += gap
+    # set A is active at every write, so a SWAP ahead of the first write ends an excursion on set B
+    start = cycle[0][:cycle[0].index("W")].count("S")
+    offset = (WARMUP_SAMPLES - RECORD_PREROLL - phase) % total
+    return [cycle[(offset + n) % total] for n in range(count)], (start + "".join(cycle[:offset]).count("S")) % 2
+
+
+def macro_clocks(entries, packets, counted_from=0, active=0):
+    """Clocked cycles of the set A and set B macro of one position, and the cycles counted.
+
+    packets[n] holds the packets before sample n: S for a SWAP, W for a table write to the position,
+    which clocks the shadow macro and clears the records. Samples before counted_from and their
+    packets only fill the records.
+    """
+    records = [None] * RECORDS
+    clocked = [0, 0]
+    cycles = 0
+    for n, entry in enumerate(entries):
+        counted = n >= counted_from
+        for packet in packets[n]:
+            if packet == "S":
+                active ^= 1
+            elif packet == "W":
+                records = [None] * RECORDS
+                clocked[active ^ 1] += counted
+            else:
+                raise ValueError(f"unknown packet {packet!r}")
+            cycles += counted
+        cycles += counted
+        key = (active, entry)
+        if key not in records:
+            records = [key] + records[:-1]
+            clocked[active] += counted
+    return clocked, cycles
+
+
+def confirm_capped(result):
+    """Macro rates of a capped result over the whole window from the traced states: the position's
+    set A macro, its set B macro and the write share, all per mille of cycles."""
+    kind, _, family, pattern, position, therm_scale, trap_scale, period, phase, segments = result
+    total = sum(gap for gap, _ in segments)
+    cycle = period * total // math.gcd(period, total)
+    window = -(-WINDOW_SAMPLES // cycle) * cycle
+    powers = [level_power(level) for level in pattern]
+    therm_values, trap_values = state_trace(powers, WARMUP_SAMPLES, window)
+    rows = pair_lists(therm_values, therm_scale)[position >> 1]
+    cols = pair_lists(trap_values, trap_scale)[position & 1]
+    packets, active = schedule_packets(phase, segments, len(rows))
+    clocked, cycles = macro_clocks([(row << 6) | col for row, col in zip(rows, cols)], packets, RECORD_PREROLL, active)
+    writes = sum(text.count("W") for text in packets[RECORD_PREROLL:])
+    return permille(clocked + [writes], cycles)
+
+
+def describe_schedule(result):
+    kind, _, family, pattern, position, therm_scale, trap_scale, period, phase, segments = result
+    if kind == "writes":
+        plan = f"a table write every {segments[0][0]} samples"
+    elif kind == "two gaps":
+        plan = f"table writes {segments[0][0]} and {segments[1][0]} samples apart in turn"
+    else:
+        gap, (first, count) = segments[0]
+        samples = f"sample {first + 1}" if count == 1 else f"samples {first + 1} to {first + count}"
+        plan = f"a table write every {gap} samples, {samples} after it on set B between two SWAPs"
+    return (f"position {position:02b}  THERM_SCALE {therm_scale:5d} TRAP_SCALE {trap_scale:5d}  "
+            f"{family} pattern {compact(pattern)}, {plan}, first write before sample {phase % len(pattern) + 1}")
+
+
+def shadow_verdict(rate):
+    relation = "above" if rate > SHADOW_LIMIT_PERMILLE else "within"
+    return f"{relation} {SHADOW_LIMIT_PERMILLE}"
+
+
+def report_capped(results, cap):
+    for kind, title in (("writes", "table writes evenly spaced"),
+                        ("two gaps", "table writes at two gaps in turn"),
+                        ("excursion", "table writes and a SWAP excursion on set B")):
+        members = sorted((result for result in results if result[0] == kind), key=lambda result: result[1], reverse=True)
+        if not members:
+            raise RuntimeError(f"no {kind} results")
+        confirmed = sorted(((confirm_capped(result), result) for result in members[:CONFIRMED_INPUTS]),
+                           key=lambda item: (item[0][0], -item[0][2]), reverse=True)
+        print(f"with {title}, writes within {cap} per mille, the worst {REPORTED_INPUTS} of {CONFIRMED_INPUTS} recounted:")
+        for rates, result in confirmed[:REPORTED_INPUTS]:
+            print(f"  {describe_schedule(result)}")
+            print(f"    set A (active) {rates[0]}, set B {rates[1]}, writes {rates[2]} per mille "
+                  f"({verdict(rates[0])} for the active macro; set B {shadow_verdict(rates[1])})")
+
+
 def permille(reads, samples):
     return [(2000 * read + samples) // (2 * samples) for read in reads]
 
@@ -511,9 +858,40 @@ def main():
     parser.add_argument("--seed", type=int, default=7, help="seed of the random patterns")
     parser.add_argument("--short", action="store_true",
                         help="only the short orbits with a SWAP or a table write after every period")
+    parser.add_argument("--max-write-permille", type=int, metavar="N",
+                        help="only patterns with table writes to the position, at most N per mille of cycles")
     arguments = parser.parse_args()
+    if arguments.max_write_permille is not None and not 0 < arguments.max_write_permille <= 1000:
+        parser.error("--max-write-permille takes 1 to 1000")
 
     start = time.monotonic()
+    if arguments.max_write_permille is not None:
+        cap = arguments.max_write_permille
+        capped_jobs = [(family, pattern, cap, False) for family, pattern in capped_patterns(arguments.seed)]
+        with multiprocessing.Pool(arguments.jobs) as pool:
+            results = []
+            for batch in pool.imap(evaluate_capped, capped_jobs, chunksize=16):
+                results.extend(batch)
+
+            # excursions again for the worst longer patterns of the write-only schedules
+            ranked = sorted((result for result in results if result[0] in ("writes", "two gaps")),
+                            key=lambda result: result[1], reverse=True)
+            refined = []
+            for result in ranked:
+                if result[7] > EXCURSION_PERIOD and (result[2], result[3]) not in refined:
+                    refined.append((result[2], result[3]))
+                if len(refined) == EXCURSION_PATTERNS:
+                    break
+            for batch in pool.imap(evaluate_capped, [(family, pattern, cap, True) for family, pattern in refined]):
+                results.extend(batch)
+        print(f"shifts: fast {FAST_SHIFT} slow {SLOW_SHIFT} attack {ATTACK_SHIFT} release {RELEASE_SHIFT}; "
+              f"{len(capped_jobs)} patterns, every scale up to period {CAPPED_PERIOD}, with table writes to the "
+              f"position at most {cap} per mille of cycles; excursions up to period {EXCURSION_PERIOD} and for "
+              f"the worst {len(refined)} longer patterns; {time.monotonic() - start:.0f} s on {arguments.jobs} processes")
+        print("worst set A (active) macro read rate, per mille of all cycles, packets included:")
+        report_capped(results, cap)
+        return 0
+
     short_jobs = [(family, pattern, TOP_SCALES) for family, pattern in short_patterns()]
     if arguments.short:
         with multiprocessing.Pool(arguments.jobs) as pool:

@@ -3,6 +3,8 @@
 import random
 import unittest
 
+from search_read_rate import (capped_schedules, confirm_capped, evaluate_capped, level_sample, macro_clocks,
+                              schedule_packets, smallest_gap)
 from tmc_model import TmcModel, UnknownWordError, pack_word, position_entries, grid_location, index_of
 
 SWAP = 0x01
@@ -605,6 +607,85 @@ class CutByReset(unittest.TestCase):
         model.cut(packet(C1_RE, 0x3000), 2)
         model.cut(packet(C1_RE, 0x3000), 12)
         self.assertEqual(model.cycles, 2)
+
+
+class CappedWriteSearch(unittest.TestCase):
+    # macro clocks of one position with packets between samples, and the capped search around them
+
+    def test_four_entries_read_only_while_filling(self):
+        self.assertEqual(macro_clocks([1, 2, 3, 4] * 5, [""] * 20), ([4, 0], 20))
+
+    def test_write_clears_records_and_clocks_shadow_macro(self):
+        packets = ["W", "", "", ""] * 5
+        self.assertEqual(macro_clocks([1, 2, 3, 4] * 5, packets), ([20, 5], 25))
+
+    def test_write_while_set_b_is_active_clocks_set_a(self):
+        self.assertEqual(macro_clocks([1, 1, 1], ["", "S", "W"]), ([2, 2], 5))
+
+    def test_one_sample_on_set_b_evicts_the_oldest_record(self):
+        # set A hits three times, then misses the four entries in turn once
+        entries = [1, 2, 3, 4, 1, 2, 3, 4, 1, 2, 3, 4, 1]
+        packets = [""] * 4 + ["S", "S"] + [""] * 7
+        self.assertEqual(macro_clocks(entries, packets), ([8, 1], 15))
+
+    def test_samples_before_the_count_only_fill_records(self):
+        packets = ["W", "", "", ""] * 3
+        self.assertEqual(macro_clocks([1, 2, 3, 4] * 3, packets, counted_from=4), ([8, 2], 10))
+
+    def test_unknown_packet_is_refused(self):
+        with self.assertRaises(ValueError):
+            macro_clocks([1, 2], ["", "X"])
+
+    def test_excursion_ending_at_a_write_swaps_back_first(self):
+        # a write every five samples, the last two on set B; the trace starts at sample 1936
+        packets, active = schedule_packets(1936 % 5, ((5, (3, 2)),), 10)
+        self.assertEqual((packets, active), (["SW", "", "", "S", ""] * 2, 1))
+        packets, active = schedule_packets(1937 % 5, ((5, (3, 2)),), 6)
+        self.assertEqual((packets, active), (["", "SW", "", "", "S", ""], 1))
+        self.assertEqual(macro_clocks([1, 2, 3, 4, 5, 6], packets, active=active), ([3, 4], 9))
+
+    def test_write_every_fourth_sample_gives_the_listed_800(self):
+        # L0,L2,L0,L3 with a write every four samples, 200 per mille of writes
+        results = {result[0]: result for result in evaluate_capped(("orbit", (0, 2, 0, 3), 200, False))}
+        self.assertEqual(results["writes"][1], 800000)
+        self.assertEqual(results["writes"][-1], ((4, None),))
+        self.assertEqual(confirm_capped(results["writes"]), [800, 200, 200])
+
+    def test_worst_capped_input_agrees_with_the_model(self):
+        # L7x3,L0x6 with a TBL_Q to position 00 before the third L0 of every second period
+        pattern = (7, 7, 7, 0, 0, 0, 0, 0, 0)
+        result = ("writes", 0, "periodic", pattern, 0, 40219, 1289, 9, 5, ((18, None),))
+        self.assertEqual(confirm_capped(result), [579, 53, 53])
+        model = TmcModel(fill=lambda word_set, position, entry: 0x40000000)
+        for address, value in ((FAST_SHIFT, 6), (SLOW_SHIFT, 26), (ATTACK_SHIFT, 1), (RELEASE_SHIFT, 8),
+                               (THERM_SCALE, 40219), (TRAP_SCALE, 1289), (SWAP, 0), (CTRL, 1), (TBL_PTR, 0)):
+            model.packet(packet(address, value))
+        for n in range(2000 + 18 * 60):
+            if n == 2000:
+                model.clear_counters()
+            if n % 18 == 5:
+                model.packet(packet(TBL_Q, 0))
+            model.sample(level_sample(pattern[n % 9], n))
+        self.assertEqual(model.read_rate_permille(), [632, 0, 0, 0])
+
+    def test_gaps_keep_writes_within_the_cap(self):
+        keys = (0, 1, 2, 3, 4, 5, 6)
+        for cap in (50, 56):
+            for kind, _, _, _, _, _, segments in capped_schedules(keys, cap, True, {}):
+                cycles = sum(gap + (3 if excursion else 1) for gap, excursion in segments)
+                self.assertLessEqual(1000 * len(segments), cap * cycles, kind)
+
+    def test_smallest_gaps(self):
+        # one write in 18 cycles is 55.6 per mille, one in 17 is 58.8
+        self.assertEqual([smallest_gap(56, 1, 0), smallest_gap(56, 2, 0), smallest_gap(56, 1, 2)], [17, 34, 15])
+        self.assertEqual([smallest_gap(50, 1, 0), smallest_gap(50, 2, 0), smallest_gap(50, 1, 2)], [19, 38, 17])
+
+    def test_skipped_sequence_is_below_the_floor(self):
+        # two changes in eight samples can't give 600 per mille with any gap
+        keys = (0, 0, 0, 0, 1, 1, 1, 1)
+        floor = {"writes": 600000, "two gaps": 600000, "excursion": 600000}
+        self.assertEqual(capped_schedules(keys, 56, True, floor), [])
+        self.assertEqual(len(capped_schedules(keys, 56, True, {})), 3)
 
 
 if __name__ == "__main__":
