@@ -15,7 +15,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: test signoff signoff-run power-sources lock help
 
 # What CI runs on every landing
-TEST_STEPS ?= lock model-test cases-check function synth place early plan-check equiv
+TEST_STEPS ?= lock model-test cases-check function synth place early plan-check plan-self-test equiv
 
 test:
 	$(PYTHON) scripts/test_suite.py $(TEST_STEPS)

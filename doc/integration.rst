@@ -1,15 +1,21 @@
 Uist-TMC integration notes
 ==========================
 
-These notes are for the SoC team that places ``uist_tmc`` eight times. The
-port list, register map and timing budgets are in the Uist-TMC specification;
-what the neighbours see at the ports is in the Uist-TMC interface.
+These notes are for the SoC team that places ``uist_tmc`` eight times, once
+per transmit chain. The port list, register map and timing budgets are in the
+Uist-TMC specification, and what the neighbours see at the ports is in the
+Uist-TMC interface. Figures come from the closure run of commit
+``97902db`` (``make signoff``, SIGNOFF PASS) unless a line names
+another run.
 
 Views
 -----
 
-``make signoff`` builds every view from the repository. They land in
-``build/uist_tmc/``.
+``make signoff`` builds every view from the repository, from the last stage's
+database (the ECO stage), which is also the layout that sign-off judges. The
+files land in ``build/uist_tmc/``. The LEF and the three Liberty models of the
+release are also committed under ``views/``, and the sign-off run's
+``rebuilt`` check holds them equal to a fresh build.
 
 .. list-table::
    :header-rows: 1
@@ -18,56 +24,198 @@ Views
      - File
      - Notes
    * - GDS
-     - ``final/uist_tmc.gds``
-     - cells kept as instances; the SRAMs are black boxes, since the
-       platform ships no layout for ``fakeram7_256x32``
+     - ``eco/uist_tmc.gds``
+     - merged by KLayout from the last DEF and the kit's cell GDS, cells
+       kept as instances; the SRAMs are empty cells, since the platform
+       ships no layout of ``fakeram7_256x32``
    * - Abstract
-     - ``views/uist_tmc.lef``
-     - supply pins on M7; M8 and M9 free
+     - ``views/uist_tmc.lef`` (and ``views/`` in the repository)
+     - pins on the die edge (M4 west and east, M5 north and south), supply
+       pins on M7, obstructions over the whole die on M1 to M7
    * - Timing models
      - ``views/uist_tmc_ss.lib``, ``_ff.lib``, ``_tt.lib``
-     - each corner written in a session of its own, from an SDC without
-       ``set_driving_cell``, so no port driver is counted twice
+     - each corner written in a session of its own, from the func SDC
+       without ``set_driving_cell``, so the SoC's own drivers count once
    * - Scan netlist
      - ``views/uist_tmc.v``
-     - 24 chains, ``scan_in[i]`` to ``scan_out[i]``
-   * - Parasitics, constraints
-     - ``views/uist_tmc_*.spef``, ``views/uist_tmc.sdc``
-     - the SDC names an inner clock pin as its reference pin, so it serves
-       flat timing with the netlist only
+     - 24 chains ``scan_in[i]`` to ``scan_out[i]``, without fillers and taps
+   * - Parasitics
+     - ``views/uist_tmc_ss.spef``, ``_ff.spef``, ``_tt.spef``
+     - the kit has one set of RC rules, so the three files are one
+       extraction
+   * - Constraints
+     - ``views/uist_tmc_func.sdc``, ``views/uist_tmc_shift.sdc``
+     - one per mode, as signed off; port delays refer to an inner clock pin
+       at the registers' mean arrival, so they serve flat timing with the
+       netlist and SPEF
 
 Placement in the SoC
 --------------------
 
-* Die 152.064 x 95.040 um. The west edge faces the CFR, the east edge the
-  upconverter; their bit orders are MSB first from north to south.
-* ``tx_on``, ``core_rst_n`` and ``scan_en`` enter on the west part of the
-  north edge, the scan ports on its east part, ``core_clk`` at the middle of
-  the south edge.
-* The block's M7 straps are its supply pins. The SoC's M8 straps are assumed
-  every 20 um for each rail; the block's own static drop at those feed points
-  is 0.64% on the signoff workload, so 2.36% of the 3% budget is left to the
-  SoC grid above it.
-* Clock latency to the registers is 179.6 ps at SS and 109.0 ps at FF (mean
-  arrival). Port budgets count from that mean arrival.
+The die is 151.200 x 94.500 um (14,288 um2). The west edge faces the CFR and
+the east edge the upconverter. ``tx_on``, ``core_rst_n`` and ``scan_en`` enter
+on the west part of the north edge, the 48 scan ports on its east part, and
+``core_clk`` at the middle of the south edge.
 
-Clock, reset and scan
----------------------
+.. list-table::
+   :header-rows: 1
 
-* ``core_clk`` is the only clock. ``core_rst_n`` is synchronous and must be
-  low for at least 3 cycles. ``in_ready`` can rise 3 cycles after the first
-  cycle in which ``core_rst_n`` is high again.
-* The sample path freezes on ``out_ready`` through clock gates; ``out_ready``
-  must meet its 356 ps input budget.
-* In shift mode (``scan_en = 1``, 100 MHz) every chain inverts at each flop,
-  because the scan flops have only a QN output. The SRAMs are neither clocked
-  nor written while ``scan_en`` is 1. After a shift, functional use starts
-  with a reset.
+   * - Orientation
+     - West and east
+     - Other effects
+   * - R0
+     - kept
+     - none
+   * - MX (mirror about the x axis)
+     - kept
+     - the north pins move to the south edge and ``core_clk`` to the north;
+       the west and east buses run LSB first from north to south
+   * - MY, R180
+     - swapped
+     - the sample input faces east: not usable against the CFR on the west
+
+The block's standard cells stay 2.16 um inside the die and its LEF
+obstructs M1 to M7 over the whole die, so the SoC routes over a copy only on
+M8 and M9. A copy needs no halo for its own sake. Its west, east and north
+edges carry pins (35 on the west and 34 on the east at a 1.08 um pitch on M4, 51 on
+the north on M5), so no other block may abut those edges. The south edge
+carries only ``core_clk``. The width of the channels between copies is the
+SoC's routing to decide.
+
+Power grid and IR drop
+----------------------
+
+The block's M7 straps are its supply pins: 14 VDD and 14 VSS straps, 0.544 um
+wide, in pairs every 10.8 um. The SoC's grid is expected on M8 and M9 above
+them. The sign-off IR run assumes M8 straps every 20 um for each rail (VDD at
+y = 20k um, VSS at y = 10 + 20k um from the die's lower edge) and feeds the
+block at the 56 VDD and 70 VSS points where they cross the M7 pins
+(``signoff/uist_tmc.power.toml``). On that grid the block's own static drop
+is 0.64% at the typical corner on the workload, so the SoC's grid
+above may drop 2.36% of the 3% per rail. A coarser SoC grid moves
+the block's own share too, and then the IR run must be repeated with the real
+feed points.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One block
+     - Eight blocks
+   * - Total (typical corner, workload window)
+     - 21.52 mW
+     - 172.2 mW
+   * - SRAMs
+     - 2.73 mW
+     - 21.8 mW
+
+The workload is the bench's ``workload`` run: full-scale noise-like samples
+at the shortest filter shifts, which the specification takes as the worst
+legal input for the SRAM read rate, counted over its steady window after
+the table load. The SRAM power per macro comes from ``make own-srampower``:
+the worst active-set macro draws 1.79 (``u_lut.u_ram_b01``) mW (limit 2.5 mW) and the worst
+shadow-set macro 0.16 (``u_lut.u_ram_a01``) mW (limit 0.3 mW). The SRAM view is typical
+only, so these are estimates.
+
+Clock
+-----
+
+``core_clk`` is the only clock. The mean clock arrival at the registers is
+192.5 ps at SS and 113.1 ps at FF (sign-off's figure, from the clock port
+with the hand-off sheet's driver). The port budgets count from that mean
+arrival, and the timing models carry the tree, so the top balances its own
+tree against the models' clock latency. All eight copies are the same
+layout with the same latency, so the top only has to deliver the same
+arrival to each ``core_clk`` port. The timing models read the clock-tree
+path from ``core_clk`` to the registers as 140.6 to 177.5 ps at SS and 89.3
+to 111.2 ps at FF, at an ideal clock edge (``scripts/check_views.py`` prints
+these from the Liberty files).
+
+The block's repair keeps a hold margin of 6 ps for the SoC's flat timing,
+which reads hold inside a block a few ps worse than the block alone. The
+hold slack left at the port registers at FF, with a 0 ps minimum delay on
+every port and 8 ps of hold uncertainty, is below (``make
+port-hold-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst hold slack at FF (ps)
+   * - ``in_data[*]``
+     - 22.7
+   * - ``in_valid``, ``in_tag``
+     - 37.8, 51.6
+   * - ``out_ready``
+     - 61.5
+   * - ``tx_on``
+     - 27.9
+   * - ``core_rst_n``
+     - 26.2
+   * - ``scan_in[*]``
+     - 24.6
+   * - ``out_data[*]``
+     - 44.8
+   * - ``out_valid``
+     - 84.3
+   * - ``in_ready``
+     - 50.8
+   * - ``scan_out[*]``
+     - 43.3
+
+Reset
+-----
+
+* ``core_rst_n`` is synchronous and must be low for at least 3 cycles of
+  ``core_clk``. With ``core_rst_n`` low in cycles ``j`` to ``e``, the
+  internal reset is 1 in cycles ``j + 2`` to ``e + 2``, and ``in_ready`` is 0
+  from ``j + 2`` and can rise from ``e + 4``.
+* A reset clears every sample in flight (none of them leaves), every filter
+  state, the n-1 tap and every configuration register, and makes set A
+  active. The tables keep their contents. A table write cut by the reset is
+  done if the packet had already spent an advancing cycle at S7, and
+  dropped otherwise (the interface's "Requests that meet" gives the cases).
+* No beat is accepted while the logic behind the port is in reset.
+
+Scan
+----
+
+* 24 chains of 173 or 174 flops, shifted at 100 MHz with ``scan_en`` at 1.
+  Use the shift-mode SDC (``uist_tmc_shift.sdc``) for the top's shift
+  timing. The timing models are func-mode models, in which ``scan_en`` is
+  held at 0 and has no arc.
+* Every flop is an ``SDFH`` with only a QN output, so each stage inverts: a
+  chain of n flops gives ``scan_out`` equal to ``scan_in`` inverted n times.
+  ``make own-flush`` shifts random bits through every chain of the final
+  netlist and checks length and inversion.
+* The SRAMs are neither clocked nor written while ``scan_en`` is 1
+  (``make own-shift-quiet``). Functional use after a shift starts with a
+  reset.
 
 Latency and the observation path
 --------------------------------
 
 A sample reaches ``out_data`` 16 advancing cycles after it entered the input
-port register, in every configuration. An observation path that compares the
-output with the input aligns on that figure. Each configuration packet costs
-one cycle of throughput and gives no output.
+port register, in every configuration. The bench measures it in every run
+(``latency_cycles``, spread 0 over all runs). An observation path that
+compares the output with the input aligns on those 16 cycles. Each
+configuration packet costs one cycle of throughput and gives no output.
+
+What sign-off judged and what it did not
+----------------------------------------
+
+* The SRAMs are black boxes in DRC and LVS, judged at their LEF pins, because
+  the platform ships no layout of them.
+* DRC ran on 36 of the die's 160 windows of 10 um, drawn by the command.
+* The SRAM timing view is typical only. Sign-off derates it by 10% at every
+  corner, and paths through the SRAMs are estimates.
+* The SRAM power limits rest on the bench's workload, which a search over
+  noise and periodic patterns found to be the worst legal input; no bound on
+  the read rate is proved (the specification's Memories section).
+* Flat timing with eight copies at the SoC was not run here. The block's own
+  hold margin of 6 ps stands for it.
+* The rtl check proves most compare points and rests the rest (inside the
+  gain multipliers) on 20,000 random cycles, as its note says.

@@ -599,11 +599,12 @@ Clocking
   the register tree rather than on a separate macro tree.
 * ``pipe_en`` starts at ``out_ready`` on the east edge, which arrives 356 ps
   into the 889 ps period, and reaches the gates at the west end, about
-  195 um away along x and y, through buffers. The SRAM gate enables also
-  depend on ``adv``. On the routed layout of commit ``763d23b`` the farthest
-  gate (``u_power.u_cgate_s2``) sees the enable at 727 ps with 165 ps of
-  slack at SS (``make stall-report``), so these enables are not the tightest
-  endpoints; the block's worst setup slack is 70.6 ps elsewhere.
+  193 um away along x and y, through buffers. The SRAM gate enables also
+  depend on ``adv``. On the routed layout of commit ``97902db`` the farthest
+  gate (``u_power.u_cgate_s1``) sees the enable at 733 ps with 205 ps of
+  slack at SS, and the worst gate enable (``u_lane.u_gate_s8``) has 156 ps
+  (``make stall-report``), so these enables are not the tightest endpoints.
+  The block's worst setup slack is 68.9 ps elsewhere.
 * The ``tx_on``, ``in_ready`` and skid registers and the reset pipeline run
   on the free clock.
 
@@ -612,7 +613,7 @@ Floorplan
 
 * The die is a 1.6:1 rectangle with west and east as the short edges, sized
   for 53% starting utilisation of the netlist of the RTL freeze (commit
-  ``763d23b``) and fixed since. The floorplan script holds the numbers below
+  ``763d23b``) and fixed at commit ``e7996b0``. The floorplan script holds the numbers below
   as constants and prints the utilisation they give.
 * Data flows west to east: ingress, power, filters and index in the west
   third, the SRAMs in the middle, interpolation, gain and egress in the east.

@@ -58,4 +58,7 @@ The columns read as follows.
    "outline-53", "sign-off of a scratch configuration, all checks but record passed", "+69.0 sign-off, +12.0 route stage", "0", "+10.4 (FF) sign-off", "0", "0 sign-off, 0 router", "5,410, 62.5%", "e7996b0", "2026-12-25", "`outline at 53% <outline_53.rst>`__"
    "outline-53-grid", "sign-off of timing, layout and logic", "+68.9 sign-off, +4.9 route stage", "0", "+12.4 (FF) sign-off", "0", "0 router", "5,343, 62.0%", "3e04e91", "2026-12-25", "`outline at 53% <outline_53.rst>`__"
 
+   "closure", "sign-off, SIGNOFF PASS, recorded", "+68.9 sign-off, +4.9 route stage", "0", "+12.4 (FF) sign-off", "0", "0 sign-off, 0 router", "5,343, 62.0%", "97902db", "2026-12-25", "`closure <closure.rst>`__"
+   "closure-clean", "sign-off in a clean clone, SIGNOFF PASS, record compared; release run SIGNOFF PASS", "+68.9 sign-off", "0", "+12.4 (FF) sign-off", "0", "0 sign-off", "5,343, 62.0%", "97902db, clean clone", "2026-12-25", "`closure <closure.rst>`__"
+
 .. Closure runs go on at the end of the table, one line and one record each.

@@ -1,0 +1,147 @@
+Uist-TMC release 1.0
+====================
+
+Release 1.0 of ``uist_tmc`` is the commit titled "Release 1.0". Its layout
+is the one recorded at commit ``97902db`` (``runs/signoff.csv``,
+``runs/signoff_excerpt.txt``): the commits since changed no input of the
+layout. The release rests on two runs in a clean clone of ``97902db`` with an
+empty HOME, which rebuilt the same DEF and GDS byte for byte:
+
+* ``make signoff``: SIGNOFF PASS, 29 checks passed and none pending, with the
+  ``record`` check comparing 24 figures against ``runs/signoff.csv`` (all
+  equal); the own checks, the views check, the plan check and the
+  stall-enable and port-hold reports passed. ``lock`` had no
+  ``../shared/lock`` beside that clone to compare with.
+* ``signoff run signoff/uist_tmc.toml --release``: SIGNOFF PASS, 30 checks
+  passed, ``lock`` included, nothing open.
+
+The same two runs on a clean clone of the release commit itself are recorded
+in ``runs/closure.rst``.
+
+Views
+-----
+
+``make signoff`` writes every view from the ECO stage's database, which is
+the layout that sign-off judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where make puts it
+   * - GDS (merged by KLayout)
+     - ``build/uist_tmc/eco/uist_tmc.gds``
+   * - LEF abstract
+     - ``build/uist_tmc/views/uist_tmc.lef``, committed as ``views/uist_tmc.lef``
+   * - Liberty at SS, TT and FF
+     - ``build/uist_tmc/views/uist_tmc_{ss,tt,ff}.lib``, committed under ``views/``
+   * - Scan netlist
+     - ``build/uist_tmc/views/uist_tmc.v``
+   * - SPEF at SS, TT and FF
+     - ``build/uist_tmc/views/uist_tmc_{ss,tt,ff}.spef``
+   * - SDC of each mode
+     - ``build/uist_tmc/views/uist_tmc_func.sdc``, ``uist_tmc_shift.sdc``
+
+The committed LEF and Liberty are held equal to the rebuilt ones by the
+sign-off run's ``rebuilt`` check. The measured latency is 16 cycles. The
+Uist-TMC integration notes tell the SoC team how to place and time the eight
+copies.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - Setup at SS, func (5% OCV, 27 ps uncertainty)
+     - at least 0
+     - +68.9 ps
+   * - Hold at SS, TT and FF (8 ps uncertainty)
+     - at least 0
+     - +32.1, +19.5 and +12.4 ps
+   * - Scan shift at 100 MHz
+     - at least 0
+     - +5.58 ns setup, +12.4 ps hold
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 39.1 ps
+   * - Port budgets, port-register skew
+     - the specification's
+     - pass, 8.7 ps
+   * - Latency
+     - at most 20 cycles, fixed
+     - 16 in every bench run
+   * - Throughput
+     - one sample a cycle
+     - 1000 per mille
+   * - Outline
+     - 1.6:1, 53% starting utilisation
+     - 151.200 x 94.500 um, 53.09%
+   * - Signal layers
+     - M1 to M7
+     - pass
+   * - SLVT share
+     - at most 25% of cells
+     - 0.00%
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.64%
+   * - SRAM power, active set and shadow set
+     - 2.5 mW and 0.3 mW each
+     - 1.79 and 0.16 mW worst on the workload (see the limitations)
+   * - Scan chains
+     - 24, at most 400 flops
+     - 24 of 173 to 174 flops
+
+Measured asks
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ask
+     - Run
+     - Result
+   * - A randomly stalled run gives output bit-identical to an unstalled run,
+       at the stated latency
+     - bench ``stalls`` with seeds 1 and 2 (random stalls, input gaps and a
+       sink that waits for ``out_valid``), against the model's expected data,
+       which the unstalled ``workload`` run also matches
+     - pass, 16 cycles in every run
+   * - A set swap under traffic changes the gain on the stated beat, and no
+       sample mixes the two sets
+     - bench ``swap``
+     - pass
+
+Both benches ran in sign-off's ``bench`` check on the RTL and in its
+``gatesim`` check on the synthesized and final netlists.
+
+What was not checked
+--------------------
+
+* The SRAMs are black boxes in DRC and LVS, since the platform ships no
+  layout of them. DRC ran on 36 of the die's 160 windows.
+* The SRAM timing and power views are typical only, so paths through the
+  SRAMs and the SRAM power are estimates.
+* Flat timing of eight copies at the SoC was not run.
+* signoff's ``rtl`` check rests 1,233 of 12,896 compare points on random
+  cycles.
+* ``HORNER_STAGES = 1`` is checked by unit simulation only.
+
+Known limitations
+-----------------
+
+* SRAM power with frequent table writes (review SR-4). A table write to one
+  bank position after every fourth sample clocks the active macro on 800 per
+  mille of cycles (about 2.55 mW) and the shadow macro on 200 per mille
+  (about 0.74 mW), above both limits. The figure comes from the model's
+  search; no bound on the read rate is derived. With table writes within the
+  56 per mille of cycles that the shadow-set limit allows, the search's worst
+  active macro is 579 per mille (about 1.88 mW). It is listed in
+  ``signoff/pending`` under a project key, which the sign-off command does
+  not read.
+* One mutant survives (the set bit at S1 inverted), which only renames the
+  sets A and B.

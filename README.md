@@ -15,88 +15,127 @@ the data flows from the west edge (input) to the east edge (output).
 
 ## Status
 
-- **Signed off:** `signoff run signoff/uist_tmc.toml` gives **SIGNOFF PASS**
-  (28 checks passed, none pending) on the layout built from commit `763d23b`.
-  Excerpt: [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt); figures:
-  [runs/signoff.csv](runs/signoff.csv).
-- The project's own checks (`make own`) pass on the same layout.
-- **RTL freeze:** declared at commit `763d23b`. The outline is fixed there:
-  die 152.064 x 95.040 um (1.600:1), 14,452 um2.
-- Figures below come from that run unless a row names another.
+- **Release 1.0** is the commit titled "Release 1.0"
+  ([doc/release.rst](doc/release.rst)). Closed: every target of the hand-off
+  sheet, measured as below. Open: one project item, SRAM power with frequent
+  table writes (review SR-4, below).
+- **Signed off:** `make signoff` on the layout of commit `97902db` gives
+  **SIGNOFF PASS** (29 checks passed, no sign-off item pending), and the project's own
+  checks pass on the same layout. A clean clone with an empty HOME gave the
+  same verdict, with the `record` check compared against
+  [runs/signoff.csv](runs/signoff.csv), and `signoff run --release` passed
+  there with nothing open. Excerpt with the worst paths of each mode and
+  corner: [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt); the runs so
+  far: [runs/runs.rst](runs/runs.rst).
+- **Outline:** frozen at 151.200 x 94.500 um (1.600:1, 14,288 um2), 53.09%
+  starting utilisation of the netlist of the RTL freeze (commit `763d23b`).
+- Figures below come from the sign-off run of commit `97902db` unless a row
+  names another run.
 
 ## Targets and results
 
 | Target (hand-off sheet) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 | +70.6 ps | signoff slack |
-| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0 | +33.6 / +19.4 / +12.1 ps | signoff slack |
-| Scan shift at 100 MHz (setup / hold at FF) | >= 0 | +5.58 ns / +12.1 ps | signoff slack |
-| Clock skew / insertion at SS / clock-pin slew at TT | report / report / 60 ps | 24.0 ps / 179.6 ps / 37.8 ps | signoff clocks |
-| Port budgets and port-register skew | as the limits | pass, 15.5 ps | signoff sdc, clocks |
-| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | `make own-chains`, `own-flush` |
-| Pin edges and orders | the specification's | pass | `make pins-check` |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 | +68.9 ps | signoff slack |
+| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0 | +32.1 / +19.5 / +12.4 ps | signoff slack |
+| Scan shift at 100 MHz (setup at SS / hold at FF) | >= 0 | +5.58 ns / +12.4 ps | signoff slack |
+| Clock skew / mean latency at SS / clock-pin slew at TT | report / report / 60 ps | 18.8 ps / 192.5 ps / 39.1 ps | signoff clocks |
+| Port budgets and port-register skew | as the limits | pass, 8.7 ps | signoff sdc, clocks |
+| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | `make own-chains`, `own-flush`, `plan-check` |
+| Pin edges and orders | the specification's | pass | `make plan-check` |
 | Latency, fixed | at most 20 cycles | 16 in every run, spread 0 | bench `latency_cycles` |
 | Throughput | 1 sample a cycle | 1000 per mille | bench workload |
-| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 52.5% (62.3% routed) | floorplan log, signoff placement |
-| Signal layers | M1 to M7, M8/M9 free | pass | signoff routing |
+| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 53.09% (62.0% routed), die 14,288 um2 | floorplan log, signoff placement, goals |
+| Signal layers | M1 to M7, M8/M9 free | pass | signoff routing, `make plan-check` |
 | SLVT share | at most 25% of cells | 0.00% | `make own-slvt` |
 | Static IR drop, per rail | at most 3% | 0.64% (4.5 mV) | signoff ir |
-| Active-set SRAM power, each | at most 2.5 mW | 1.80 mW worst (`u_lut.u_ram_b01`) | `make own-srampower` |
+| Active-set SRAM power, each | at most 2.5 mW | 1.79 mW worst (`u_lut.u_ram_b01`) on the workload; see SR-4 below | `make own-srampower` |
 | Shadow-set SRAM power, each | at most 0.3 mW | 0.16 mW worst (`u_lut.u_ram_a01`) | `make own-srampower` |
 | Macro power, total | at most 11.2 mW | 2.73 mW | signoff goals |
 | Stalled run equals unstalled run | bit-identical | pass (both equal the model) | bench `stalls` seeds 1, 2 |
 | Swap under traffic | new gain on the stated beat, no mixing | pass | bench `swap` |
-| Size | about 50,000 placed cells (estimate) | 39,077 placed, 29,473 synthesized, `HORNER_STAGES = 2` | signoff placement, size |
+| Size | about 50,000 placed cells (estimate) | 37,725 placed, 29,473 synthesized, `HORNER_STAGES = 2` | signoff placement, size |
 | Coverage / mutants | 90% / the bars | 100% lines and branches / 30 of 30, 19 of 20 | signoff coverage, mutants |
 
 ## Open items and notes
 
+- SRAM power with frequent table writes (review SR-4): a legal input with a
+  table write to one bank position after every fourth sample clocks that
+  position's active macro on 800 per mille of cycles (about 2.55 mW, above
+  the 2.5 mW limit) in the model's read-rate search. The same input clocks
+  the shadow macro on 200 per mille (about 0.74 mW), so it also breaks the
+  0.3 mW shadow limit by its write rate alone. This is a listed miss from the
+  model's search; it is not run on the bench or in the sign-off power check.
+  No bound on the read rate is derived (Uist-TMC specification, Read rate).
+  With table writes held within the 56 per mille of cycles that the shadow
+  limit allows, the search's worst is 579 per mille on the active macro
+  (about 1.88 mW), below the 760 per mille line; that input reads more often
+  than the power workload (559 per mille on the bench) and is not run on the
+  bench either. The item stands in `signoff/pending` under a project key.
+- The SRAM power limits are met on the bench's workload, which the search
+  over noise and periodic patterns found to be the worst legal input without
+  frequent writes (559 per mille on the busiest position). That is a search,
+  not a proof.
 - Size: `HORNER_STAGES` is at its largest accepted value (2, fifth order) and
-  the block places 39,077 cells, below the 50,000 estimate. The planned size is
-  corrected to the measured one; the locked `cells` limit is unchanged.
-- Starting utilisation is 52.5%, not 53%: with the die exactly 1.6:1 the row
-  count moves in steps of 8 rows (2.16 um), and 52.5% is the nearest step.
-- SRAM read rate: the worst legal input that the model's search found reads
-  one bank position on 556 per mille of cycles (1.81 mW). That is a search
-  over noise and periodic patterns, not a proof (Uist-TMC reference model,
-  Read-rate search).
+  the block places 37,725 cells, below the 50,000 estimate. The design is
+  neither padded nor cut; the locked `cells` limit is unchanged.
 - The platform ships no layout of `fakeram7_256x32`, so DRC and LVS take the
-  macros as black boxes at their LEF pins.
+  macros as black boxes at their LEF pins. DRC ran on 36 of the die's 160
+  windows. The SRAM timing view is typical only (10% derate).
 - One mutant survives (`rtl/uist_tmc.sv:178`, the set bit at S1 inverted). It
   inverts the set at every later stage alike, so it only renames sets A and B;
   no port sequence can show it. It lies within the mutant bars.
-- `make test` proves the synthesized netlist equal to the RTL with eqcheck;
-  the placed and routed netlists are compared by signoff's `equiv` and `rtl`
-  checks in `make signoff`, not in CI. The proof took 28 minutes on 8
-  threads.
 - signoff's `rtl` check rests 1,233 of 12,896 compare points (inside
   `u_gain`'s multipliers) on 20,000 random cycles rather than a proof.
+- `make test` proves the placed, scan-stitched netlist equal to the RTL in
+  mode func with two chained proofs of the equivalence checker (RTL to the
+  synthesized netlist, that to the placed one), in about 20 s on 4 threads.
+  The claim rests on transitivity, and `scan_out` is left to the chain and
+  flush checks ([tools/README.rst](tools/README.rst), Equivalence). The
+  routed netlist is compared by signoff's `equiv` and `rtl` checks in
+  `make signoff`.
 - `HORNER_STAGES = 1` is checked by unit simulation only; the bench cases are
   generated for the built value 2.
 - Flat timing across a hierarchy does not apply: the block has one level.
+  Flat timing of eight copies at the SoC was not run; the block keeps a 6 ps
+  hold margin for it, and the integration notes give the hold slack left at
+  every port register at FF.
 
 ## Using the repository
 
 - Test command (what CI runs): `make test`. It runs the lock check, the
-  model's unit tests, the case-file check, signoff's `lock,design,bench,coverage,mutants`,
-  synthesis, floorplan and placement, signoff `--early` on the placed DEF, the
-  pin and scan-chain checks, and eqcheck of the synthesized netlist, and ends
-  with a line `N passed, N failed`.
-- Everything to GDS and the whole sign-off: `make signoff`. Stages, each with
-  a checkpoint under `build/uist_tmc/`: `synth`, `floorplan`, `place`, `cts`,
-  `route`, `finish`, `eco`, then `views` (LEF, Liberty and SPEF at SS, TT and
-  FF, netlist, SDC), `signoff-run` and `own`. A stage reruns when the content
-  of its inputs changes.
-- Hand-off views: `build/uist_tmc/final/uist_tmc.gds`, `build/uist_tmc/views/`
-  (`uist_tmc.lef`, `uist_tmc_ss.lib`, `uist_tmc_ff.lib`, `uist_tmc_tt.lib`,
-  `uist_tmc.v` scan netlist, `*.spef`, `uist_tmc.sdc`). Latency: 16 cycles.
+  model's unit tests, the case-file check, signoff's
+  `lock,design,bench,coverage,mutants`, synthesis, floorplan and placement,
+  signoff `--early` on the placed DEF, the plan check of the floorplan and
+  placed design with its self-test on damaged copies, and the equivalence
+  proof of the placed netlist against the RTL, and ends with a line
+  `N passed, N failed`. Each step prints its time. On commit `e79559c`, a
+  clean clone with an empty HOME ran `.ci/run` in 195 s: `function` 59 s,
+  `synth` 23 s, `place` 13 s, `early` 71 s, `plan-check` 3 s and `equiv`
+  16 s (the plan self-test, added since, took 29 s in the working build).
+- Everything to GDS, the views and the whole sign-off: `make signoff`.
+  Stages, each with a checkpoint under `build/uist_tmc/`: `synth`,
+  `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, then `gds`, `views`,
+  `signoff-run`, `own`, `views-check`, `plan-check` and the stall-enable and
+  port-hold reports. A stage reruns when the content of its inputs changes.
+  `make signoff-run SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a
+  change that moves the figures; `SIGNOFF_ARGS=--release` runs the release
+  bars.
+- Hand-off views, all from the ECO stage's database that sign-off judges:
+  `build/uist_tmc/eco/uist_tmc.gds` (merged by KLayout), and in
+  `build/uist_tmc/views/` the LEF, Liberty at SS, TT and FF, the scan
+  netlist, SPEF at each corner and the SDC of each mode. The LEF and Liberty
+  of the release are committed in `views/`. Latency: 16 cycles. See
+  [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command),
-`gatesyn` (synthesis), `laypnr` (place and route), `poppy` (simulation),
-`eqcheck` (equivalence), Verilator, Python 3, make, and the ASAP7 platform
-under `$FLOW_HOME`.
+The project needs the `signoff` command (the sign-off), KLayout with its
+Python module (`$PYTHON_EXE`), OpenROAD, Verilator, Python 3, make, and the
+ASAP7 platform under `$FLOW_HOME`. Synthesis, place and route, simulation and
+equivalence checking run through the tool layer in `tools/`:
+[tools/README.rst](tools/README.rst) names the tools, their versions and
+which one runs each step.
 
 ## Layout of the repository
 
@@ -107,9 +146,11 @@ under `$FLOW_HOME`.
 | `model/` | Python reference model, its tests, the case generator and the read-rate search |
 | `tests/cases/` | bench stimulus and expected data, generated by `model/gen_cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | one Tcl script per stage |
+| `flow/` | one Tcl script per stage of the layout flow |
+| `tools/` | the tool layer: make include, synthesis script, layout hooks, simulator and equivalence commands |
 | `mk/` | make fragments by area |
-| `scripts/` | stamps, pin and scan checks, pictures, the project's own checks (`scripts/own/`) |
+| `scripts/` | stamps, GDS merge, plan and views checks, reports, pictures, the project's own checks (`scripts/own/`) |
 | `signoff/` | signoff configuration, the locked limits, IR feed points |
-| `doc/` | specification, interface, design review, verification plan, model, own checks |
-| `runs/` | recorded sign-off figures and report excerpts |
+| `views/` | release LEF and Liberty models (generated by `make views`) |
+| `doc/` | specification, interface, integration notes, design review, verification plan, model, own checks, release |
+| `runs/` | run table, run records, the sign-off record and report excerpts |
