@@ -77,8 +77,8 @@ on the west part of the north edge, the 48 scan ports on its east part, and
 The block's standard cells stay 2.16 um inside the die and its LEF
 obstructs M1 to M7 over the whole die, so the SoC routes over a copy only on
 M8 and M9. A copy needs no halo for its own sake. Its west, east and north
-edges carry pins (35 on the west and 34 on the east at a 1.08 um pitch on M4, 51 on
-the north on M5), so no other block may abut those edges. The south edge
+edges carry pins (35 on the west and 34 on the east at a 1.08 um pitch on
+M4, 51 on the north on M5), so no other block may abut those edges. The south edge
 carries only ``core_clk``. The width of the channels between copies is the
 SoC's routing to decide.
 
@@ -91,10 +91,9 @@ them. The sign-off IR run assumes M8 straps every 20 um for each rail (VDD at
 y = 20k um, VSS at y = 10 + 20k um from the die's lower edge) and feeds the
 block at the 56 VDD and 70 VSS points where they cross the M7 pins
 (``signoff/uist_tmc.power.toml``). On that grid the block's own static drop
-is 0.64% at the typical corner on the workload, so the SoC's grid
-above may drop 2.36% of the 3% per rail. A coarser SoC grid moves
-the block's own share too, and then the IR run must be repeated with the real
-feed points.
+is 0.64% at the typical corner on the workload, so the SoC's grid above may
+drop 2.36% of the 3% per rail. A coarser SoC grid moves the block's own share
+too, and then the IR run must be repeated with the real feed points.
 
 Power
 -----
@@ -115,10 +114,12 @@ Power
 The workload is the bench's ``workload`` run: full-scale noise-like samples
 at the shortest filter shifts, which the specification takes as the worst
 legal input for the SRAM read rate, counted over its steady window after
-the table load. The SRAM power per macro comes from ``make own-srampower``:
-the worst active-set macro draws 1.79 (``u_lut.u_ram_b01``) mW (limit 2.5 mW) and the worst
-shadow-set macro 0.16 (``u_lut.u_ram_a01``) mW (limit 0.3 mW). The SRAM view is typical
-only, so these are estimates.
+the table load. The SRAM power per macro comes from ``make own-srampower``.
+The worst active-set macro (``u_lut.u_ram_b01``) draws 1.79 mW against its
+2.5 mW limit, and the worst shadow-set macro (``u_lut.u_ram_a01``) 0.16 mW
+against 0.3 mW. The SRAM view is typical only, so these are estimates. With
+table writes more frequent than the 56 per mille of cycles that the shadow
+limit allows, the limits do not hold (review SR-4).
 
 Clock
 -----

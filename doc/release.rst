@@ -1,22 +1,23 @@
 Uist-TMC release 1.0
 ====================
 
-Release 1.0 of ``uist_tmc`` is the commit titled "Release 1.0". Its layout
-is the one recorded at commit ``97902db`` (``runs/signoff.csv``,
-``runs/signoff_excerpt.txt``): the commits since changed no input of the
-layout. The release rests on two runs in a clean clone of ``97902db`` with an
-empty HOME, which rebuilt the same DEF and GDS byte for byte:
+Release 1.0 of ``uist_tmc`` is commit ``5b71c0c``. Its layout is the one
+recorded at commit ``97902db`` (``runs/signoff.csv``,
+``runs/signoff_excerpt.txt``): the commits between changed no input of the
+layout. The release rests on two runs in a clean clone of ``5b71c0c`` with
+an empty HOME, which rebuilt the same DEF and GDS byte for byte:
 
-* ``make signoff``: SIGNOFF PASS, 29 checks passed and none pending, with the
-  ``record`` check comparing 24 figures against ``runs/signoff.csv`` (all
-  equal); the own checks, the views check, the plan check and the
-  stall-enable and port-hold reports passed. ``lock`` had no
-  ``../shared/lock`` beside that clone to compare with.
-* ``signoff run signoff/uist_tmc.toml --release``: SIGNOFF PASS, 30 checks
-  passed, ``lock`` included, nothing open.
+* ``make signoff`` (653 s on 8 threads): SIGNOFF PASS, 30 checks passed and
+  no sign-off item pending, with the ``record`` check comparing 24 figures
+  against ``runs/signoff.csv`` (all equal). The own checks, the views check,
+  the plan check and the stall-enable and port-hold reports passed.
+* ``signoff run signoff/uist_tmc.toml --release`` (432 s): SIGNOFF PASS, 30
+  checks passed, nothing open.
 
-The same two runs on a clean clone of the release commit itself are recorded
-in ``runs/closure.rst``.
+The same two runs on a clean clone of ``97902db`` gave the same figures
+(``runs/closure.rst``). The one open item of the project's own (SRAM power
+with frequent table writes, below) stands in ``signoff/pending`` under a key
+that the sign-off command does not read.
 
 Views
 -----

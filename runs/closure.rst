@@ -24,6 +24,11 @@ Runs
   passed. The release run gave SIGNOFF PASS with 30 checks passed, ``lock``
   included. The clone's GDS and DEF are byte-identical to the working
   build's, and its figures equal the recorded ones.
+* The same two runs in a clean clone of the release commit ``5b71c0c``,
+  with ``../shared/lock`` beside it: ``make signoff`` SIGNOFF PASS with 30
+  checks passed (653 s), ``--release`` SIGNOFF PASS with 30 checks passed
+  (432 s), the same figures, DEF and GDS. ``.ci/run`` in another clean clone
+  of ``5b71c0c`` passed its 10 steps in 219 s.
 
 The flow is deterministic at a fixed thread count: the ECO stage's DEF of
 the working build is byte-identical to that of a scratch build of the same

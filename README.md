@@ -15,16 +15,17 @@ the data flows from the west edge (input) to the east edge (output).
 
 ## Status
 
-- **Release 1.0** is the commit titled "Release 1.0"
+- **Release 1.0** is commit `5b71c0c`
   ([doc/release.rst](doc/release.rst)). Closed: every target of the hand-off
   sheet, measured as below. Open: one project item, SRAM power with frequent
   table writes (review SR-4, below).
 - **Signed off:** `make signoff` on the layout of commit `97902db` gives
   **SIGNOFF PASS** (29 checks passed, no sign-off item pending), and the project's own
-  checks pass on the same layout. A clean clone with an empty HOME gave the
-  same verdict, with the `record` check compared against
-  [runs/signoff.csv](runs/signoff.csv), and `signoff run --release` passed
-  there with nothing open. Excerpt with the worst paths of each mode and
+  checks pass on the same layout. A clean clone of the release commit with
+  an empty HOME gave the same verdict (30 checks passed, `lock` included,
+  the `record` check compared against [runs/signoff.csv](runs/signoff.csv),
+  same DEF and GDS byte for byte), and `signoff run --release` passed there
+  with nothing open. Excerpt with the worst paths of each mode and
   corner: [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt); the runs so
   far: [runs/runs.rst](runs/runs.rst).
 - **Outline:** frozen at 151.200 x 94.500 um (1.600:1, 14,288 um2), 53.09%
@@ -109,10 +110,10 @@ the data flows from the west edge (input) to the east edge (output).
   signoff `--early` on the placed DEF, the plan check of the floorplan and
   placed design with its self-test on damaged copies, and the equivalence
   proof of the placed netlist against the RTL, and ends with a line
-  `N passed, N failed`. Each step prints its time. On commit `e79559c`, a
-  clean clone with an empty HOME ran `.ci/run` in 195 s: `function` 59 s,
-  `synth` 23 s, `place` 13 s, `early` 71 s, `plan-check` 3 s and `equiv`
-  16 s (the plan self-test, added since, took 29 s in the working build).
+  `N passed, N failed`. Each step prints its time. On the release commit
+  (`5b71c0c`), a clean clone with an empty HOME ran `.ci/run` in 219 s:
+  `function` 56 s, `synth` 23 s, `place` 12 s, `early` 70 s, `plan-check`
+  3 s, `plan-self-test` 27 s and `equiv` 18 s.
 - Everything to GDS, the views and the whole sign-off: `make signoff`.
   Stages, each with a checkpoint under `build/uist_tmc/`: `synth`,
   `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, then `gds`, `views`,
