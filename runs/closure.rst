@@ -19,13 +19,13 @@ Runs
 * ``make signoff`` in a clean clone of ``97902db`` with an empty HOME, then
   ``signoff run signoff/uist_tmc.toml --release`` there. ``make signoff``
   gave SIGNOFF PASS (29 checks passed, ``record`` compared, 24 of 24
-  figures within 2%; ``lock`` had no ``../shared/lock`` beside the clone to
-  compare with), and the own checks, views check, plan check and reports
+  figures within 2%; ``lock`` found no locked copy of the limits next to that
+  clone and was not applicable), and the own checks, views check, plan check and reports
   passed. The release run gave SIGNOFF PASS with 30 checks passed, ``lock``
   included. The clone's GDS and DEF are byte-identical to the working
   build's, and its figures equal the recorded ones.
 * The same two runs in a clean clone of the release commit ``5b71c0c``,
-  with ``../shared/lock`` beside it: ``make signoff`` SIGNOFF PASS with 30
+  with the locked limits next to it: ``make signoff`` SIGNOFF PASS with 30
   checks passed (653 s), ``--release`` SIGNOFF PASS with 30 checks passed
   (432 s), the same figures, DEF and GDS. ``.ci/run`` in another clean clone
   of ``5b71c0c`` passed its 10 steps in 219 s.
