@@ -2,13 +2,16 @@
 
 PYTHON ?= python3
 PLACE_DIR ?= build/uist_tmc/place
+# The last netlist of the proof and the design whose RTL is the reference
+EQUIV_NETLIST ?= $(PLACE_DIR)/uist_tmc.v
+EQUIV_DESIGN ?= design.json
 EQUIV_SYNTH_DIR ?= build/uist_tmc/synth
 EQUIV_DIR ?= build/uist_tmc/equiv
 EQUIV_THREADS ?= 4
 # Wall budget of each of the two proofs, in seconds. Each took under 12 s on the 53% trial.
 EQUIV_WALL_S ?= 300
 
-EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 EQUIV_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(EQUIV_NLDM)/asap7sc7p5t_$(group))) \
@@ -67,7 +70,7 @@ equiv: eqcheck
 # then the synthesized netlist against the placed one. A direct job has no stage for the logic that repair
 # remaps. On the 53% trial it left the clock pins of u_ram_a00, a01, b00 and b01 undecided under the control
 # rule, since repair had rebuilt their gate enables, and it had no answer after 21 minutes.
-eqcheck: $(PLACE_DIR)/uist_tmc.v $(EQUIV_SYNTH_DIR)/uist_tmc.v $(EQUIV_SYNTH_DIR)/stages $(EQUIV_RTL) \
+eqcheck: $(EQUIV_NETLIST) $(EQUIV_SYNTH_DIR)/uist_tmc.v $(EQUIV_SYNTH_DIR)/stages $(EQUIV_RTL) \
     tools/equiv.mk tools/strip_scan_ports.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/synth $(EQUIV_DIR)/place
@@ -80,7 +83,7 @@ eqcheck: $(PLACE_DIR)/uist_tmc.v $(EQUIV_SYNTH_DIR)/uist_tmc.v $(EQUIV_SYNTH_DIR
 	    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_RTL) > $(EQUIV_DIR)/in/reference.log 2>&1 \
 	    || { cat $(EQUIV_DIR)/in/reference.log; exit 1; }
 	$(PYTHON) tools/strip_scan_ports.py $(EQUIV_SYNTH_DIR)/uist_tmc.v $(EQUIV_DIR)/in/synth.v --top uist_tmc --port scan_out
-	$(PYTHON) tools/strip_scan_ports.py $(PLACE_DIR)/uist_tmc.v $(EQUIV_DIR)/in/placed.v --top uist_tmc --port scan_out \
+	$(PYTHON) tools/strip_scan_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/placed.v --top uist_tmc --port scan_out \
 	    --drop-cell 'TAPCELL_*' --drop-cell 'FILLER*' --drop-cell 'DECAP*'
 
 # RTL against the synthesized netlist
