@@ -22,6 +22,9 @@ PNR := laypnr -exit
 PNR_VERSION := $(shell laypnr --version)
 PNR_HOOKS := tools/pnr_hooks.tcl
 export PNR_HOOKS
+# An ECO on a routed database times without the flow's aim at sign-off
+PNR_ECO_HOOKS := tools/pnr_eco_hooks.tcl
+export PNR_ECO_HOOKS
 
 # Global-route summaries of a stage's log: the congestion table (GRT-0096), the tightest area (GRT-9011) and the
 # overflow left after each pass (GRT-9038)
