@@ -1,0 +1,147 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 1287e78..59d8c80 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -60,8 +60,8 @@ register, table word or bank.
+        the samples before were using.
+    * - Table write to a position while samples use the same position of the
+        other set
+-     - The samples are unaffected. The next sample reads its word from the
+-       macro again.
++     - The samples are unaffected and read nothing again, because the write
++       clears only the records of the written set at that position.
+    * - ``TBL_PTR`` write, then ``TBL_Q``
+      - The word goes to the new pointer.
+    * - ``TBL_Q`` twice without ``TBL_I`` between
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 475f6a2..df6a1d9 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -468,9 +468,14 @@ Memories
+   (review findings SR-1 and SR-3). A larger orbit needs the filter states to
+   travel, and each fall moves the thermal index by at most 1/64 and the
+   trapping index by at most 1/256 of its value per sample.
+-* Reset clears ``valid`` in every record of every position. A table write to
+-  either macro of a position clears ``valid`` in every record of that
+-  position.
++* Reset clears ``valid`` in every record of every position.
++* A table write clears ``valid`` in each record of its position whose
++  ``set`` is the written set (the set opposite to the ``TBL_Q`` packet's set
++  bit), and in no other record. The other set's records keep their words:
++  their held words are registers, and the macro that ``rec0`` of the other
++  set names is not clocked by the write. For example, with set B active a
++  write to set A at position 00 leaves set B's records there valid, and the
++  next sample of set B reads nothing again.
+ * A write clocks the shadow macro of the position with ``we_in = 1``. It is
+   carried by the ``TBL_Q`` packet's slot, which reads no bank.
+ * While ``scan_en`` is 1, every SRAM gate enable, ``we_in`` and ``ce_in`` are
+@@ -521,30 +526,37 @@ search. The steps of the filters show why no short bound exists.
+   floors of the index arithmetic, the slow filter and inputs that are not
+   periodic, so it is not a bound. The search tries every orbit of period 7
+   over five power levels, and none of them reads more than 2 per mille.
+-* ``SWAP`` and table writes need no index travel, because the set is part of
+-  each record and a write clears the records of its position. The orbit
+-  ``L0,L2,L0,L3`` at ``THERM_SCALE`` 4359 and ``TRAP_SCALE`` 831 visits four
+-  entries of position 00 in turn and reads nothing once the records fill.
+-  With a ``SWAP`` after every fourth sample and both sets at these scales it
+-  reads on every sample: 800 per mille for the position, 400 per mille and
+-  about 1.34 mW for each of its two macros. With a ``TBL_Q`` to position 00
+-  after every fourth sample instead, the active macro is clocked on 800 per
+-  mille of cycles (about 2.55 mW) and the shadow macro on 200 per mille
+-  (about 0.74 mW). Both figures come from the search's short orbits
+-  (Uist-TMC reference model, Read-rate search).
+-
+-Every table write clocks the shadow macro of its position, and only writes
+-to a position clear its records. The 0.3 mW shadow-set limit therefore bounds
+-the table writes to one bank position at 56 per mille of cycles (0.13 mW of
+-leakage plus 0.056 x 3.03 mW). The input with a table write every fifth cycle
+-writes on 200 per mille of cycles, far beyond that bound, and breaks both the
+-2.5 mW active-set limit and the 0.3 mW shadow-set limit. It is a listed miss:
+-800 per mille on the active macro, from the model's search, with the power
+-worked out from the energy per cycle above rather than measured. The input
+-with a ``SWAP`` every fifth cycle passes 760 per mille for the position but
+-not for either macro, and stays within the power limits.
+-
+-Within the 56 per mille bound, the worst input that the search found is
++* ``SWAP`` needs no index travel, because the set is part of each record.
++  The orbit ``L0,L2,L0,L3`` at ``THERM_SCALE`` 4359 and ``TRAP_SCALE`` 831
++  visits four entries of position 00 in turn and reads nothing once the
++  records fill. With a ``SWAP`` after every fourth sample and both sets at
++  these scales it reads on every sample: 800 per mille for the position, 400
++  per mille and about 1.34 mW for each of its two macros (Uist-TMC reference
++  model, Read-rate search).
++* A table write clears only the records of the set that it writes, which is
++  the shadow set unless a ``SWAP`` comes between, so writes alone no longer
++  make the active set read again. With a ``TBL_Q`` to position 00 after
++  every fourth sample of the same orbit, the active macro is clocked only
++  while the records fill: 0 per mille of the 1,000-cycle window of the
++  ``frequent_writes`` case, against 800 per mille (about 2.55 mW) under
++  release 1.0's rule, in which a write cleared both sets' records. The
++  shadow macro is clocked on 200 per mille by the writes themselves (about
++  0.74 mW). These figures come from ``python3 model/gen_cases.py`` (Uist-TMC
++  reference model, Case files).
++
++Every table write clocks the shadow macro of its position. The 0.3 mW
++shadow-set limit therefore bounds the table writes to one bank position at
++56 per mille of cycles (0.13 mW of leakage plus 0.056 x 3.03 mW). The input
++with a table write every fifth cycle writes on 200 per mille of cycles, far
++beyond that bound, and breaks the 0.3 mW shadow-set limit by its writes
++alone. It stays a listed miss for the shadow macro, with the power worked out
++from the energy per cycle above rather than measured. Its active macro takes
++little more than its leakage, far within the 2.5 mW limit. The input with a
++``SWAP`` every fifth cycle passes 760 per mille for the position but not for
++either macro, and stays within the power limits.
++
++The search figures below were found with release 1.0's rule. Within the 56
++per mille bound, the worst input that the search found is
+ ``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and ``TRAP_SCALE`` 1289 with a
+ ``TBL_Q`` to position 00 every 18 samples, placed before the third ``L0`` of
+ every second period. Its active macro is clocked on 579 per mille of cycles
+@@ -558,7 +570,10 @@ figures come from the runs
+ They are search results, not a bound. Note that
+ 579 per mille is above the 556 of the power workload, which has no table
+ writes, and the power check does not run this input, so its power is worked
+-out from the energy per cycle and not measured.
++out from the energy per cycle and not measured. Under the rule above the same
++input clocks its active macro on 263 per mille and its shadow macro on 53,
++because the writes to the shadow set leave the active set's records, as a
++unit test of the model shows (Uist-TMC reference model, Read-rate search).
+ 
+ Scan
+ ----
+diff --git a/doc/verification.rst b/doc/verification.rst
+index dc5efbf..fd6b8d8 100644
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -45,11 +45,11 @@ Stimulus, ``tests/cases/NAME.stim``:
+   from the level on the port, it first drives ``in_valid`` 0 for 2 cycles with
+   the new level, so that the ``tx_on`` port register holds it at the transfer.
+ * Reset ops are placed only where no packet was sent in the 24 beats before,
+-  so which in-flight beats are lost changes no later output. The one
+-  exception is the ``inflight`` case, where exactly one packet is sent after
+-  those 24 beats and the reset op states its stage. The model then applies
+-  the packet only if it has reached the stage from which its write is done
+-  (Uist-TMC interface, Requests that meet).
++  so which in-flight beats are lost changes no later output. The exceptions
++  are the ``inflight`` case and the resets of the ``write_rule`` case, where
++  exactly one packet is sent after those 24 beats and the reset op states its
++  stage. The model then applies the packet only if it has reached the stage
++  from which its write is done (Uist-TMC interface, Requests that meet).
+ * The bench finds the stage of the latest packet from the ports: it counts
+   the advancing cycles since the packet entered the input port register.
+ 
+@@ -129,3 +129,14 @@ At most 12 runs, under 40 s together in Verilator. Each prints
+      - ``periodic``
+      - periodic power patterns that alternate bank entries, including one
+        that cycles four entries of one position through all four records
++   * - ``+test=frequent_writes``
++     - ``frequent_writes``
++     - a table write to one position after every fourth sample of an orbit
++       that the records hold (review SR-4), with a steady window of 1,000
++       cycles between marks
++   * - ``+test=write_rule``
++     - ``write_rule``
++     - table writes that meet records of both sets at every position (swap,
++       write, swap, a write under the written set's ``rec0``, writes under
++       traffic, resets with a ``TBL_Q`` cut at each stage). A write that
++       cleared too few records shows a stale word.
