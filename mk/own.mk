@@ -11,6 +11,8 @@ OWN_MODELS ?= tb/fakeram7_256x32.sv tb/models/ICGx2_ASAP7_75t_L.sv
 # Word array of the fakeram7_256x32 model, read by name to compare the tables before and after shift
 OWN_RAM_ARRAY ?= memory
 OWN_SEED ?= 1
+# Design description whose RTL the four-state reset run simulates
+OWN_DESIGN ?= design.json
 OWN_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 OWN_SCRIPTS := scripts/own
 OWN_MODEL_ARGS = $(foreach model,$(OWN_MODELS),--model $(model))
@@ -45,7 +47,7 @@ own-irpoints:
 	$(PYTHON) $(OWN_SCRIPTS)/ir_feed_points.py $(OWN_DEF) --output $(OWN_BUILD)/power_sources.toml
 
 own-xreset:
-	$(PYTHON) $(OWN_SCRIPTS)/xreset.py --design design.json $(OWN_MODEL_ARGS) --work $(OWN_BUILD)/xreset --seed $(OWN_SEED)
+	$(PYTHON) $(OWN_SCRIPTS)/xreset.py --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) --work $(OWN_BUILD)/xreset --seed $(OWN_SEED)
 
 # Each check must fail on a damaged copy of its own input
 own-self-test:
@@ -53,5 +55,5 @@ own-self-test:
 
 $(OWN_SELF_TESTS): own-self-test-%:
 	$(PYTHON) $(OWN_SCRIPTS)/self_test.py $* --netlist $(OWN_NETLIST) --def-file $(OWN_DEF) --report-folder $(OWN_SIGNOFF) \
-		--config $(CONFIG) --design design.json $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) --ram-array $(OWN_RAM_ARRAY) \
+		--config $(CONFIG) --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) --ram-array $(OWN_RAM_ARRAY) \
 		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/self_test

@@ -21,3 +21,25 @@ uist_tmc,setup_slack_ns,0.06894
 uist_tmc,synth_cells,29473
 uist_tmc,timed_endpoints,17216
 uist_tmc,wire_length_um,180842
+uist_tmc_eco1,bench_cycles,5588
+uist_tmc_eco1,bench_latency_cycles,16
+uist_tmc_eco1,bench_read_rate_permille_00,0
+uist_tmc_eco1,bench_read_rate_permille_01,554
+uist_tmc_eco1,bench_read_rate_permille_10,0
+uist_tmc_eco1,bench_read_rate_permille_11,0
+uist_tmc_eco1,bench_throughput_permille,1000
+uist_tmc_eco1,bench_window_end_ns,4657.47
+uist_tmc_eco1,bench_window_start_ns,1990.47
+uist_tmc_eco1,cell_area_um2,5348.09
+uist_tmc_eco1,core_area_um2,13245.6
+uist_tmc_eco1,die_area_um2,14288.4
+uist_tmc_eco1,excepted_endpoints,0
+uist_tmc_eco1,exceptions,2
+uist_tmc_eco1,hold_slack_ns,0.012356
+uist_tmc_eco1,latency_spread_cycles,0
+uist_tmc_eco1,period_ns,0.889
+uist_tmc_eco1,power_mw,21.5069
+uist_tmc_eco1,setup_slack_ns,0.06894
+uist_tmc_eco1,synth_cells,28749
+uist_tmc_eco1,timed_endpoints,17216
+uist_tmc_eco1,wire_length_um,181078
