@@ -47,6 +47,8 @@ def main():
            f"# {arguments.title}", "", "## Checks", *summary, *verdict, "", "## Slack by mode and corner (ns)"]
     out += [f"{item['name']:<28} {item['status']:<5} {item['text']}" for item in slack]
     out += ["", "## Worst paths", *paths]
+    # The build folder is a link, which signoff's notes may print resolved: keep the project's own path
+    out = [re.sub(r"(?:\.\./)+\S*?/build/", "build/", line) for line in out]
     arguments.output.write_text("\n".join(out) + "\n")
     print(f"signoff_excerpt: wrote {arguments.output} ({len(out)} lines)")
     return 0
