@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants of the record clear rule of ECO 1: each edit of tmc_lut.sv must make a bench run fail."""
+"""Mutants of the record clear rule of ECO 1: each edit of tmc_lut.sv must make a bench run or the macro clock count fail."""
 import argparse
 import json
 import shutil
@@ -12,6 +12,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
 import simulator  # noqa: E402
 
 RECORDS = range(4)
+MACRO_CLOCKS = Path(__file__).resolve().parent / "macro_clocks.py"
+# The frequent-write case leaves set B active
+CLOCK_TEST = "frequent_writes"
+CLOCK_ACTIVE_SET = "b"
+CLOCK_MODELS = ("tb/fakeram7_256x32.sv", "tb/models/ICGx2_ASAP7_75t_L.sv")
 CLEAR = "if (write_position[p] && rec{k}_set[p] != s7_set) begin"
 
 
@@ -23,10 +28,8 @@ def each_record(change, records=RECORDS):
 MUTANTS = {
     "set_compare_inverted": (each_record(lambda k: CLEAR.format(k=k).replace("!=", "==")), None),
     "clear_stuck_0": (each_record(lambda k: "if (1'b0) begin"), None),
-    "clear_stuck_1": (each_record(lambda k: "if (write_position[p]) begin"),
-                      "release 1.0's rule: clearing the records of both sets only costs reads, so every output "
-                      "stays the same; it shows only in the macro clocks, which a count of their edges in the "
-                      "frequent_writes window would see (800 per mille on u_ram_b00 against 0)"),
+    # Release 1.0's rule only costs reads, so every output stays the same and only the macro clock count sees it.
+    "clear_stuck_1": (each_record(lambda k: "if (write_position[p]) begin"), None),
     **{f"clear_stuck_0_rec{k}": (each_record(lambda _: "if (1'b0) begin", [k]), None) for k in RECORDS},
     **{f"rec{k}_takes_set_of_rec{(k + 1) % 4}": (each_record(lambda _, k=k: CLEAR.format(k=k).replace(
         f"rec{k}_set", f"rec{(k + 1) % 4}_set"), [k]), None) for k in RECORDS},
@@ -51,6 +54,21 @@ def run_bench(listing, plusargs, period_ns, log, timeout_s):
         log.write_text(f"no end within {timeout_s} s\n")
         return False
     return passed(result, log)
+
+
+def run_clock_count(source, design, folder, log, timeout_s):
+    """The macro clock check on the RTL of design, in its frequent-write window."""
+    command = [sys.executable, str(MACRO_CLOCKS), "--design", str(design), "--test", CLOCK_TEST, "--rtl",
+               "--active-set", CLOCK_ACTIVE_SET, "--shadow-report-only", "--work", str(folder / "macro_clocks"),
+               "--threads", "1"]
+    command += [argument for model in CLOCK_MODELS for argument in ("--model", str(source / model))]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout_s, stdin=subprocess.DEVNULL)
+    except subprocess.TimeoutExpired:
+        log.write_text(f"no end within {timeout_s} s\n")
+        return False
+    log.write_text(result.stdout + result.stderr)
+    return result.returncode == 0
 
 
 def mutate(source, edits):
@@ -105,12 +123,22 @@ def main():
             return 1
         files = [folder / "tmc_lut.sv" if entry == "rtl/tmc_lut.sv" else source / entry for entry in entries]
         (folder / "files.f").write_text("".join(f"{path.resolve()}\n" for path in files))
+        mutant_design = dict(design, files=[str((folder / "tmc_lut.sv").resolve()) if path.endswith("rtl/tmc_lut.sv")
+                                            else path for path in design["files"]])
+        (folder / "design.json").write_text(json.dumps(mutant_design, indent=2) + "\n")
         for plusargs in runs:
             log = folder / (plusargs.replace("+", "").replace(" ", ",") + ".log")
             jobs.append((name, plusargs, folder / "files.f", log))
+        jobs.append((name, "macro clocks", folder, folder / "macro_clocks.log"))
+
+    def run(job):
+        name, plusargs, path, log = job
+        if plusargs == "macro clocks":
+            return run_clock_count(source, path / "design.json", path, log, arguments.timeout)
+        return run_bench(path, plusargs, period_ns, log, arguments.timeout)
 
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        verdicts = list(pool.map(lambda job: run_bench(job[2], job[1], period_ns, job[3], arguments.timeout), jobs))
+        verdicts = list(pool.map(run, jobs))
     outcome = {}
     for (name, plusargs, _, _), verdict in zip(jobs, verdicts):
         outcome.setdefault(name, []).append((plusargs, verdict))
@@ -140,7 +168,8 @@ def main():
             print(f"listed survivor {name}: {reason}")
     caught = sum(1 for name, (_, reason) in MUTANTS.items() if reason is None and not all(v for _, v in outcome[name]))
     expected = sum(1 for _, reason in MUTANTS.values() if reason is None)
-    print(f"clear-mutants: {'FAIL' if failed else 'PASS'}: {caught} of {expected} caught by {', '.join(tests)}, "
+    print(f"clear-mutants: {'FAIL' if failed else 'PASS'}: {caught} of {expected} caught by {', '.join(tests)} "
+          f"and the macro clock count in the {CLOCK_TEST} window, "
           f"{len(MUTANTS) - expected} listed; logs in {work}")
     return 1 if failed else 0
 
