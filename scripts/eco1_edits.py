@@ -174,7 +174,7 @@ def edit_record(graph, register, family, differ_net, prefix, lines):
             if not all(load == (register, "D") or load[0] in private for load in loads):
                 private.discard(cell)
                 changed = True
-    shared = sorted(on_path - private)
+    serving_others = sorted(on_path - private)
 
     clear_nets = {}
 
@@ -190,7 +190,7 @@ def edit_record(graph, register, family, differ_net, prefix, lines):
             clear_nets[same] = pins["Y"]
         return clear_nets[same]
 
-    copies = {cell: f"{prefix}_copy_{index}" for index, cell in enumerate(shared)}
+    copies = {cell: f"{prefix}_copy_{index}" for index, cell in enumerate(serving_others)}
     copy_nets = {cell: f"eco1_net_{role}" for cell, role in copies.items()}
 
     def new_input(net):
@@ -202,7 +202,7 @@ def edit_record(graph, register, family, differ_net, prefix, lines):
         return net
 
     moved = 0
-    for cell in shared:
+    for cell in serving_others:
         name = f"eco1_cell_{copies[cell]}"
         pins = {pin: new_input(net) for pin, net in graph.inputs(cell)}
         pins[next(pin for pin in graph.cells[cell][1] if is_output(pin))] = copy_nets[cell]
@@ -221,7 +221,7 @@ def edit_record(graph, register, family, differ_net, prefix, lines):
         graph.move(register, "D", target)
         lines.append(f"move {register} D {target}")
         moved += 1
-    return len(shared), len(clear_nets), moved
+    return len(serving_others), len(clear_nets), moved
 
 
 def main():
