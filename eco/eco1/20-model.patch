@@ -73,20 +73,25 @@ index efc7809..d47180b 100644
 +    def _clear_records(self, word_set, position):
 +        self.records[position] = [None] * RECORDS
 diff --git a/model/test_tmc_model.py b/model/test_tmc_model.py
-index a33c722..ffb1576 100644
+index a33c722..9af7168 100644
 --- a/model/test_tmc_model.py
 +++ b/model/test_tmc_model.py
-@@ -5,7 +5,8 @@ import unittest
+@@ -3,9 +3,11 @@
+ import random
+ import unittest
  
- from search_read_rate import (capped_schedules, confirm_capped, evaluate_capped, level_sample, macro_clocks,
-                               schedule_packets, smallest_gap)
+-from search_read_rate import (capped_schedules, confirm_capped, evaluate_capped, level_sample, macro_clocks,
+-                              schedule_packets, smallest_gap)
 -from tmc_model import TmcModel, UnknownWordError, pack_word, position_entries, grid_location, index_of
++from search_read_rate import (CAPPED_KINDS, RECORD_PREROLL, SEGMENT_PACKETS, capped_schedules, capped_trace,
++                              confirm_capped, evaluate_capped, level_sample, macro_clocks, schedule_packets,
++                              smallest_gap)
 +from tmc_model import (ReleaseOneModel, TmcModel, UnknownWordError, pack_word, position_entries, grid_location,
 +                       index_of)
  
  SWAP = 0x01
  CTRL = 0x02
-@@ -499,15 +500,81 @@ class ReadOnChange(unittest.TestCase):
+@@ -499,15 +501,81 @@ class ReadOnChange(unittest.TestCase):
          self.assertEqual(self.reads(model, (5, 2)), 5)
          self.assertEqual(self.reads(model, (1,)), 6)
  
@@ -170,7 +175,7 @@ index a33c722..ffb1576 100644
      def test_reset_clears_every_record_and_keeps_table(self):
          model = self.model_with_words((1, 2, 3, 4), positions=(0, 3))
          self.reads(model, (1, 2, 3, 4), position=0)
-@@ -536,11 +603,13 @@ class ReadOnChange(unittest.TestCase):
+@@ -536,11 +604,13 @@ class ReadOnChange(unittest.TestCase):
          model.cycles = 2000
          model.clocked = [1, 2, 3, 2000]
          self.assertEqual(model.read_rate_permille(), [1, 1, 2, 1000])
@@ -185,47 +190,114 @@ index a33c722..ffb1576 100644
  
      def registers(self, model):
          return {name: value for name, value in vars(model).items() if name not in self.KEPT}
-@@ -651,22 +720,48 @@ class CappedWriteSearch(unittest.TestCase):
-         self.assertEqual(results["writes"][-1], ((4, None),))
-         self.assertEqual(confirm_capped(results["writes"]), [800, 200, 200])
+@@ -615,12 +685,13 @@ class CappedWriteSearch(unittest.TestCase):
+     def test_four_entries_read_only_while_filling(self):
+         self.assertEqual(macro_clocks([1, 2, 3, 4] * 5, [""] * 20), ([4, 0], 20))
  
+-    def test_write_clears_records_and_clocks_shadow_macro(self):
++    def test_write_clocks_shadow_macro_and_keeps_active_records(self):
+         packets = ["W", "", "", ""] * 5
+-        self.assertEqual(macro_clocks([1, 2, 3, 4] * 5, packets), ([20, 5], 25))
++        self.assertEqual(macro_clocks([1, 2, 3, 4] * 5, packets), ([4, 5], 25))
+ 
+     def test_write_while_set_b_is_active_clocks_set_a(self):
+-        self.assertEqual(macro_clocks([1, 1, 1], ["", "S", "W"]), ([2, 2], 5))
++        # the write clears set A's record only, so the last sample hits set B's
++        self.assertEqual(macro_clocks([1, 1, 1], ["", "S", "W"]), ([2, 1], 5))
+ 
+     def test_one_sample_on_set_b_evicts_the_oldest_record(self):
+         # set A hits three times, then misses the four entries in turn once
+@@ -630,7 +701,7 @@ class CappedWriteSearch(unittest.TestCase):
+ 
+     def test_samples_before_the_count_only_fill_records(self):
+         packets = ["W", "", "", ""] * 3
+-        self.assertEqual(macro_clocks([1, 2, 3, 4] * 3, packets, counted_from=4), ([8, 2], 10))
++        self.assertEqual(macro_clocks([1, 2, 3, 4] * 3, packets, counted_from=4), ([0, 2], 10))
+ 
+     def test_unknown_packet_is_refused(self):
+         with self.assertRaises(ValueError):
+@@ -644,36 +715,95 @@ class CappedWriteSearch(unittest.TestCase):
+         self.assertEqual((packets, active), (["", "SW", "", "", "S", ""], 1))
+         self.assertEqual(macro_clocks([1, 2, 3, 4, 5, 6], packets, active=active), ([3, 4], 9))
+ 
+-    def test_write_every_fourth_sample_gives_the_listed_800(self):
+-        # L0,L2,L0,L3 with a write every four samples, 200 per mille of writes
++    def test_write_every_fourth_sample_reads_the_active_set_only_between_swaps(self):
++        # L0,L2,L0,L3 with writes on at most 200 per mille of cycles. A write alone leaves set A's four
++        # records, and a SWAP, the write and a SWAP back give 4 reads and the write in 7 cycles.
+         results = {result[0]: result for result in evaluate_capped(("orbit", (0, 2, 0, 3), 200, False))}
+-        self.assertEqual(results["writes"][1], 800000)
+-        self.assertEqual(results["writes"][-1], ((4, None),))
+-        self.assertEqual(confirm_capped(results["writes"]), [800, 200, 200])
+-
+-    def test_worst_capped_input_agrees_with_the_model(self):
+-        # L7x3,L0x6 with a TBL_Q to position 00 before the third L0 of every second period
+-        pattern = (7, 7, 7, 0, 0, 0, 0, 0, 0)
+-        result = ("writes", 0, "periodic", pattern, 0, 40219, 1289, 9, 5, ((18, None),))
+-        self.assertEqual(confirm_capped(result), [579, 53, 53])
+-        model = TmcModel(fill=lambda word_set, position, entry: 0x40000000)
++        self.assertEqual(results["writes"][1], 0)
++        listed = ("writes", 0, "orbit", (0, 2, 0, 3), 0, 4359, 831, 4, 0, ((4, None),))
++        self.assertEqual(confirm_capped(listed), [0, 200, 200])
++        self.assertEqual(results["swap writes"][1], 714285)
++        self.assertEqual(results["swap writes"][-1], ((4, None),))
++        self.assertEqual(confirm_capped(results["swap writes"]), [714, 0, 143])
++
 +    def capped_model(self, model_class, therm_scale, trap_scale):
 +        model = model_class(fill=lambda word_set, position, entry: 0x40000000)
-+        for address, value in ((FAST_SHIFT, 6), (SLOW_SHIFT, 26), (ATTACK_SHIFT, 1), (RELEASE_SHIFT, 8),
+         for address, value in ((FAST_SHIFT, 6), (SLOW_SHIFT, 26), (ATTACK_SHIFT, 1), (RELEASE_SHIFT, 8),
+-                               (THERM_SCALE, 40219), (TRAP_SCALE, 1289), (SWAP, 0), (CTRL, 1), (TBL_PTR, 0)):
 +                               (THERM_SCALE, therm_scale), (TRAP_SCALE, trap_scale), (SWAP, 0), (CTRL, 1), (TBL_PTR, 0)):
-+            model.packet(packet(address, value))
+             model.packet(packet(address, value))
+-        for n in range(2000 + 18 * 60):
 +        return model
 +
-     def test_worst_capped_input_agrees_with_the_model(self):
--        # L7x3,L0x6 with a TBL_Q to position 00 before the third L0 of every second period
-+        # L7x3,L0x6 with a TBL_Q to position 00 before the third L0 of every second period; the search
-+        # counts release 1.0's rule, under which each write also clears set B's records
-         pattern = (7, 7, 7, 0, 0, 0, 0, 0, 0)
-         result = ("writes", 0, "periodic", pattern, 0, 40219, 1289, 9, 5, ((18, None),))
-         self.assertEqual(confirm_capped(result), [579, 53, 53])
--        model = TmcModel(fill=lambda word_set, position, entry: 0x40000000)
--        for address, value in ((FAST_SHIFT, 6), (SLOW_SHIFT, 26), (ATTACK_SHIFT, 1), (RELEASE_SHIFT, 8),
--                               (THERM_SCALE, 40219), (TRAP_SCALE, 1289), (SWAP, 0), (CTRL, 1), (TBL_PTR, 0)):
--            model.packet(packet(address, value))
--        for n in range(2000 + 18 * 60):
--            if n == 2000:
--                model.clear_counters()
--            if n % 18 == 5:
--                model.packet(packet(TBL_Q, 0))
++    # L7x3,L0x6 with a TBL_Q to position 00 before the third L0 of every second period
++    WORST_PATTERN = (7, 7, 7, 0, 0, 0, 0, 0, 0)
++    WORST_RESULT = ("writes", 0, "periodic", WORST_PATTERN, 0, 40219, 1289, 9, 5, ((18, None),))
++
++    def worst_capped_run(self, model_class, samples, invalid_from=None):
++        """Rates of position 00's active and shadow macro over samples after 2,000, and the records
++        where the count starts. The records are made invalid before sample invalid_from."""
++        model = self.capped_model(model_class, 40219, 1289)
++        for n in range(2000 + samples):
++            if n == invalid_from:
++                model.records[0] = [None] * 4
+             if n == 2000:
+                 model.clear_counters()
++                start = tuple(model.records[0])
+             if n % 18 == 5:
+                 model.packet(packet(TBL_Q, 0))
 -            model.sample(level_sample(pattern[n % 9], n))
 -        self.assertEqual(model.read_rate_permille(), [632, 0, 0, 0])
-+        rates = []
-+        for model_class in (ReleaseOneModel, TmcModel):
-+            model = self.capped_model(model_class, 40219, 1289)
-+            for n in range(2000 + 18 * 60):
-+                if n == 2000:
-+                    model.clear_counters()
-+                if n % 18 == 5:
-+                    model.packet(packet(TBL_Q, 0))
-+                model.sample(level_sample(pattern[n % 9], n))
-+            rates.append((model.read_rate_permille(), [model.macro_rate_permille()[word_set][0] for word_set in (1, 0)]))
-+        self.assertEqual(rates[0], ([632, 0, 0, 0], [579, 53]))
-+        self.assertEqual(rates[1], ([316, 0, 0, 0], [263, 53]))
++            model.sample(level_sample(self.WORST_PATTERN[n % 9], n))
++        return [model.macro_rate_permille()[word_set][0] for word_set in (1, 0)], start
++
++    def test_worst_capped_input_agrees_with_the_model_from_invalid_records(self):
++        # the search starts the records invalid 64 samples before the count, and so does the model here
++        self.assertEqual(confirm_capped(self.WORST_RESULT), [526, 53, 53])
++        entries, _, _ = capped_trace(self.WORST_RESULT)
++        rates, _ = self.worst_capped_run(TmcModel, len(entries) - RECORD_PREROLL, 2000 - RECORD_PREROLL)
++        self.assertEqual(rates, [526, 53])
++
++    def test_worst_capped_input_from_reset_agrees_with_the_search_from_the_same_records(self):
++        # The writes leave the active set's records, so the count depends on them at the window's start.
++        # From reset the model settles on the same four keys in another order and reads half as often.
++        entries, packets, active = capped_trace(self.WORST_RESULT)
++        window = len(entries) - RECORD_PREROLL
++        rates, start = self.worst_capped_run(TmcModel, window)
++        self.assertEqual(rates, [263, 53])
++
++        # model entry: row pair x 16 + column pair, the search's: row pair x 64 + column pair. The
++        # model's set B is active, which the search calls set A.
++        records = tuple(None if record is None else (record[0] ^ 1, ((record[1] >> 4) << 6) | (record[1] & 15))
++                        for record in start)
++        clocked, cycles = macro_clocks(entries[RECORD_PREROLL:], packets[RECORD_PREROLL:], 0, active, records)
++        self.assertEqual([(2000 * count + cycles) // (2 * cycles) for count in clocked], [263, 53])
++
++        # release 1.0's rule clears set B's records at every write, whatever they held
++        rates, _ = self.worst_capped_run(ReleaseOneModel, window)
++        self.assertEqual(rates, [579, 53])
 +
 +    def test_write_every_fourth_sample_reads_only_under_the_old_rule(self):
 +        # L0,L2,L0,L3 at its scales with a TBL_Q to position 00 after every fourth sample; TBL_PTR steps
@@ -245,9 +317,37 @@ index a33c722..ffb1576 100644
 +        self.assertEqual(rates, [[800, 200], [0, 200]])
  
      def test_gaps_keep_writes_within_the_cap(self):
-         keys = (0, 1, 2, 3, 4, 5, 6)
+-        keys = (0, 1, 2, 3, 4, 5, 6)
+-        for cap in (50, 56):
+-            for kind, _, _, _, _, _, segments in capped_schedules(keys, cap, True, {}):
+-                cycles = sum(gap + (3 if excursion else 1) for gap, excursion in segments)
+-                self.assertLessEqual(1000 * len(segments), cap * cycles, kind)
++        # the records hold four keys in turn, so every kind with writes takes its smallest gap there
++        for keys in ((0, 1, 2, 3), (0, 1, 2, 3, 4, 5, 6)):
++            for cap in (50, 56):
++                for kind, _, _, _, _, _, segments in capped_schedules(keys, cap, True, {}):
++                    packets = SEGMENT_PACKETS[kind]
++                    cycles = sum(gap + len(packets) + (2 if excursion else 0) for gap, excursion in segments)
++                    writes = packets.count("W") * len(segments)
++                    self.assertLessEqual(1000 * writes, cap * cycles, (keys, cap, kind))
+ 
+     def test_smallest_gaps(self):
+         # one write in 18 cycles is 55.6 per mille, one in 17 is 58.8
+@@ -683,9 +813,9 @@ class CappedWriteSearch(unittest.TestCase):
+     def test_skipped_sequence_is_below_the_floor(self):
+         # two changes in eight samples can't give 600 per mille with any gap
+         keys = (0, 0, 0, 0, 1, 1, 1, 1)
+-        floor = {"writes": 600000, "two gaps": 600000, "excursion": 600000}
+-        self.assertEqual(capped_schedules(keys, 56, True, floor), [])
+-        self.assertEqual(len(capped_schedules(keys, 56, True, {})), 3)
++        kinds = sorted(kind for kind, _ in CAPPED_KINDS)
++        self.assertEqual(capped_schedules(keys, 56, True, {kind: 600000 for kind in kinds}), [])
++        self.assertEqual(sorted(result[0] for result in capped_schedules(keys, 56, True, {})), kinds)
+ 
+ 
+ if __name__ == "__main__":
 diff --git a/doc/model.rst b/doc/model.rst
-index 3f3c235..8a4397f 100644
+index 3f3c235..4262a7b 100644
 --- a/doc/model.rst
 +++ b/doc/model.rst
 @@ -32,9 +32,15 @@ Model
@@ -285,7 +385,7 @@ index 3f3c235..8a4397f 100644
       - Result
     * - ``make model-test``
 -     - the 71 unit tests of ``model/test_tmc_model.py``
-+     - the 76 unit tests of ``model/test_tmc_model.py``
++     - the 77 unit tests of ``model/test_tmc_model.py``
     * - ``python3 model/gen_cases.py``
       - rewrites ``tests/cases``, one summary line per case
     * - ``make cases-check``
@@ -380,32 +480,360 @@ index 3f3c235..8a4397f 100644
  * ``periodic``: the window covers the ``L7,L7,L7,L0`` example at
    ``THERM_SCALE`` 678 and ``TRAP_SCALE`` 257, three entries of position 00
    in turn: 0, 0, 0, 0, since the records filled before the window. Then
-@@ -199,6 +255,10 @@ model/gen_cases.py``:
+@@ -199,12 +255,18 @@ model/gen_cases.py``:
  Read-rate search
  ----------------
  
-+The search counts release 1.0's clear rule, under which a table write clears
-+every record of its position, and every figure of this section was found
-+with that rule.
++The search counts the model's clear rule, under which a table write clears
++only the written set's records at its position. The inputs of the first
++table below have no ``SWAP`` or table writes, so the rule does not change
++them, and their figures come from release 1.0's run. Every other figure of
++this section was found with the model's rule.
 +
  * Shifts: ``FAST_SHIFT`` 6, ``ATTACK_SHIFT`` 1 and ``RELEASE_SHIFT`` 8, the
    minimum of each. ``SLOW_SHIFT`` 26 keeps the slow state near 0 over a case,
    so the thermal index follows the fast state alone.
-@@ -483,8 +543,12 @@ row is position 00 of ``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and
-   writes other than in the short orbits, and the noise signals are not
-   searched with writes. Which of several tied inputs the run lists can
-   depend on how the patterns are split between the two processes.
+ * Power levels ``L0`` to ``L7``: 0, 0.039, 0.156, 0.312, 0.466, 0.605, 0.768
+   and 1.000 of 2^31 (``L7`` is I = Q = 32767).
+-* Inputs, 12,243 patterns in all (seed 7), and 400 short ones:
++* Inputs, 12,243 patterns in all (seed 7), and 600 short ones:
+ 
+   * two-level patterns of every period from 2 to 16 (``L7`` runs against
+     ``L0`` or ``L2``) and 160 random patterns of three or four levels and
+@@ -230,11 +292,13 @@ Read-rate search
+     Read rate);
+   * six full-scale noise signals (uniform and Gaussian);
+   * short orbits: every pattern of period 2, 3 or 4 over ``L0`` to ``L3``
+-    and ``L7``, once per rotation (200 patterns), once with a ``SWAP``
+-    after every period and both sets at the same scales, and once with a
+-    table write to the counted position after every period. Each ``SWAP``
+-    or write is a cycle of its own, and a write's cycle clocks the shadow
+-    macro. These are counted apart from the rest, and the workload case
++    and ``L7``, once per rotation (200 patterns), each counted three times.
++    After every period comes a ``SWAP`` with both sets at the same scales,
++    a table write to the counted position, or a ``SWAP``, that write and a
++    ``SWAP`` back. Each ``SWAP`` or write is a cycle of its own. A write
++    clocks the macro of the set that it writes, which is the shadow macro
++    for a write alone and the active one for a write between two ``SWAP``
++    packets. These are counted apart from the rest, and the workload case
+     does not take them.
+ 
+ * Scales: a pattern of period 28 or less is counted over every legal
+@@ -250,8 +314,8 @@ Read-rate search
+   at least 512 samples. The records start invalid 64 samples before the
+   count.
+ 
+-Result of ``python3 model/search_read_rate.py --jobs 2`` (935 s), inputs
+-without ``SWAP`` or table writes:
++Result of release 1.0's run of ``python3 model/search_read_rate.py --jobs 2``
++(935 s), inputs without ``SWAP`` or table writes:
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -343,12 +407,13 @@ without ``SWAP`` or table writes:
+   position 00, no start content of the four records (every choice and order
+   of its five entries and invalid records) gives more reads than the
+   invalid start; the others give 182 to 281 per mille. The workload case
+-  clears the records with a write, as the search does.
++  makes the active set's records invalid with a ``SWAP``, a write and a
++  ``SWAP`` back (Case files).
+ * The worst found among the bursts is 385 per mille, among the thermal
+   ramps 385 and among full-scale noise 57. Bursts and long patterns are
+   searched over chosen scales only, so their figures are lower bounds.
+ 
+-Result of ``python3 model/search_read_rate.py --jobs 2 --short`` (14 s), the
++Result of ``python3 model/search_read_rate.py --jobs 4 --short`` (9 s), the
+ short orbits:
+ 
+ .. list-table::
+@@ -364,33 +429,57 @@ short orbits:
+      - 831
+      - 800
+      - 400 (sets A and B)
+-   * - ``L0,L2,L0,L3``, write to position 00 after every period
++   * - ``L1,L2``, write to position 00 after every period
++     - 5268
++     - 1644
++     - 335
++     - 1 active, 333 shadow
++   * - ``L0,L2,L0,L3``, ``SWAP``, write to position 00 and ``SWAP`` after
++       every period
+      - 4359
+      - 831
+-     - 1000
+-     - 800 active, 200 shadow
+-
+-* Both inputs visit four entries of position 00 in turn, one per sample,
+-  which the records hold without a ``SWAP`` or a write. A ``SWAP`` after
+-  every period makes the same entries new keys of the other set, and a write
+-  empties the records, so every sample reads.
+-* The write input is a listed miss: its active macro passes 760 per mille
+-  (about 2.55 mW) and its shadow macro the 0.3 mW shadow-set limit (about
+-  0.74 mW). The ``SWAP`` input passes 760 per mille only for the position,
+-  whose two macros share the reads (Uist-TMC specification, Read rate).
+-* The other positions read nothing in both rows. The search clears the
+-  records of the written position only. In the block ``TBL_PTR`` steps at
+-  each ``TBL_Q``, so the writes stay at one position for 256 of them, and
+-  one ``TBL_PTR`` packet every 1,280 cycles brings them back.
++     - 714
++     - 714 active, 0 shadow
++
++* ``L0,L2,L0,L3`` visits four entries of position 00 in turn, one per
++  sample, which the records hold without a ``SWAP`` or a write. A ``SWAP``
++  after every period makes the same entries new keys of the other set, so
++  every sample reads.
++* A write alone clears only the shadow set's records, and the active macro
++  reads only while its records fill. ``L0,L2,L0,L3`` with a write after
++  every period clocks its active macro on 0 per mille and its shadow macro
++  on 200, as in the ``frequent_writes`` case. No write input clocks its
++  active macro on more than 2 per mille, and among those the run lists the
++  one with the most writes.
++* A ``SWAP`` before the write sends it to the set that the samples use. The
++  write empties that set's records, so all four samples of the period read
++  again, and with the write's own clock that is 5 clocks of the active macro
++  in 7 cycles. Several orbits tie at 714 (``L0,L2,L1,L3`` at
++  ``THERM_SCALE`` 4032 and ``TRAP_SCALE`` 831 among them), and which one the
++  run lists can depend on how the patterns are split between the processes.
++* The write inputs are listed misses for the shadow macro, which they clock
++  beyond the 0.3 mW shadow-set limit (about 1.14 mW for ``L1,L2`` and 0.74
++  mW for ``L0,L2,L0,L3``), while their active macro takes little more than
++  its leakage. The input with a write between two ``SWAP`` packets stays
++  within 760 per mille (about 2.29 mW) but is above the planned 700. The
++  ``SWAP`` input passes 760 per mille only for the position, whose two
++  macros share the reads (Uist-TMC specification, Read rate).
++* The other positions read nothing in any row. The search clears records at
++  the written position only. In the block ``TBL_PTR`` steps at each
++  ``TBL_Q``, so the writes stay at one position for 256 of them, and one
++  ``TBL_PTR`` packet every 1,280 cycles brings them back.
+ 
+ Table writes within a cap
+ ~~~~~~~~~~~~~~~~~~~~~~~~~
+ 
+-A table write clocks the shadow macro, so the shadow-set limit keeps the
+-writes to one position at 56 per mille of cycles (Uist-TMC specification,
+-Read rate). With ``--max-write-permille N`` the search looks for the input
+-that reads the active macro most often while its writes to the counted
+-position stay on at most N per mille of all cycles.
++A table write alone goes to the shadow set and clocks the shadow macro, so
++the shadow-set limit keeps such writes to one position at 56 per mille of
++cycles (Uist-TMC specification, Read rate). A write between two ``SWAP``
++packets goes to the set that the samples use and clocks the active macro,
++which only the active-set limit holds. With ``--max-write-permille N`` the
++search looks for the input that clocks the active macro most often while
++its writes to the counted position stay on at most N per mille of all
++cycles. Set A is active at every sample outside the excursions below.
+ 
+ * Patterns, 16,311 in all: ``L5``, ``L6`` or ``L7`` runs of 1 to 6 samples
+   against ``L0``, ``L1`` or ``L2`` runs of 1 to 16; every pattern that one
+@@ -401,90 +490,146 @@ position stay on at most N per mille of all cycles.
+ * Schedules, each write and ``SWAP`` a cycle of its own:
+ 
+   * one write every G samples, G from the smallest gap that the cap allows
+-    (17 for 56 per mille, 19 for 50) to one period above it, at every
+-    phase of the pattern;
+-  * two writes in turn at unequal gaps, over the same span of totals;
+-  * one write and one excursion per gap, in which 1 to 4 samples run on set
+-    B between two ``SWAP`` packets. Set B then takes those reads as well as
+-    the write. Excursions are tried for periods up to 9 and for the 60
+-    worst longer patterns of the write-only schedules.
++    (17 for 56 per mille) to one period above it. Set A's records outlive
++    these writes, so set A is counted in its steady state from invalid
++    records, and the gap changes only the share of write cycles;
++  * a ``SWAP``, a write and a ``SWAP`` back every G samples, G from 15 for
++    56 per mille, at every phase of the pattern;
++  * two of these at unequal gaps in turn, totals from 30 for 56 per mille;
++  * one write and one excursion every G samples, G from 15 for 56 per
++    mille, in which 1 to 4 samples run on set B between two ``SWAP``
++    packets. Set B then takes those reads as well as the write;
++  * excursions without writes, every 2 to 18 samples, with at least one
++    sample on set A in each. They take no share of the cap.
++
++  Excursions are tried for periods up to 9 and for the 60 worst longer
++  patterns of the schedules without them. A schedule with excursions is
++  counted from invalid records until the records at the start of a gap
++  repeat.
+ 
+ * Scales: a pattern of period 28 or less is counted at every scale pair, as
+   the distinct key sequences of one steady period. Longer patterns take the
+   six best scales of each axis, paired as in the first pass of the main
+   search, so their figures are lower bounds. Both sets use the same scales.
+-* A read needs a new key, a write or a ``SWAP`` just before it, so the share
+-  of samples that change key bounds what a sequence can give. Sequences whose
+-  bound can't pass the worst figure that their process has found are
+-  skipped. On 650 of the patterns the search with and without this skip
+-  gave the same worst input of each kind.
++* A read of set A needs a new key, a write between two ``SWAP`` packets or
++  a ``SWAP`` just before it, so the share of samples that change key bounds
++  what a sequence can give. Sequences whose bound can't pass the worst
++  figure that their process has found are skipped. On 650 of the patterns
++  at 56 per mille, the search with and without this skip gave the same
++  worst input of each kind.
+ * The 12 worst inputs of each kind are recounted over whole schedule
+   periods of at least 512 samples from the traced states, as the main search
+-  counts, and that count is reported.
++  counts, and that count is reported. For the first of them the run also
++  counts every content of the four records at the window's start, built
++  from the keys that the window uses.
+ 
+-Results of ``python3 model/search_read_rate.py --jobs 2 --max-write-permille 56``
+-(305 s) and of the same run with 50 (330 s), per mille of all cycles. Every
+-row is position 00 of ``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and
+-``TRAP_SCALE`` 1289. Sample 6 of the pattern is the third ``L0``.
++Results of ``python3 model/search_read_rate.py --jobs 4 --max-write-permille N``
++with N of 56 (444 s), 100 (279 s), 200 (454 s) and 250 (392 s), per mille
++of all cycles. The rows at 56 are the worst input of each kind, and the
++others the worst of their run. Sample 6 of ``L7x3,L0x6`` is the third
++``L0``.
+ 
+ .. list-table::
+    :header-rows: 1
+ 
+    * - Cap
++     - Input
+      - Schedule
+      - Set A (active)
+      - Set B
+      - Writes
+    * - 56
+-     - a write every 18 samples, before sample 6
+-     - 579
+-     - 53
+-     - 53
++     - ``L7x3,L0x6``, 40219, 1289
++     - a ``SWAP``, a write and a ``SWAP`` back every 18 samples, before
++       sample 6
++     - 571
++     - 0
++     - 48
+    * - 56
+-     - writes 1 and 35 samples apart in turn, the first before sample 6
+-     - 579
+-     - 53
+-     - 53
+-   * - 56 and 50
+-     - a write every 18 samples, before sample 6, and sample 1 after it on
+-       set B
+-     - 524
+-     - 95
++     - ``L7x3,L0x6``, 40219, 1289
++     - the same at gaps of 1 and 35 samples in turn
++     - 571
++     - 0
+      - 48
+-   * - 50
+-     - a write every 27 samples, before sample 6
++   * - 56
++     - ``L7x3,L0x2``, 854, 1286
++     - no writes, sample 1 of every 5 on set B
+      - 571
+-     - 36
+-     - 36
+-   * - 50
+-     - writes 1 and 44 samples apart in turn, the first before sample 6
+-     - 574
+-     - 43
+-     - 43
+-
+-* The worst active-macro figure within 56 per mille of writes is 579, and
+-  within 50 per mille it is 574. Both are within the 760 per mille of the
+-  active-set limit, and the shadow macro stays within 56 per mille. This is
+-  a finding of the search, not a proof.
+-* Without writes the pattern reads 5 of every 9 samples. A write empties the
+-  records, so the sample after it reads even though its entry has not
+-  changed. With a write every 18 samples that is 11 reads in 19 cycles.
+-  ``L7x3,L1x6`` (position 10) and ``L5,L7x2,L0x6`` give the same figures at
+-  their own scales.
+-* Excursions give less than writes alone (524 against 579), because each
+-  costs two ``SWAP`` cycles and a sample on set B. They help only orbits
+-  that the records hold. ``L0,L2,L0,L3`` reads 222 per mille of its active
+-  macro with a write every 17 samples, and 444 with a write every 15 samples
+-  and the fifth sample after it on set B. In the worst excursion set B is
+-  read while it is active, so its 95 per mille is held to the active-set
+-  line, as the ``SWAP`` input above.
++     - 143
++     - 0
++   * - 56
++     - ``L7x3,L0x6``, 40219, 1289
++     - a write every 25 samples
++     - 534
++     - 38
++     - 38
++   * - 56
++     - ``L7x3,L0x6``, 40219, 1289
++     - a write every 18 samples, sample 1 after it on set B
++     - 476
++     - 95
++     - 48
++   * - 100
++     - ``L7x3,L0x6``, 40219, 1289
++     - a ``SWAP``, a write and a ``SWAP`` back every 9 samples, before
++       sample 6
++     - 583
++     - 0
++     - 83
++   * - 200 and 250
++     - ``L0,L2,L0,L3``, 4359, 831
++     - a ``SWAP``, a write and a ``SWAP`` back every 4 samples
++     - 714
++     - 0
++     - 143
++
++The input column gives the pattern, ``THERM_SCALE`` and ``TRAP_SCALE``,
++and every row is position 00.
++
++* The worst active macro is 571 per mille (about 1.86 mW) with writes
++  within 56 per mille, 583 (about 1.89 mW) within 100 and 714 (about 2.29
++  mW) within 200 and 250. All are within the 760 per mille of the
++  active-set limit, and 714 is above the planned 700. This is a finding of
++  the search, not a proof.
++* Writes alone to the shadow set force no read of the active set.
++  ``L7x3,L0x6`` reads 5 of every 9 samples with or without them, and a write
++  every 25 samples only adds cycles, 534 per mille against the 556 without
++  writes. A write between two ``SWAP`` packets empties set A's records, so
++  the sample after it reads even though its entry has not changed, and the
++  write itself clocks set A's macro. With one every 18 samples that is 12
++  clocks in 21 cycles. ``L7x3,L1x6`` (position 10) and ``L5,L7x2,L0x6``
++  give the same figures at their own scales.
++* Because such a write clocks the active macro, only the active-set limit
++  holds it and the 56 per mille shadow write limit does not. Within 200 per
++  mille, ``L0,L2,L0,L3``, whose four entries the records hold, reads all four
++  after every write, as in the short orbits. The run at 250 finds the same
++  input.
++* An excursion after a write gives less (476 against 571), because the
++  write goes to set B and each excursion costs two ``SWAP`` cycles and a
++  sample on set B. An excursion without writes reaches 571 as well. In both
++  set B is read while it is active, so its 95 and 143 per mille are held to
++  the active-set line, as the ``SWAP`` input above.
++* The record content ranked worst at the window's start is all records
++  invalid, for the first input of each kind in each of the four runs (209 to
++  1,961 contents each). The search's own start is therefore the worst one
++  for those inputs.
+ * The search runs the schedules above only. Write schedules with three or
+-  more different gaps, more than one excursion per gap, ``SWAP`` without
+-  writes other than in the short orbits, and the noise signals are not
+-  searched with writes. Which of several tied inputs the run lists can
+-  depend on how the patterns are split between the two processes.
 -* A unit test runs the worst input through ``TmcModel``: position 00 is
 -  clocked on 632 per mille, the 579 reads and 53 writes together. Another
 -  counts ``L0,L2,L0,L3`` with writes on at most 200 per mille of cycles and
 -  gets 800 with a write every four samples, as the short orbits do. The
 -  whole search was not run with a cap of 200.
-+* A unit test runs the worst input through the model. With release 1.0's
-+  rule position 00 is clocked on 632 per mille, the 579 reads and 53 writes
-+  together. With the model's own rule it is clocked on 316 (263 reads of set
-+  B and the 53 writes), since the writes to set A leave set B's records.
-+  Another counts ``L0,L2,L0,L3`` with writes on at most 200 per mille of
-+  cycles and gets 800 with a write every four samples, as the short orbits
-+  do, and a third runs that input through the model: 800 per mille on set
-+  B's macro with release 1.0's rule and 0 with the model's rule, 200 on set
-+  A's with both. The whole search was not run with a cap of 200.
++  more different gaps, more than one excursion per gap, and the noise
++  signals are not searched with writes. Which of several tied inputs the run
++  lists can depend on how the patterns are split between the processes. The
++  planned 50 per mille cap was not searched with the model's rule.
++* A unit test runs release 1.0's worst capped input (a write every 18
++  samples, before sample 6) through the model. With the records made invalid
++  64 samples before the count, as the search starts them, the model clocks
++  the active macro on 526 per mille and the shadow macro on 53, as the
++  search counts. From reset the records hold the same four entries in
++  another order, the active macro reads 263 per mille, and the search
++  started from those records counts 263 too. With release 1.0's rule every
++  write clears the active set's records, so the start does not matter and
++  the model gives 579.
++* Another test counts ``L0,L2,L0,L3`` with writes on at most 200 per mille
++  of cycles: writes alone every four samples clock set A on 0 per mille and
++  set B on 200, and a ``SWAP``, the write and a ``SWAP`` back every four
++  samples give 714 on set A. A third runs the writes alone through the
++  model: 800 per mille on the active macro with release 1.0's rule and 0
++  with the model's rule, 200 on the shadow macro with both.

@@ -14,7 +14,7 @@ index 1287e78..59d8c80 100644
       - The word goes to the new pointer.
     * - ``TBL_Q`` twice without ``TBL_I`` between
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 475f6a2..df6a1d9 100644
+index 475f6a2..6cd7f8e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -468,9 +468,14 @@ Memories
@@ -35,7 +35,7 @@ index 475f6a2..df6a1d9 100644
  * A write clocks the shadow macro of the position with ``we_in = 1``. It is
    carried by the ``TBL_Q`` packet's slot, which reads no bank.
  * While ``scan_en`` is 1, every SRAM gate enable, ``we_in`` and ``ce_in`` are
-@@ -521,30 +526,37 @@ search. The steps of the filters show why no short bound exists.
+@@ -521,44 +526,79 @@ search. The steps of the filters show why no short bound exists.
    floors of the index arithmetic, the slow filter and inputs that are not
    periodic, so it is not a bound. The search tries every orbit of period 7
    over five power levels, and none of them reads more than 2 per mille.
@@ -63,6 +63,20 @@ index 475f6a2..df6a1d9 100644
 -not for either macro, and stays within the power limits.
 -
 -Within the 56 per mille bound, the worst input that the search found is
+-``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and ``TRAP_SCALE`` 1289 with a
+-``TBL_Q`` to position 00 every 18 samples, placed before the third ``L0`` of
+-every second period. Its active macro is clocked on 579 per mille of cycles
+-(about 1.88 mW) and its shadow macro on 53 (about 0.29 mW), so both stay
+-within their limits. With the writes held to the planned 50 per mille, the
+-worst found is 574 per mille on the active macro and 43 on the shadow macro,
+-from the same pattern with writes 1 and 44 samples apart in turn. These
+-figures come from the runs
+-``python3 model/search_read_rate.py --jobs 2 --max-write-permille 56`` and
+-``--max-write-permille 50`` (Uist-TMC reference model, Read-rate search).
+-They are search results, not a bound. Note that
+-579 per mille is above the 556 of the power workload, which has no table
+-writes, and the power check does not run this input, so its power is worked
+-out from the energy per cycle and not measured.
 +* ``SWAP`` needs no index travel, because the set is part of each record.
 +  The orbit ``L0,L2,L0,L3`` at ``THERM_SCALE`` 4359 and ``TRAP_SCALE`` 831
 +  visits four entries of position 00 in turn and reads nothing once the
@@ -81,31 +95,61 @@ index 475f6a2..df6a1d9 100644
 +  0.74 mW). These figures come from ``python3 model/gen_cases.py`` (Uist-TMC
 +  reference model, Case files).
 +
-+Every table write clocks the shadow macro of its position. The 0.3 mW
-+shadow-set limit therefore bounds the table writes to one bank position at
-+56 per mille of cycles (0.13 mW of leakage plus 0.056 x 3.03 mW). The input
-+with a table write every fifth cycle writes on 200 per mille of cycles, far
-+beyond that bound, and breaks the 0.3 mW shadow-set limit by its writes
-+alone. It stays a listed miss for the shadow macro, with the power worked out
-+from the energy per cycle above rather than measured. Its active macro takes
-+little more than its leakage, far within the 2.5 mW limit. The input with a
-+``SWAP`` every fifth cycle passes 760 per mille for the position but not for
-+either macro, and stays within the power limits.
++Every table write clocks the shadow macro of its position, the macro of
++the set that it writes. A write alone goes to the set that the samples do
++not use, so the 0.3 mW shadow-set limit bounds such writes to one bank
++position at 56 per mille of cycles (0.13 mW of leakage plus 0.056 x 3.03
++mW). The input with a table write every fifth cycle writes on 200 per mille
++of cycles, far beyond that bound, and breaks the 0.3 mW shadow-set limit by
++its writes alone. It stays a listed miss for the shadow macro, with the
++power worked out from the energy per cycle above rather than measured. Its
++active macro takes little more than its leakage, far within the 2.5 mW
++limit. The input with a ``SWAP`` every fifth cycle passes 760 per mille for
++the position but not for either macro, and stays within the power limits.
 +
-+The search figures below were found with release 1.0's rule. Within the 56
-+per mille bound, the worst input that the search found is
- ``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and ``TRAP_SCALE`` 1289 with a
- ``TBL_Q`` to position 00 every 18 samples, placed before the third ``L0`` of
- every second period. Its active macro is clocked on 579 per mille of cycles
-@@ -558,7 +570,10 @@ figures come from the runs
- They are search results, not a bound. Note that
- 579 per mille is above the 556 of the power workload, which has no table
- writes, and the power check does not run this input, so its power is worked
--out from the energy per cycle and not measured.
-+out from the energy per cycle and not measured. Under the rule above the same
-+input clocks its active macro on 263 per mille and its shadow macro on 53,
-+because the writes to the shadow set leave the active set's records, as a
-+unit test of the model shows (Uist-TMC reference model, Read-rate search).
++A ``SWAP`` before the write and another after it make the written set the
++one that the samples use. The write then empties that set's records and
++clocks its macro, which only the 2.5 mW active-set limit holds, not the 56
++per mille bound. The model's search looks for the input that clocks the
++active macro most often with its table writes to one position within a cap
++(Uist-TMC reference model, Read-rate search):
++
++.. list-table::
++   :header-rows: 1
++
++   * - Writes within
++     - Worst active macro
++     - Input
++   * - 56 per mille
++     - 571 per mille, about 1.86 mW
++     - ``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and ``TRAP_SCALE`` 1289, with
++       ``SWAP``, ``TBL_Q`` to position 00 and ``SWAP`` every 18 samples
++   * - 100 per mille
++     - 583 per mille, about 1.89 mW
++     - the same every 9 samples
++   * - 200 and 250 per mille
++     - 714 per mille, about 2.29 mW
++     - ``L0,L2,L0,L3`` at ``THERM_SCALE`` 4359 and ``TRAP_SCALE`` 831, with
++       ``SWAP``, ``TBL_Q`` to position 00 and ``SWAP`` every 4 samples
++
++These figures come from the runs
++``python3 model/search_read_rate.py --jobs 4 --max-write-permille N`` with N
++of 56, 100, 200 and 250. The short orbits of
++``python3 model/search_read_rate.py --jobs 4 --short`` also give 714 per
++mille with a ``SWAP``, a ``TBL_Q`` and a ``SWAP`` after every period of
++four samples. Writes alone to the shadow set force no read of the active
++set. With a ``TBL_Q`` every 25 samples and no ``SWAP``, ``L7x3,L0x6``
++clocks its active macro on 534 per mille, less than the 556 of the same
++pattern without writes.
++
++All of these are within the 760 per mille of the active-set limit, and 714
++is above the planned 700. They are search results, not a bound. The search
++starts the records invalid, and for its worst inputs no content of the four
++records at the window's start gives more. Note that 571, 583 and 714 per
++mille are above the 556 of the power workload, which has no table writes,
++and the power check does not run these inputs, so their power is worked out
++from the energy per cycle and not measured. The planned 50 per mille cap was
++not searched with this rule.
  
  Scan
  ----
