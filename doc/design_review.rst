@@ -168,14 +168,52 @@ run that produced them.
        the active macro is clocked on 800 per mille of cycles (about
        2.55 mW) and the shadow macro on 200 (about 0.74 mW).
      - major
-     - None, the RTL is frozen. The write input is listed as a miss of the
-       active-set and shadow-set power limits. The ``SWAP`` input stays
-       within the limit of each macro. No bound on the read rate is derived
-       (Uist-TMC specification, Read rate).
-     - the model's read-rate search, short orbits (``--short``)
-     - open: 800 per mille active and 200 shadow with writes on 200 per
-       mille of cycles, beyond the 56 per mille that the shadow-set limit
-       allows (model search, ``--short``). With writes within 56 per mille
-       the worst found is 579 active and 53 shadow, within 50 per mille 574
-       and 43 (model search, ``--max-write-permille 56`` and ``50``). None of
-       these inputs is run on the bench or in the signoff power check.
+     - Release 1.0: none, the RTL was frozen. Release 1.1: ECO 1, a write
+       clears only the records of the set it writes, so the active set keeps
+       its records. The shadow macro is still clocked on every write, which
+       no design change removes: the write rate to one position is a usage
+       limit (Uist-TMC integration notes). No bound on the read rate is
+       derived (Uist-TMC specification, Read rate).
+     - the model's read-rate search; in release 1.1 also the bench run
+       ``+test=frequent_writes`` and the macro clock count on the routed
+       netlist (``make own-macro-clocks-eco1-frequent-writes``)
+     - release 1.0: 800 per mille active (2.55 mW) and 200 shadow, measured
+       on its routed netlist; release 1.1: 0 active and 200 shadow
+       (0.735 mW, over the 0.3 mW limit as a usage limit), measured on the
+       ECO's routed netlist (run record ECO 1). With writes within 56 per
+       mille the new search finds at most 571 active.
+   * - ECO-1
+     - Review of ECO 1. Nothing measured the ECO's target on the design: the
+       bench's read-rate figures come from the model's expected data, and
+       sign-off's power run sees one workload. A patch that still cleared
+       both sets' records would have passed every planned check.
+     - major
+     - The SR-4 input became the bench run ``frequent_writes``, and an own
+       script counts the clock edges at each table macro in a gate-level
+       simulation of a routed netlist and holds the active set to
+       760 per mille and 2.5 mW. It is seen to fail on release 1.0's
+       netlist, and it also kills the clear-rule mutant that restores
+       release 1.0's rule.
+     - ``make own-macro-clocks-eco1-frequent-writes``,
+       ``own-macro-clocks-eco1-workload``, ``own-macro-clocks-self-test``,
+       ``eco1-clear-mutants``
+     - ECO netlist: 0 per mille active, 200 shadow on ``frequent_writes``;
+       542 active (1.769 mW) on the workload. Release 1.0's netlist: 800
+       (2.551 mW), check fails as it must (run record ECO 1, layout of
+       cdec793)
+   * - ECO-2
+     - Review of ECO 1. The power workload cleared set B's records at
+       position 01 with writes to set A, which the new rule turns into no-ops,
+       so its window would start from a record state that no search ranked.
+     - major
+     - The ECO's copy of the workload reaches its window by ``SWAP``, a
+       ``TBL_Q`` rewriting the stored word of set B, ``SWAP``, with no sample
+       between; its expected data come from the patched model. The search,
+       run again with the new rule, ranks all records invalid as the worst
+       start.
+     - bench ``+test=workload`` of the ECO's copy; sign-off's power run and
+       ``make own-srampower`` on the ECO's layout; the search
+       (``--max-write-permille 56``)
+     - window 554 per mille at position 01 (model), 542 for ``u_ram_b01``
+       measured, 1.777 mW in sign-off's power run, against the search's
+       worst of 571 at the same write cap (run record ECO 1)

@@ -8,6 +8,14 @@ Uist-TMC interface. Figures come from the closure run of commit
 ``97902db`` (``make signoff``, SIGNOFF PASS) unless a line names
 another run.
 
+Release 1.1 is ECO 1 on that layout: 43 cells at the record valid bits of
+``u_lut``, with ports, pins, pin order, outline, clock tree and the place of
+every release 1.0 cell unchanged (sign-off's ``frozen`` check). Its timing
+and power figures equal release 1.0's within 0.1 ps and 0.02 mW (run record
+ECO 1), so the notes below serve both releases. Its views come from
+``make eco1-views`` into ``build/uist_tmc_eco1/``, and its LEF and Liberty are
+committed under ``views/1.1/``.
+
 Views
 -----
 
@@ -117,9 +125,23 @@ legal input for the SRAM read rate, counted over its steady window after
 the table load. The SRAM power per macro comes from ``make own-srampower``.
 The worst active-set macro (``u_lut.u_ram_b01``) draws 1.79 mW against its
 2.5 mW limit, and the worst shadow-set macro (``u_lut.u_ram_a01``) 0.16 mW
-against 0.3 mW. The SRAM view is typical only, so these are estimates. With
-table writes more frequent than the 56 per mille of cycles that the shadow
-limit allows, the limits do not hold (review SR-4).
+against 0.3 mW. The SRAM view is typical only, so these are estimates.
+
+Table writes set a limit on how the adaptation may use the block. Each
+``TBL_Q`` clocks the shadow macro of its bank position once, at
+2 x 1.345 pJ, so a shadow macro stays within its 0.3 mW only while writes
+to one position take at most about 56 per thousand cycles (0.3 mW less
+0.13 mW of leakage, at 1.125 GHz). Faster adaptation must spread its writes
+over the positions or pause between rows. In release 1.0 a write also
+cleared the active set's records of its position, so frequent writes
+raised the active macro's reads too (800 per mille, 2.55 mW, on the input of
+review SR-4). Release 1.1 keeps those records: on the same input the active
+macro is not clocked at all, and the shadow macro runs at 200 per mille
+(0.735 mW), over its limit by the write rate alone (macro clock count on the
+ECO's routed netlist, run record ECO 1). A ``SWAP``, ``TBL_Q``, ``SWAP``
+group clocks the active set's macro with its write, and the model's search
+keeps such schedules below 760 per mille (at most 714) on every input it
+tried.
 
 Clock
 -----

@@ -107,6 +107,35 @@ Checks
      - ``make views-self-test``: a copy with ``in_data[0]`` one M4 track
        off, an M8 obstruction, no setup arc on ``in_valid`` and
        ``scan_out[8]`` 500 ps later at SS. All four are caught.
+   * - ``own-macro-clocks-*``
+     - Macro clock rates (``scripts/own/macro_clocks.py``, with
+       ``macro_clocks_tb.sv``). A bench run of a design description, on a
+       routed netlist with the kit's cell models or on the RTL, with a monitor
+       that prints every rising edge at the ``clk`` pin of the eight
+       ``u_lut`` macros. Edges are counted from ``window_start_ns`` up to
+       ``window_end_ns``, and each macro's rate and power (2 x 1.345 pJ a
+       clocked cycle plus 0.13 mW) are printed. The bench run itself must
+       pass.
+     - The netlist or RTL, the design description's bench and cases, the
+       project's SRAM and clock-gate models.
+     - Each active-set macro at most 760 per mille and 2.5 mW, each
+       shadow-set macro at most 0.3 mW (reported only for the
+       ``frequent_writes`` run, whose shadow rate is the write rate).
+     - ``make own-macro-clocks-self-test``: release 1.0's netlist on the
+       ``frequent_writes`` run, ``u_ram_b00`` at 800 per mille and 2.551 mW.
+       Also a run without a window, a failed bench run, a missing netlist and
+       an unread edge line.
+   * - ``eco1-clear-mutants``
+     - Mutants of ECO 1's clear condition (``scripts/own/clear_mutants.py``):
+       13 edits of ``tmc_lut.sv`` in the patched copy (set compare inverted,
+       clear stuck at 0 or 1, per record, wrong record's set bit, wrong
+       position), each run through the bench runs ``frequent_writes``,
+       ``write_rule``, ``swap`` and ``config`` and the macro clock count on
+       the RTL.
+     - The patched copy.
+     - Every mutant fails a run or the count; the copy without a mutant
+       passes all.
+     - A selection of the ``config`` run alone: 11 of 13 survive.
 
 Plan check
 ----------
@@ -245,26 +274,7 @@ Not written
 Runs
 ----
 
-No final netlist, final DEF or sign-off power run exists yet. The runs below
-read the place stage's database (density 0.60, seed 1) on the synthesized
-netlist, written out as Verilog, and the RTL of this checkout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-   * - ``own-slvt``
-     - PASS, 0.00% SLVT of 32,297 standard cells.
-   * - ``own-chains``
-     - PASS, 24 chains of 159 or 160 flops (3,830 flops), spread 1.
-   * - ``own-flush``
-     - PASS, 256 bits of each of the 24 chains, seed 1.
-   * - ``own-shift-quiet``
-     - PASS, 8 macros, 0 ``clk`` edges in 2,000 shift cycles, seed 1.
-   * - ``own-irpoints``
-     - PASS, 56 ``VDD`` and 70 ``VSS`` feed points from 14 shapes per rail.
-   * - ``own-xreset``
-     - PASS, 2,199 cycles, 1,045 output samples, no unknown bit, seed 1.
-   * - ``own-srampower``
-     - Not run: no sign-off power run yet.
+The figures of these checks on release 1.0's layout are in the run record
+"Closure on the frozen outline", and on ECO 1's layout in the run record "ECO 1". ``make signoff``
+runs ``make own`` on both layouts, then the macro clock counts and their
+self-test on ECO 1's.

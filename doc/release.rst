@@ -1,5 +1,68 @@
-Uist-TMC release 1.0
-====================
+Uist-TMC releases
+=================
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed database of release 1.0. A ``TBL_Q``
+that writes set W at a bank position now clears only the read-on-change
+records of that position whose set is W. Release 1.0 cleared the records
+of both sets, so on an input with a table write after every fourth sample
+the active macro of the written position was read again on 800 per mille of
+cycles (about 2.55 mW, over the 2.5 mW active-set limit, review SR-4). In
+release 1.1 the same input clocks it on none. Nothing changes at the ports:
+every bench run of release 1.0 gives the same output words, valid and ready
+on release 1.1, except the power workload, whose approach to its window
+had to change (review ECO-2).
+
+The RTL, bench and case changes are the patches in ``eco/eco1/``, which
+make applies to a copy in ``build/uist_tmc_eco1/source/``. Release 1.0's
+sources and scripts are unchanged and still rebuild its database. The ECO
+is the stage ``eco1`` (``flow/eco1.tcl``), which adds 43 cells beside the
+16 record valid bits of ``u_lut`` and reroutes 99 nets, and moves,
+resizes or removes no cell of release 1.0 (run record ECO 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_eco1.toml``: the locked limits, release 1.0's
+       power settings, the patched copy as design and bench, its synthesis
+       as ``files.synth``, a ``[frozen]`` table on release 1.0's routed
+       database and ``[[rebuilt]]`` for the views below
+   * - Verdict
+     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
+       ``uist_tmc_eco1`` (``runs/signoff_excerpt_eco1.txt``)
+   * - ``frozen``
+     - ports, pins, pin order, outline, clock tree and placement unchanged;
+       43 cells added, 0 removed, 0 resized, 0 moved, 99 nets rerouted
+   * - Timing
+     - setup +68.9 ps at SS, hold +12.4 ps at FF, as release 1.0
+   * - Active-set macro on the frequent-write input
+     - 0 per mille (release 1.0: 800 per mille, 2.551 mW), macro clock
+       count on the routed netlist
+   * - Power
+     - 21.507 mW (release 1.0: 21.522 mW), macros 2.71 mW
+   * - Views
+     - GDS ``build/uist_tmc_eco1/eco1/uist_tmc.gds``; LEF and Liberty at
+       SS, TT and FF committed under ``views/1.1/``; scan netlist, SPEF and
+       the SDC of each mode in ``build/uist_tmc_eco1/views/``
+       (``make eco1-views``)
+
+``make signoff`` builds release 1.0 and then the ECO from a clean
+checkout, and runs sign-off and the own checks on both layouts.
+
+Still open in release 1.1: each table write clocks the shadow macro of its
+position, so writes to one position above about 56 per mille of cycles pass
+the 0.3 mW shadow-set limit by their energy alone (200 per mille, 0.735 mW,
+on the frequent-write input). The integration notes give this as a usage
+limit of the adaptation, and it stays listed in ``signoff/pending`` under a
+project key.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``uist_tmc`` is commit ``5b71c0c``. Its layout is the one
 recorded at commit ``97902db`` (``runs/signoff.csv``,
@@ -20,7 +83,7 @@ with frequent table writes, below) stands in ``signoff/pending`` under a key
 that the sign-off command does not read.
 
 Views
------
+~~~~~
 
 ``make signoff`` writes every view from the ECO stage's database, which is
 the layout that sign-off judges.
@@ -49,7 +112,7 @@ Uist-TMC integration notes tell the SoC team how to place and time the eight
 copies.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +161,7 @@ Targets and results
      - 24 of 173 to 174 flops
 
 Measured asks
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +184,7 @@ Both benches ran in sign-off's ``bench`` check on the RTL and in its
 ``gatesim`` check on the synthesized and final netlists.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 * The SRAMs are black boxes in DRC and LVS, since the platform ships no
   layout of them. DRC ran on 36 of the die's 160 windows.
@@ -133,7 +196,7 @@ What was not checked
 * ``HORNER_STAGES = 1`` is checked by unit simulation only.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * SRAM power with frequent table writes (review SR-4). A table write to one
   bank position after every fourth sample clocks the active macro on 800 per

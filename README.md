@@ -15,68 +15,85 @@ the data flows from the west edge (input) to the east edge (output).
 
 ## Status
 
-- **Release 1.0** is commit `5b71c0c`
-  ([doc/release.rst](doc/release.rst)). Closed: every target of the hand-off
-  sheet, measured as below. Open: one project item, SRAM power with frequent
-  table writes (review SR-4, below).
-- **Signed off:** `make signoff` on the layout of commit `97902db` gives
-  **SIGNOFF PASS** (29 checks passed, no sign-off item pending), and the project's own
-  checks pass on the same layout. A clean clone of the release commit with
-  an empty HOME gave the same verdict (30 checks passed, `lock` included,
-  the `record` check compared against [runs/signoff.csv](runs/signoff.csv),
-  same DEF and GDS byte for byte), and `signoff run --release` passed there
-  with nothing open. Excerpt with the worst paths of each mode and
-  corner: [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt); the runs so
-  far: [runs/runs.rst](runs/runs.rst).
+- **Release 1.1** is ECO 1 on the layout of release 1.0
+  ([doc/release.rst](doc/release.rst)): a table write now clears only the
+  read-on-change records of the set it writes, so the active set's macro is
+  no longer read again after every write (review SR-4). The change is 43
+  cells beside the record valid bits of `u_lut`, made by a script on the
+  routed 1.0 database; no cell of release 1.0 moved, and ports, pins,
+  outline and clock tree are unchanged. Its RTL, bench and case changes are
+  patches in `eco/eco1/`, applied by make to a copy. The ECO's own sign-off
+  configuration (`signoff/uist_tmc_eco1.toml`) gives **SIGNOFF PASS** (30
+  checks, recorded in [runs/signoff.csv](runs/signoff.csv); excerpt with
+  the worst paths: [runs/signoff_excerpt_eco1.txt](runs/signoff_excerpt_eco1.txt);
+  run record: [runs/eco1.rst](runs/eco1.rst)) on the ECO layout of commit
+  `cdec793`, and the own checks pass on it.
+- **Release 1.0** is commit `5b71c0c`, signed off on the layout of commit
+  `97902db` (SIGNOFF PASS, 30 checks in a clean clone, `--release` passed;
+  [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)). `make signoff`
+  still rebuilds its database and signs it off before the ECO.
+- **Closed:** every target of the hand-off sheet on both releases, and the
+  active-set SRAM power on the frequent-write input (0 per mille on the
+  release 1.1 netlist, 800 on release 1.0's). **Open:** one usage limit,
+  the shadow-set SRAM power with frequent table writes (below).
 - **Outline:** frozen at 151.200 x 94.500 um (1.600:1, 14,288 um2), 53.09%
   starting utilisation of the netlist of the RTL freeze (commit `763d23b`).
-- Figures below come from the sign-off run of commit `97902db` unless a row
-  names another run.
+- Figures below come from the sign-off runs of the release 1.0 layout
+  (commit `97902db`) and the ECO 1 layout (commit `cdec793`) unless a row
+  names another run. The runs so far: [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-| Target (hand-off sheet) | Limit | Result | Run |
-|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 | +68.9 ps | signoff slack |
-| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0 | +32.1 / +19.5 / +12.4 ps | signoff slack |
-| Scan shift at 100 MHz (setup at SS / hold at FF) | >= 0 | +5.58 ns / +12.4 ps | signoff slack |
-| Clock skew / mean latency at SS / clock-pin slew at TT | report / report / 60 ps | 18.8 ps / 192.5 ps / 39.1 ps | signoff clocks |
-| Port budgets and port-register skew | as the limits | pass, 8.7 ps | signoff sdc, clocks |
-| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | `make own-chains`, `own-flush`, `plan-check` |
-| Pin edges and orders | the specification's | pass | `make plan-check` |
-| Latency, fixed | at most 20 cycles | 16 in every run, spread 0 | bench `latency_cycles` |
-| Throughput | 1 sample a cycle | 1000 per mille | bench workload |
-| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 53.09% (62.0% routed), die 14,288 um2 | floorplan log, signoff placement, goals |
-| Signal layers | M1 to M7, M8/M9 free | pass | signoff routing, `make plan-check` |
-| SLVT share | at most 25% of cells | 0.00% | `make own-slvt` |
-| Static IR drop, per rail | at most 3% | 0.64% (4.5 mV) | signoff ir |
-| Active-set SRAM power, each | at most 2.5 mW | 1.79 mW worst (`u_lut.u_ram_b01`) on the workload; see SR-4 below | `make own-srampower` |
-| Shadow-set SRAM power, each | at most 0.3 mW | 0.16 mW worst (`u_lut.u_ram_a01`) | `make own-srampower` |
-| Macro power, total | at most 11.2 mW | 2.73 mW | signoff goals |
-| Stalled run equals unstalled run | bit-identical | pass (both equal the model) | bench `stalls` seeds 1, 2 |
-| Swap under traffic | new gain on the stated beat, no mixing | pass | bench `swap` |
-| Size | about 50,000 placed cells (estimate) | 37,725 placed, 29,473 synthesized, `HORNER_STAGES = 2` | signoff placement, size |
-| Coverage / mutants | 90% / the bars | 100% lines and branches / 30 of 30, 19 of 20 | signoff coverage, mutants |
+| Target (hand-off sheet) | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 | +68.9 ps | +68.9 ps | signoff slack |
+| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0 | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | signoff slack |
+| Scan shift at 100 MHz (setup at SS / hold at FF) | >= 0 | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | signoff slack |
+| Clock skew / mean latency at SS / clock-pin slew at TT | report / report / 60 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | signoff clocks |
+| Port budgets and port-register skew | as the limits | pass, 8.7 ps | pass, 8.7 ps | signoff sdc, clocks |
+| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | the same | `make own-chains`, `own-flush`, `plan-check` |
+| Pin edges and orders | the specification's | pass | pass, unchanged (`frozen`) | `make plan-check`, signoff frozen |
+| Latency, fixed | at most 20 cycles | 16 in every run, spread 0 | 16 in every run, spread 0 | bench `latency_cycles` |
+| Throughput | 1 sample a cycle | 1000 per mille | 1000 per mille | bench workload |
+| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 53.09% (62.0% routed), die 14,288 um2 | unchanged (`frozen`), 62.0% routed | floorplan log, signoff placement, goals |
+| Signal layers | M1 to M7, M8/M9 free | pass | pass | signoff routing, `make plan-check` |
+| SLVT share | at most 25% of cells | 0.00% | 0.00% | `make own-slvt` |
+| Static IR drop, per rail | at most 3% | 0.64% (4.5 mV) | 0.64% (4.5 mV) | signoff ir |
+| Active-set SRAM power, each, workload | at most 2.5 mW | 1.79 mW worst (`u_lut.u_ram_b01`) | 1.78 mW (`u_lut.u_ram_b01`) | `make own-srampower` |
+| Active-set SRAM, frequent-write input | at most 760 per mille, 2.5 mW | 800 per mille, 2.55 mW: missed | 0 per mille, 0.13 mW | macro clock count on the routed netlist (`make own-macro-clocks-*`) |
+| Shadow-set SRAM power, each, workload | at most 0.3 mW | 0.16 mW worst (`u_lut.u_ram_a01`) | 0.16 mW | `make own-srampower` |
+| Shadow-set SRAM, frequent-write input | 0.3 mW | 0.735 mW | 0.735 mW: usage limit, listed | macro clock count |
+| Macro power, total | at most 11.2 mW | 2.73 mW | 2.71 mW | signoff goals |
+| Stalled run equals unstalled run | bit-identical | pass (both equal the model) | pass | bench `stalls` seeds 1, 2 |
+| Swap under traffic | new gain on the stated beat, no mixing | pass | pass | bench `swap` |
+| Size | about 50,000 placed cells (estimate) | 37,725 placed, 29,473 synthesized, `HORNER_STAGES = 2` | 37,768 placed (43 added), 28,749 synthesized from the patched RTL | signoff placement, size |
+| Coverage / mutants | 90% / the bars | 100% lines and branches / 30 of 30, 19 of 20 | 100% / 30 of 30, 19 of 20; clear-rule mutants 13 of 13 | signoff coverage, mutants; `make eco1-clear-mutants` |
 
 ## Open items and notes
 
-- SRAM power with frequent table writes (review SR-4): a legal input with a
-  table write to one bank position after every fourth sample clocks that
-  position's active macro on 800 per mille of cycles (about 2.55 mW, above
-  the 2.5 mW limit) in the model's read-rate search. The same input clocks
-  the shadow macro on 200 per mille (about 0.74 mW), so it also breaks the
-  0.3 mW shadow limit by its write rate alone. This is a listed miss from the
-  model's search; it is not run on the bench or in the sign-off power check.
-  No bound on the read rate is derived (Uist-TMC specification, Read rate).
-  With table writes held within the 56 per mille of cycles that the shadow
-  limit allows, the search's worst is 579 per mille on the active macro
-  (about 1.88 mW), below the 760 per mille line; that input reads more often
-  than the power workload (559 per mille on the bench) and is not run on the
-  bench either. The item stands in `signoff/pending` under a project key.
+- Shadow-set SRAM power with frequent table writes (review SR-4). Each table
+  write clocks the shadow macro of its position, so writes to one position
+  above about 56 per mille of cycles pass the 0.3 mW shadow-set limit by
+  their energy alone. The frequent-write input (a write after every fourth
+  sample) clocks it on 200 per mille, 0.735 mW, on both releases. No design
+  change removes write energy; the integration notes give the write rate as
+  a usage limit of the adaptation, and the item stands in `signoff/pending`
+  under a project key, which the sign-off command does not read.
+- With release 1.1's rule, the model's read-rate search finds at most
+  571 per mille on an active macro with writes within 56 per mille of
+  cycles, and 714 (2.29 mW) at any write rate, from `SWAP`, table write,
+  `SWAP` groups, whose write clocks the active set. These are search results;
+  no bound on the read rate is derived (Uist-TMC specification, Read rate).
+- The timing reading of the layout stages (the tool's aim at sign-off) reads
+  setup at SS 64 ps below sign-off on the release 1.0 layout; the ECO stage
+  times without it and agrees with sign-off within 3.4 ps
+  ([runs/setup_reading.rst](runs/setup_reading.rst)). Release 1.0's stages
+  are unchanged.
 - The SRAM power limits are met on the bench's workload, which the search
   over noise and periodic patterns found to be the worst legal input without
-  frequent writes (559 per mille on the busiest position). That is a search,
-  not a proof.
+  frequent writes (559 per mille on the busiest position in release 1.0; 554
+  in release 1.1's workload, against the new search's 571 at the same write
+  cap). That is a search, not a proof.
 - Size: `HORNER_STAGES` is at its largest accepted value (2, fifth order) and
   the block places 37,725 cells, below the 50,000 estimate. The design is
   neither padded nor cut; the locked `cells` limit is unchanged.
@@ -94,7 +111,10 @@ the data flows from the west edge (input) to the east edge (output).
   The claim rests on transitivity, and `scan_out` is left to the chain and
   flush checks ([tools/README.rst](tools/README.rst), Equivalence). The
   routed netlist is compared by signoff's `equiv` and `rtl` checks in
-  `make signoff`.
+  `make signoff`, and `make eco1-equiv` proves the ECO's routed netlist equal
+  to the patched RTL with the same two proofs.
+- The ECO stage's repair branch did not run, since the ECO left no timing
+  miss.
 - `HORNER_STAGES = 1` is checked by unit simulation only; the bench cases are
   generated for the built value 2.
 - Flat timing across a hierarchy does not apply: the block has one level.
