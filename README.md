@@ -129,24 +129,35 @@ the data flows from the west edge (input) to the east edge (output).
   `lock,design,bench,coverage,mutants`, synthesis, floorplan and placement,
   signoff `--early` on the placed DEF, the plan check of the floorplan and
   placed design with its self-test on damaged copies, and the equivalence
-  proof of the placed netlist against the RTL, and ends with a line
-  `N passed, N failed`. Each step prints its time. On the release commit
-  (`5b71c0c`), a clean clone with an empty HOME ran `.ci/run` in 219 s:
-  `function` 56 s, `synth` 23 s, `place` 12 s, `early` 70 s, `plan-check`
-  3 s, `plan-self-test` 27 s and `equiv` 18 s.
+  proof of the placed netlist against the RTL; then, for ECO 1 on its
+  patched copy, the model's unit tests, the case-file check, signoff's
+  `lock,design,bench,coverage,mutants` of `signoff/uist_tmc_eco1.toml` and
+  the clear-rule mutants. It ends with a line `N passed, N failed`, and each
+  step prints its time. On commit `b4b534d`, a clean clone with an empty
+  HOME ran `make tools-check` and `make test THREADS=8` in 301 s (14 passed):
+  `function` 59 s, `synth` 25 s, `place` 13 s, `early` 72 s,
+  `plan-self-test` 30 s, `equiv` 18 s, `eco1-function` 63 s, the rest under
+  10 s each.
 - Everything to GDS, the views and the whole sign-off: `make signoff`.
   Stages, each with a checkpoint under `build/uist_tmc/`: `synth`,
   `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, then `gds`, `views`,
   `signoff-run`, `own`, `views-check`, `plan-check` and the stall-enable and
-  port-hold reports. A stage reruns when the content of its inputs changes.
-  `make signoff-run SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a
+  port-hold reports. Then ECO 1 (`make eco1-signoff`), under
+  `build/uist_tmc_eco1/`: the patched copy (`eco1-source`), its synthesis
+  (`eco1-synth`), the ECO stage on release 1.0's routed database (`eco1`),
+  `eco1-gds`, `eco1-views`, the ECO's sign-off run, the own checks with the
+  macro clock counts, `eco1-equiv`, the views and plan checks and the
+  reports. A stage reruns when the content of its inputs changes.
+  `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a
   change that moves the figures; `SIGNOFF_ARGS=--release` runs the release
-  bars.
-- Hand-off views, all from the ECO stage's database that sign-off judges:
-  `build/uist_tmc/eco/uist_tmc.gds` (merged by KLayout), and in
-  `build/uist_tmc/views/` the LEF, Liberty at SS, TT and FF, the scan
-  netlist, SPEF at each corner and the SDC of each mode. The LEF and Liberty
-  of the release are committed in `views/`. Latency: 16 cycles. See
+  bars. Both apply to both configurations.
+- Hand-off views, each from the database that sign-off judges: for
+  release 1.0 `build/uist_tmc/eco/uist_tmc.gds` (merged by KLayout) and, in
+  `build/uist_tmc/views/`, the LEF, Liberty at SS, TT and FF, the scan
+  netlist, SPEF at each corner and the SDC of each mode; for release 1.1 the
+  same under `build/uist_tmc_eco1/` (`eco1/uist_tmc.gds`, `views/`). The LEF
+  and Liberty of release 1.0 are committed in `views/`, those of release 1.1
+  in `views/1.1/`. Latency: 16 cycles. See
   [doc/integration.rst](doc/integration.rst).
 
 ## Tools
