@@ -15,6 +15,7 @@ SRAM_MASTER = "fakeram7_256x32"
 BACKGROUND = (255, 255, 255)
 CELL_COLOUR = (200, 200, 200)
 INK = (20, 20, 20)
+MARK_COLOUR = (230, 0, 180)
 # Routing layers from the bottom up, each drawn over the ones below it
 METAL_COLOURS = {
     "M2": (31, 119, 180),
@@ -180,6 +181,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="start of the names of cells to draw as large marks, such as an ECO's")
+    parser.add_argument("--mark-label", default="marked cells")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -202,18 +205,23 @@ def main():
     # Cell and SRAM boxes
     cells = []
     srams = []
+    marked = []
     for name, master, x, y, orientation in components:
         if master not in sizes:
             sys.exit(f"no LEF size for {master}")
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if args.mark and name.startswith(args.mark):
+            marked.append((x + width / 2, y + height / 2))
         if master == SRAM_MASTER:
             srams.append((name, (x, y, x + width, y + height)))
         elif not master.startswith(NO_LOGIC_PREFIXES):
             cells.append((x, y, x + width, y + height))
     if len(srams) != 8:
         sys.exit(f"{len(srams)} SRAMs found in {args.def_file}, 8 expected")
+    if args.mark and not marked:
+        sys.exit(f"no cell named {args.mark}* in {args.def_file}")
 
     canvas = Canvas(die, args.width, LEGEND_HEIGHT_PX)
     canvas.paint(canvas.coverage(canvas.region(cells)), CELL_COLOUR, CELL_OPACITY)
@@ -241,17 +249,25 @@ def main():
     marks += kdb.Region(die_box) - kdb.Region(die_box.enlarged(-int(round(canvas.pitch / canvas.dbu))))
     canvas.paint(canvas.coverage(marks.merged()), INK)
 
+    # Marked cells, drawn larger than they are
+    if marked:
+        mark_um = 2 * canvas.pitch
+        region = canvas.region([(x - mark_um, y - mark_um, x + mark_um, y + mark_um) for x, y in marked])
+        canvas.paint(canvas.coverage(region), MARK_COLOUR)
+
     # Legend under the die
     legend_y0 = die[1] - LEGEND_HEIGHT_PX * canvas.pitch
     entries = [(layer, colour, METAL_OPACITY) for layer, colour in METAL_COLOURS.items()]
     entries += [("cells", CELL_COLOUR, CELL_OPACITY), ("pins, SRAMs", INK, 1.0)]
+    if marked:
+        entries.append((args.mark_label, MARK_COLOUR, 1.0))
     slot = args.width * canvas.pitch / len(entries)
     swatch = 12 * canvas.pitch
     centre_y = legend_y0 + LEGEND_HEIGHT_PX * canvas.pitch / 2
     for index, (label, colour, opacity) in enumerate(entries):
         left = die[0] + index * slot + 4 * canvas.pitch
         box = kdb.Region(kdb.DBox(left, centre_y - swatch / 2, left + swatch, centre_y + swatch / 2).to_itype(canvas.dbu))
-        text = canvas.text(label, 0, centre_y, 11 * canvas.pitch)
+        text = canvas.text(label, 0, centre_y, min(11, 88 / len(entries)) * canvas.pitch)
         text.move(int(round((left + swatch + 4 * canvas.pitch) / canvas.dbu)) - text.bbox().left, 0)
         for region, ink, alpha in ((box, colour, opacity), (text, INK, 1.0)):
             share = canvas.coverage(region, y0=legend_y0, rows=LEGEND_HEIGHT_PX)

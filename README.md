@@ -11,7 +11,10 @@ placed eight times in the radio SoC.
 ![Routed layout](doc/img/layout.png)
 
 The eight SRAMs stand in one row against the north edge as four A/B pairs;
-the data flows from the west edge (input) to the east edge (output).
+the data flows from the west edge (input) to the east edge (output). The
+picture is release 1.0's layout; release 1.1 adds 43 cells beside the
+read-on-change records under the SRAM row (marked in
+[doc/img/layout_eco1.png](doc/img/layout_eco1.png)).
 
 ## Status
 
