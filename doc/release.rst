@@ -54,6 +54,20 @@ resizes or removes no cell of release 1.0 (run record ECO 1).
 ``make signoff`` builds release 1.0 and then the ECO from a clean
 checkout, and runs sign-off and the own checks on both layouts.
 
+Release 1.1 is commit ``900a6bc``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (25 min 43 s on 8 threads): SIGNOFF PASS for
+  ``uist_tmc`` (30 checks, ``record`` 24 of 24 equal) and for
+  ``uist_tmc_eco1`` (31 checks, ``frozen`` and ``rebuilt`` included,
+  ``record`` 24 of 24 equal), and every own check, both equivalence proofs,
+  the views and plan checks and the reports passed on both layouts. The DEF
+  and GDS of both layouts were byte for byte those of the working build, and
+  the checkout had no changed file afterwards.
+* ``signoff run signoff/uist_tmc_eco1.toml --release`` (9 min 42 s):
+  SIGNOFF PASS, 31 checks. ``signoff run signoff/uist_tmc.toml --release``
+  (8 min 54 s, side by side): SIGNOFF PASS, 30 checks.
+
 Still open in release 1.1: each table write clocks the shadow macro of its
 position, so writes to one position above about 56 per mille of cycles pass
 the 0.3 mW shadow-set limit by their energy alone (200 per mille, 0.735 mW,

@@ -193,6 +193,17 @@ write between two ``SWAP`` packets clocks the set that is active around it,
 so only the active-set limit holds such a schedule, and every schedule
 searched stays within it. These are search results, not a bound.
 
+Release runs
+------------
+
+A clean clone of commit ``900a6bc`` with an empty HOME ran ``make signoff``
+in 25 min 43 s on 8 threads: SIGNOFF PASS for ``uist_tmc`` (30 checks) and
+``uist_tmc_eco1`` (31 checks), each ``record`` check 24 of 24 equal, every
+own check, proof and report passing, and the DEF and GDS of the ECO equal
+byte for byte to the working build. ``signoff run --release`` then passed
+for both configurations (9 min 42 s for the ECO, 8 min 54 s for release 1.0,
+side by side).
+
 Not checked, and open
 ---------------------
 

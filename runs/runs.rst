@@ -63,5 +63,6 @@ The columns read as follows.
    "release", "sign-off and release run in a clean clone, SIGNOFF PASS", "+68.9 sign-off", "0", "+12.4 (FF) sign-off", "0", "0 sign-off", "5,343, 62.0%", "5b71c0c, clean clone", "2026-12-25", "`closure <closure.rst>`__"
    "setup-reading", "timing of the release 1.0 database in scratch sessions", "+65.5 without the aim at sign-off (+4.9 with it), +68.9 sign-off", "0", "+12.5 (FF) without the aim, +12.4 sign-off", "n/a", "n/a", "5,343, 62.0%", "97902db", "2026-12-25", "`timing reading <setup_reading.rst>`__"
    "eco1", "ECO 1 stage and sign-off, SIGNOFF PASS, recorded", "+68.9 sign-off, +65.5 stage", "0", "+12.4 (FF) sign-off", "n/a (incremental)", "0 sign-off, 0 router", "5,348, 62.0%", "cdec793", "2026-12-25", "`ECO 1 <eco1.rst>`__"
+   "release-1.1", "make signoff and both release runs in a clean clone, SIGNOFF PASS for 1.0 and ECO 1", "+68.9 sign-off", "0", "+12.4 (FF) sign-off", "n/a", "0 sign-off", "5,348, 62.0%", "900a6bc, clean clone", "2026-12-25", "`ECO 1 <eco1.rst>`__"
 
 .. Closure runs go on at the end of the table, one line and one record each.

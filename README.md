@@ -30,7 +30,10 @@ read-on-change records under the SRAM row (marked in
   checks, recorded in [runs/signoff.csv](runs/signoff.csv); excerpt with
   the worst paths: [runs/signoff_excerpt_eco1.txt](runs/signoff_excerpt_eco1.txt);
   run record: [runs/eco1.rst](runs/eco1.rst)) on the ECO layout of commit
-  `cdec793`, and the own checks pass on it.
+  `cdec793`, and the own checks pass on it. **Release 1.1 is commit
+  `900a6bc`**: in a clean clone with an empty HOME, `make signoff` gave
+  SIGNOFF PASS for both configurations (records compared, same DEF and GDS
+  byte for byte), and `signoff run --release` passed for both.
 - **Release 1.0** is commit `5b71c0c`, signed off on the layout of commit
   `97902db` (SIGNOFF PASS, 30 checks in a clean clone, `--release` passed;
   [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)). `make signoff`
