@@ -217,7 +217,7 @@ if {[llength $found]} {
     puts "ECO1 repairs [join $found {; }]"
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
     }
     set wired [dict create]
     foreach net [$block getNets] {
@@ -241,7 +241,24 @@ if {[llength $found]} {
             $inst setPlacementStatus [lindex [dict get $before $name] 1]
         }
     }
+    # A resized or moved cell keeps its connections, but its pins may no longer meet the wires.
     set repaired [dict create]
+    set changed_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        lassign [dict get $before $name] master status location
+        if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+            incr changed_cells
+            foreach pin [$inst getITerms] {
+                if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+                    dict set repaired [[$pin getNet] getName] 1
+                }
+            }
+        }
+    }
     foreach net [$block getNets] {
         set name [$net getName]
         if {![$net isSpecial] && (![dict exists $wired $name] || [dict get $wired $name] ne [net_pins $net])} {
@@ -254,7 +271,12 @@ if {[llength $found]} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "ECO1 repair rerouted_nets [dict size $repaired]"
+    set moved_cells [llength [lmap {name entry} $before {
+        set inst [$block findInst $name]
+        expr {$inst ne "NULL" && [lindex $entry 2] ne [$inst getLocation] ? 1 : [continue]}
+    }]]
+    # The frozen placement of sign-off rejects a start cell that moved, so the log names the count.
+    puts "ECO1 repair resized_or_moved_cells $changed_cells moved_start_cells $moved_cells rerouted_nets [dict size $repaired]"
     global_route -end_incremental
     detailed_route -output_drc [pnr_report_file eco1 drc_repair.rpt] {*}$route_args
     filler_placement -prefix ECO1_FILLER_ $filler_masters

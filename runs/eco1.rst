@@ -212,9 +212,18 @@ Not checked, and open
   56 writes per thousand cycles to one position the write energy alone
   passes the 0.3 mW shadow-set limit. This is a usage limit of the
   adaptation, stated in the integration notes, and it stays listed.
-* The stage's repair branch did not run, since nothing missed. The same
-  repair commands ran in release 1.0's ECO stage on a scratch copy with the
-  period cut, and not on this stage.
+* The stage's repair branch did not run, since nothing missed. It was
+  exercised once on a scratch copy, with the func SDC's period cut to
+  815 ps (``SDC_FILE``): setup at SS went from -8.5 to +0.6 ps, FF hold
+  from +12.5 to +11.4 ps, 15 start cells were resized, 49 nets rerouted and
+  the router left no DRC marker. That run found a fault, now mended: the
+  branch rerouted only nets whose pins changed, not those of resized cells.
+  It also showed a limit that stays. Six of the resized cells moved by
+  0.05 to 1.1 um in legalisation, and sign-off's ``frozen`` check failed on
+  placement (``cells_resized=15 cells_moved=6``), so a repair on this
+  stage would need a legaliser step that keeps resized cells in place, or
+  ``except`` entries with reasons. The log line
+  ``ECO1 repair ... moved_start_cells`` gives the count.
 * The edit list rests on the structure of release 1.0's routed netlist.
   A rebuilt start database that differs would change the query's results;
   the script fails if it finds no or several strobes for a position, and
