@@ -120,7 +120,9 @@ read-on-change records under the SRAM row (marked in
   `make signoff`, and `make eco1-equiv` proves the ECO's routed netlist equal
   to the patched RTL with the same two proofs.
 - The ECO stage's repair branch did not run, since the ECO left no timing
-  miss.
+  miss. On a scratch copy with the period cut to 815 ps it mended setup
+  (-8.5 to +0.6 ps) with 0 DRC markers, but 6 of its 15 resized cells moved,
+  which sign-off's `frozen` placement rejects ([runs/eco1.rst](runs/eco1.rst)).
 - `HORNER_STAGES = 1` is checked by unit simulation only; the bench cases are
   generated for the built value 2.
 - Flat timing across a hierarchy does not apply: the block has one level.
