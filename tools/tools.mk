@@ -25,6 +25,9 @@ export PNR_HOOKS
 # An ECO on a routed database times without the flow's aim at sign-off
 PNR_ECO_HOOKS := tools/pnr_eco_hooks.tcl
 export PNR_ECO_HOOKS
+# The margin reading of the 1.2288 GHz grade
+PNR_GRADE_HOOKS := tools/pnr_grade_hooks.tcl
+export PNR_GRADE_HOOKS
 
 # Global-route summaries of a stage's log: the congestion table (GRT-0096), the tightest area (GRT-9011) and the
 # overflow left after each pass (GRT-9038)
