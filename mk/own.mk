@@ -17,7 +17,7 @@ OWN_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 OWN_SCRIPTS := scripts/own
 OWN_MODEL_ARGS = $(foreach model,$(OWN_MODELS),--model $(model))
 OWN_LIB_ARGS = $(foreach lib,$(OWN_MACRO_LIBS),--macro-lib $(lib))
-OWN_STEPS := own-slvt own-srampower own-chains own-flush own-shift-quiet own-irpoints own-xreset
+OWN_STEPS := own-slvt own-srampower own-hold-reserve own-chains own-flush own-shift-quiet own-irpoints own-xreset
 OWN_SELF_TESTS := $(patsubst own-%,own-self-test-%,$(OWN_STEPS))
 
 .PHONY: own own-self-test $(OWN_STEPS) $(OWN_SELF_TESTS)
@@ -30,6 +30,9 @@ own-slvt:
 
 own-srampower:
 	$(PYTHON) $(OWN_SCRIPTS)/sram_power.py $(OWN_SIGNOFF) --active-set $(OWN_ACTIVE_SET) --config $(CONFIG)
+
+own-hold-reserve:
+	$(PYTHON) $(OWN_SCRIPTS)/hold_reserve.py $(OWN_SIGNOFF)
 
 own-chains:
 	$(PYTHON) $(OWN_SCRIPTS)/scan_chains.py $(OWN_NETLIST) $(OWN_LIB_ARGS) --cache $(OWN_BUILD)/liberty

@@ -100,7 +100,8 @@ def damaged_netlist(kind, source, folder, cache, macro_libs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("check", choices=["slvt", "chains", "flush", "shift-quiet", "srampower", "irpoints", "xreset"])
+    parser.add_argument("check", choices=["slvt", "chains", "flush", "shift-quiet", "srampower", "irpoints", "xreset",
+                                            "hold-reserve"])
     parser.add_argument("--netlist")
     parser.add_argument("--def-file")
     parser.add_argument("--report-folder")
@@ -159,6 +160,17 @@ def main():
             damage = "u_ram_a00 set to 3 mW"
             command = [python, HERE / "sram_power.py", folder, "--active-set", "a", "--config", arguments.config]
             expected = "own-srampower: FAIL: 7 of 8"
+        elif kind == "hold-reserve":
+            source = Path(arguments.report_folder) / "report.json"
+            gate_sim.require([source])
+            report = json.loads(source.read_text())
+            if "hold_slack_func_FF_ns" not in report["figures"]:
+                raise DamageError("no hold_slack_func_FF_ns in report.json")
+            report["figures"]["hold_slack_func_FF_ns"] = 0.0055
+            (folder / "report.json").write_text(json.dumps(report))
+            damage = "hold at FF in func set to 5.5 ps"
+            command = [python, HERE / "hold_reserve.py", folder]
+            expected = "own-hold-reserve: FAIL: worst hold at FF +5.5 ps"
         elif kind == "irpoints":
             gate_sim.require([arguments.def_file])
             original = Path(arguments.def_file).read_text()
