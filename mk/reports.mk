@@ -7,7 +7,7 @@ REPORTS_BUILD_DIR ?= $(BUILD)/$(DESIGN)
 REPORTS_SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)
 REPORTS_DIR := $(REPORTS_BUILD_DIR)/reports
 
-.PHONY: stall-report port-hold-report
+.PHONY: stall-report port-hold-report margin-report leakage-report
 
 # $(call routed_report,SCRIPT,NAME,TAG): an openroad report on the routed layout with signoff's parasitics
 define routed_report
@@ -26,3 +26,11 @@ stall-report:
 # Hold slack at the port registers at FF, left to the SoC's flat timing
 port-hold-report:
 	$(call routed_report,scripts/report_port_hold.tcl,port_hold,PORT_HOLD)
+
+# Setup at SS on the margin reading's worst endpoints, beside sign-off's reading of the same endpoints
+margin-report:
+	$(call routed_report,scripts/report_margin_compare.tcl,margin_compare,MARGIN)
+
+# Leakage at SS by threshold flavour
+leakage-report:
+	$(call routed_report,scripts/report_leakage.tcl,leakage,LEAKAGE)
