@@ -16,6 +16,8 @@ BACKGROUND = (255, 255, 255)
 CELL_COLOUR = (200, 200, 200)
 INK = (20, 20, 20)
 MARK_COLOUR = (230, 0, 180)
+# Colours of the groups that --mark-master picks out, in the order given
+MASTER_MARK_COLOURS = ((230, 0, 180), (0, 150, 60), (240, 140, 0))
 # Routing layers from the bottom up, each drawn over the ones below it
 METAL_COLOURS = {
     "M2": (31, 119, 180),
@@ -183,7 +185,17 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--mark", help="start of the names of cells to draw as large marks, such as an ECO's")
     parser.add_argument("--mark-label", default="marked cells")
+    parser.add_argument("--mark-master", action="append", default=[], metavar="PATTERN=LABEL",
+                        help="mark the logic cells whose master matches the regular expression, such as a Vt flavour")
     args = parser.parse_args()
+    master_marks = []
+    for entry in args.mark_master:
+        pattern, separator, label = entry.partition("=")
+        if not separator or not pattern or not label:
+            sys.exit(f"--mark-master takes PATTERN=LABEL, not {entry}")
+        master_marks.append((re.compile(pattern), label, []))
+    if len(master_marks) > len(MASTER_MARK_COLOURS):
+        sys.exit(f"at most {len(MASTER_MARK_COLOURS)} --mark-master groups")
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
@@ -218,6 +230,9 @@ def main():
             srams.append((name, (x, y, x + width, y + height)))
         elif not master.startswith(NO_LOGIC_PREFIXES):
             cells.append((x, y, x + width, y + height))
+            for pattern, label, group in master_marks:
+                if pattern.search(master):
+                    group.append((x + width / 2, y + height / 2))
     if len(srams) != 8:
         sys.exit(f"{len(srams)} SRAMs found in {args.def_file}, 8 expected")
     if args.mark and not marked:
@@ -254,6 +269,10 @@ def main():
         mark_um = 2 * canvas.pitch
         region = canvas.region([(x - mark_um, y - mark_um, x + mark_um, y + mark_um) for x, y in marked])
         canvas.paint(canvas.coverage(region), MARK_COLOUR)
+    for (pattern, label, group), colour in zip(master_marks, MASTER_MARK_COLOURS):
+        mark_um = 2 * canvas.pitch
+        region = canvas.region([(x - mark_um, y - mark_um, x + mark_um, y + mark_um) for x, y in group])
+        canvas.paint(canvas.coverage(region), colour)
 
     # Legend under the die
     legend_y0 = die[1] - LEGEND_HEIGHT_PX * canvas.pitch
@@ -261,6 +280,8 @@ def main():
     entries += [("cells", CELL_COLOUR, CELL_OPACITY), ("pins, SRAMs", INK, 1.0)]
     if marked:
         entries.append((args.mark_label, MARK_COLOUR, 1.0))
+    for (pattern, label, group), colour in zip(master_marks, MASTER_MARK_COLOURS):
+        entries.append((f"{label} ({len(group)})", colour, 1.0))
     slot = args.width * canvas.pitch / len(entries)
     swatch = 12 * canvas.pitch
     centre_y = legend_y0 + LEGEND_HEIGHT_PX * canvas.pitch / 2
