@@ -19,8 +19,11 @@ VIEWS_KIT := $(foreach corner,SS FF TT,$(foreach flavour,LVT RVT SLVT, \
         $(VIEWS_ASAP7)/lib/NLDM/asap7sc7p5t_$(group)))) \
     $(VIEWS_ASAP7)/lib/NLDM/fakeram7_256x32.lib $(VIEWS_ASAP7)/rcx_patterns.rules
 VIEWS_SIGNOFF_HELPER := $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
-VIEWS_CONSTRAINTS := constraints/common.tcl constraints/uist_tmc_func.sdc constraints/uist_tmc_shift.sdc $(VIEWS_SIGNOFF_HELPER)
-VIEWS_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) THREADS=1
+# A speed grade gives its own func SDC and limits
+VIEWS_FUNC_SDC ?= constraints/uist_tmc_func.sdc
+VIEWS_LIMITS ?= signoff/uist_tmc.limits.toml
+VIEWS_CONSTRAINTS := constraints/common.tcl $(VIEWS_FUNC_SDC) constraints/uist_tmc_shift.sdc $(VIEWS_SIGNOFF_HELPER)
+VIEWS_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC_FILE=$(VIEWS_FUNC_SDC) THREADS=1
 
 GDS_TECH := $(VIEWS_ASAP7)/KLayout/asap7.lyt
 GDS_LEFS := $(VIEWS_ASAP7)/lef/asap7_tech_1x_201209.lef \
@@ -94,7 +97,7 @@ views-commit: $(VIEWS_DIR)/views.done
 VIEWS_CHECK_ARGS = --lef $(VIEWS_DIR)/uist_tmc.lef --def $(LAST_DIR)/uist_tmc.def \
     --tech-lef $(VIEWS_ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_DIR)/uist_tmc_$(corner).lib) --slow $(VIEWS_DIR)/uist_tmc_ss.lib \
-    --limits signoff/uist_tmc.limits.toml --sdc constraints/uist_tmc_func.sdc
+    --limits $(VIEWS_LIMITS) --sdc $(VIEWS_FUNC_SDC)
 
 views-check: $(VIEWS_DIR)/views.done
 	$(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS)

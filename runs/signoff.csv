@@ -21,6 +21,28 @@ uist_tmc,setup_slack_ns,0.06894
 uist_tmc,synth_cells,29473
 uist_tmc,timed_endpoints,17216
 uist_tmc,wire_length_um,180842
+uist_tmc_1229,bench_cycles,5588
+uist_tmc_1229,bench_latency_cycles,16
+uist_tmc_1229,bench_read_rate_permille_00,0
+uist_tmc_1229,bench_read_rate_permille_01,554
+uist_tmc_1229,bench_read_rate_permille_10,0
+uist_tmc_1229,bench_read_rate_permille_11,0
+uist_tmc_1229,bench_throughput_permille,1000
+uist_tmc_1229,bench_window_end_ns,4264.55
+uist_tmc_1229,bench_window_start_ns,1822.55
+uist_tmc_1229,cell_area_um2,5348.09
+uist_tmc_1229,core_area_um2,13245.6
+uist_tmc_1229,die_area_um2,14288.4
+uist_tmc_1229,excepted_endpoints,0
+uist_tmc_1229,exceptions,2
+uist_tmc_1229,hold_slack_ns,0.012356
+uist_tmc_1229,latency_spread_cycles,0
+uist_tmc_1229,period_ns,0.8138
+uist_tmc_1229,power_mw,23.4043
+uist_tmc_1229,setup_slack_ns,0.021207
+uist_tmc_1229,synth_cells,28749
+uist_tmc_1229,timed_endpoints,17216
+uist_tmc_1229,wire_length_um,181078
 uist_tmc_eco1,bench_cycles,5588
 uist_tmc_eco1,bench_latency_cycles,16
 uist_tmc_eco1,bench_read_rate_permille_00,0
