@@ -2,10 +2,13 @@
 """Table macro clock rates of one bench run, on a routed netlist or the RTL: rising edges at each u_lut macro's clk pin over the run's window."""
 import argparse
 import json
+import math
+import os
 import re
 import subprocess
 import sys
 import time
+from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -24,9 +27,13 @@ THREADS = 2
 # Macro power: both clock edges of a clocked cycle, and leakage
 ENERGY_PER_CYCLE_PJ = 2 * 1.345
 LEAKAGE_MW = 0.13
-ACTIVE_LIMIT_PERMILLE = 760
 ACTIVE_LIMIT_MW = 2.5
 SHADOW_LIMIT_MW = 0.3
+
+# The specification's line at 1.125 GHz. A shorter period lowers the line to the share of cycles
+# that 2.5 mW allows, to the nearest per mille (717 at 813.8 ps, where the share is 716.9); the 2.5 mW
+# bound is checked beside it and decides at the edge.
+ACTIVE_LIMIT_PERMILLE = 760
 
 EDGE_LINE = re.compile(r"MACRO_CLOCK ([ab][01][01]) (\d+)\.(\d{3})")
 TOTAL_LINE = re.compile(r"MACRO_CLOCKS_TOTAL ([ab][01][01]) (\d+)")
@@ -63,6 +70,48 @@ def read_design(path):
     }
     require(found["sources"] + found["includes"] + found["bench_files"] + found["bench_includes"] + found["data"])
     return found
+
+
+def power_line_permille(limit_mw, period_ns):
+    """Clocked cycles per 1000 that keep a macro within limit_mw at this period, to the nearest per mille."""
+    share = (Fraction(str(limit_mw)) - Fraction(str(LEAKAGE_MW))) * Fraction(str(period_ns)) / Fraction(str(ENERGY_PER_CYCLE_PJ))
+    return math.floor(1000 * share + Fraction(1, 2))
+
+
+def active_limit(period_ns):
+    """The active set's per-mille line at this period and the reason for it."""
+    power_line = power_line_permille(ACTIVE_LIMIT_MW, period_ns)
+    full_mw = ENERGY_PER_CYCLE_PJ / period_ns
+    if power_line >= ACTIVE_LIMIT_PERMILLE:
+        return ACTIVE_LIMIT_PERMILLE, (f"the specification's line; {ACTIVE_LIMIT_MW} mW alone allows {power_line} "
+                                       f"at {full_mw:.3f} mW clocked in every cycle")
+    return power_line, (f"({ACTIVE_LIMIT_MW} - {LEAKAGE_MW}) mW over {full_mw:.3f} mW clocked in every cycle, "
+                        f"rounded, with {ACTIVE_LIMIT_MW} mW held too; below the specification's {ACTIVE_LIMIT_PERMILLE}")
+
+
+def case_test(case, design):
+    """The +test name of a case outside the bench's case folder.
+
+    The bench opens the case folder of its design description followed by the name, so a case in
+    the build folder is named by its path from there.
+    """
+    folders = design["data"]
+    if len(folders) != 1:
+        raise CheckError(f"the bench has {len(folders)} data folders, one case folder expected")
+    require([f"{case}.stim", f"{case}.exp"])
+    test = os.path.relpath(os.path.realpath(case), os.path.realpath(folders[0]))
+    if any(character.isspace() for character in test):
+        raise CheckError(f"case path {test} holds white space, which the +test plusarg can't carry")
+    return test
+
+
+def read_model_figures(path):
+    """Per-mille figures of each macro from the case generator's model run."""
+    require([path])
+    figures = json.loads(Path(path).read_text())["permille"]
+    if sorted(figures) != list(RAMS):
+        raise CheckError(f"{path} gives figures of {len(figures)} of 8 macros")
+    return {ram: int(figures[ram]) for ram in RAMS}
 
 
 def netlist_paths(netlist):
@@ -171,12 +220,17 @@ def read_log(returncode, output):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json", help="design.json whose bench, cases and RTL are run")
-    parser.add_argument("--test", required=True, help="the bench run, as in +test=NAME")
+    run = parser.add_mutually_exclusive_group(required=True)
+    run.add_argument("--test", help="the bench run, as in +test=NAME")
+    run.add_argument("--case", help="case files CASE.stim and CASE.exp outside the bench's case folder")
+    parser.add_argument("--model-figures", help="the model's per-mille figure of each macro, which the counts must equal")
     parser.add_argument("--netlist", help="routed netlist to simulate with the kit's cell models")
     parser.add_argument("--rtl", action="store_true", help="simulate the design.json's RTL instead of a netlist")
     parser.add_argument("--active-set", required=True, choices=["a", "b"], help="the set that the run leaves active")
     parser.add_argument("--shadow-report-only", action="store_true",
                         help="report the shadow macros' power without holding it to its limit")
+    parser.add_argument("--active-report-only", action="store_true",
+                        help="report the active macros' rate and power without holding them, for an input outside the usage limits")
     parser.add_argument("--model", action="append", default=[], help="macro or clock-gate model file")
     parser.add_argument("--cache", default="build/own_eco1/liberty")
     parser.add_argument("--work", default="build/own_eco1/macro_clocks")
@@ -193,6 +247,9 @@ def main():
     try:
         require(arguments.model + ([] if arguments.rtl else [arguments.netlist]))
         design = read_design(arguments.design)
+        if arguments.case:
+            arguments.test = case_test(arguments.case, design)
+        expected = read_model_figures(arguments.model_figures) if arguments.model_figures else None
         if arguments.rtl:
             paths = {ram: (f"u_lut.u_ram_{ram}", f"u_lut.u_ram_{ram}") for ram in RAMS}
         else:
@@ -207,20 +264,29 @@ def main():
         print(f"{name}: FAIL: {error}")
         return 1
 
+    # The bench clocks in whole picoseconds; power is taken at the design's own period
     cycles = (end_ps - start_ps) // period_ps
+    period_text = f"{period_ps} ps"
+    if abs(design["period_ns"] * 1000 - period_ps) > 1e-6:
+        period_text = f"{design['period_ns'] * 1000:g} ps (bench clock {period_ps} ps)"
+    active_permille, reason = active_limit(design["period_ns"])
     print(f"{name}: bench run test={arguments.test} of {arguments.design} on {target}, "
-          f"period {period_ps} ps, seed {arguments.seed}, {seconds:.0f} s in the simulator, log {work / 'sim.log'}")
+          f"period {period_text}, seed {arguments.seed}, {seconds:.0f} s in the simulator, log {work / 'sim.log'}")
     print(f"window {start_ps / 1000:.3f} to {end_ps / 1000:.3f} ns, {cycles} cycles; active set {arguments.active_set.upper()}")
+    print(f"active limit {active_permille} per mille: {reason}")
     print(f"{'instance':<18} {'set':<7} {'clocked':>7} {'per_mille':>9} {'power_mw':>9}  {'limit':<22} verdict")
     misses = []
+    differences = []
     figures = []
     for ram in RAMS:
         clocked = sum(start_ps <= edge < end_ps for edge in edges[ram])
         rate = (2000 * clocked + cycles) // (2 * cycles)
-        milliwatts = clocked * ENERGY_PER_CYCLE_PJ / (cycles * period_ps) * 1000 + LEAKAGE_MW
+        milliwatts = clocked * ENERGY_PER_CYCLE_PJ / (cycles * design["period_ns"]) + LEAKAGE_MW
+        if expected and rate != expected[ram]:
+            differences.append(f"{paths[ram][0]} {rate} per mille, the model {expected[ram]}")
         if ram[0] == arguments.active_set:
-            role, limit, held = "active", f"{ACTIVE_LIMIT_PERMILLE} per mille, {ACTIVE_LIMIT_MW} mW", True
-            within = 1000 * clocked <= ACTIVE_LIMIT_PERMILLE * cycles and milliwatts <= ACTIVE_LIMIT_MW
+            role, limit, held = "active", f"{active_permille} per mille, {ACTIVE_LIMIT_MW} mW", not arguments.active_report_only
+            within = 1000 * clocked <= active_permille * cycles and milliwatts <= ACTIVE_LIMIT_MW
         else:
             role, limit, held = "shadow", f"{SHADOW_LIMIT_MW} mW", not arguments.shadow_report_only
             within = milliwatts <= SHADOW_LIMIT_MW
@@ -231,9 +297,18 @@ def main():
         figures.append(f"FIGURE own_macro_clocks_{ram}_permille {rate}")
         figures.append(f"FIGURE own_macro_clocks_{ram}_mw {milliwatts:.3f}")
     print("\n".join(figures))
+    if differences:
+        print(f"{name}: FAIL: {len(differences)} of 8 macros differ from the model's figures "
+              f"in {arguments.model_figures}: {'; '.join(differences)}")
+        return 1
+    if expected:
+        print(f"{name}: 8 of 8 macros equal the model's figures in {arguments.model_figures}")
     if misses:
         print(f"{name}: FAIL: {len(misses)} of 8 macros over their limits: {'; '.join(misses)}")
         return 1
+    if arguments.active_report_only:
+        print(f"{name}: REPORTED: active macros not held, outside the usage limits; shadow macros within their limits")
+        return 0
     shadow = " (shadow power reported, not held)" if arguments.shadow_report_only else ""
     print(f"{name}: PASS: 8 of 8 macros within their limits{shadow}")
     return 0
