@@ -14,7 +14,7 @@ index 1287e78..59d8c80 100644
       - The word goes to the new pointer.
     * - ``TBL_Q`` twice without ``TBL_I`` between
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 475f6a2..6cd7f8e 100644
+index 475f6a2..9c66a81 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -468,9 +468,14 @@ Memories
@@ -35,7 +35,19 @@ index 475f6a2..6cd7f8e 100644
  * A write clocks the shadow macro of the position with ``we_in = 1``. It is
    carried by the ``TBL_Q`` packet's slot, which reads no bank.
  * While ``scan_en`` is 1, every SRAM gate enable, ``we_in`` and ``ce_in`` are
-@@ -521,44 +526,79 @@ search. The steps of the filters show why no short bound exists.
+@@ -492,8 +497,9 @@ Read rate
+ No bound below 1000 per mille is derived for the read rate of a bank
+ position. The power workload is the worst input without swaps or frequent
+ table writes that the model's search has found (Uist-TMC reference model,
+-Read-rate search), so the 760 per mille line of one macro rests on that
+-search. The steps of the filters show why no short bound exists.
++Read-rate search), so the per-mille line of one macro (760 in release 1.1,
++717 at the 1.2288 GHz grade) rests on that search. The steps of the filters
++show why no short bound exists.
+ 
+ * A position changes entry only where the thermal index crosses a row line
+   of the position's row parity or the trapping index crosses a column line
+@@ -521,44 +527,134 @@ search. The steps of the filters show why no short bound exists.
    floors of the index arithmetic, the slow filter and inputs that are not
    periodic, so it is not a bound. The search tries every orbit of period 7
    over five power levels, and none of them reads more than 2 per mille.
@@ -107,10 +119,35 @@ index 475f6a2..6cd7f8e 100644
 +limit. The input with a ``SWAP`` every fifth cycle passes 760 per mille for
 +the position but not for either macro, and stays within the power limits.
 +
++Both lines follow the clock. The 1.2288 GHz grade of the block runs the
++same design at 813.8 ps, where a macro clocked in every cycle draws
++2 x 1.345 pJ x 1.2288 GHz = 3.305 mW. The 2.5 mW limit then allows
++(2.5 - 0.13) / 3.305 = 0.7169 of the cycles, 717 per mille to the nearest.
++At exactly 717 per mille a macro draws 2.5003 mW, so the 2.5 mW limit is
++held beside the line and decides at the edge. The 0.3 mW limit allows
++writes to one position on 51 per mille of cycles. At 889 ps the power alone
++would allow 783 per mille, and the line stays at the 760 of release 1.1.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Clock
++     - Macro clocked in every cycle
++     - Active-set line
++     - Writes to one position
++   * - 889 ps (release 1.1)
++     - 3.026 mW
++     - 760 per mille
++     - 56 per mille
++   * - 813.8 ps (1.2288 GHz grade)
++     - 3.305 mW
++     - 717 per mille
++     - 51 per mille
++
 +A ``SWAP`` before the write and another after it make the written set the
 +one that the samples use. The write then empties that set's records and
-+clocks its macro, which only the 2.5 mW active-set limit holds, not the 56
-+per mille bound. The model's search looks for the input that clocks the
++clocks its macro, which only the 2.5 mW active-set limit holds, not the
++shadow-set bound. The model's search looks for the input that clocks the
 +active macro most often with its table writes to one position within a cap
 +(Uist-TMC reference model, Read-rate search):
 +
@@ -119,22 +156,36 @@ index 475f6a2..6cd7f8e 100644
 +
 +   * - Writes within
 +     - Worst active macro
++     - At 889 ps
++     - At 813.8 ps
 +     - Input
-+   * - 56 per mille
-+     - 571 per mille, about 1.86 mW
++   * - 51 per mille
++     - 571 per mille
++     - about 1.86 mW
++     - about 2.02 mW
 +     - ``L7x3,L0x6`` at ``THERM_SCALE`` 40219 and ``TRAP_SCALE`` 1289, with
 +       ``SWAP``, ``TBL_Q`` to position 00 and ``SWAP`` every 18 samples
++       (writes on 48 per mille)
++   * - 56 per mille
++     - 571 per mille
++     - about 1.86 mW
++     - about 2.02 mW
++     - the same
 +   * - 100 per mille
-+     - 583 per mille, about 1.89 mW
++     - 583 per mille
++     - about 1.89 mW
++     - about 2.06 mW
 +     - the same every 9 samples
 +   * - 200 and 250 per mille
-+     - 714 per mille, about 2.29 mW
++     - 714 per mille
++     - about 2.29 mW
++     - about 2.49 mW
 +     - ``L0,L2,L0,L3`` at ``THERM_SCALE`` 4359 and ``TRAP_SCALE`` 831, with
 +       ``SWAP``, ``TBL_Q`` to position 00 and ``SWAP`` every 4 samples
 +
 +These figures come from the runs
 +``python3 model/search_read_rate.py --jobs 4 --max-write-permille N`` with N
-+of 56, 100, 200 and 250. The short orbits of
++of 51, 56, 100, 200 and 250. The short orbits of
 +``python3 model/search_read_rate.py --jobs 4 --short`` also give 714 per
 +mille with a ``SWAP``, a ``TBL_Q`` and a ``SWAP`` after every period of
 +four samples. Writes alone to the shadow set force no read of the active
@@ -143,13 +194,29 @@ index 475f6a2..6cd7f8e 100644
 +pattern without writes.
 +
 +All of these are within the 760 per mille of the active-set limit, and 714
-+is above the planned 700. They are search results, not a bound. The search
++is above the planned 700. At the grade, 571 and 583 per mille are within
++717, and 714 is within it by less than 0.4% of the power (2.491 mW, measured
++by the macro clock count on the routed netlist in run record "SRAM power at
++the 1.2288 GHz grade"). They are search results, not a bound. The search
 +starts the records invalid, and for its worst inputs no content of the four
 +records at the window's start gives more. Note that 571, 583 and 714 per
 +mille are above the 556 of the power workload, which has no table writes,
-+and the power check does not run these inputs, so their power is worked out
-+from the energy per cycle and not measured. The planned 50 per mille cap was
-+not searched with this rule.
++and the power check does not run these inputs, so apart from the one count
++above their power is worked out from the energy per cycle and not measured.
++The planned 50 per mille cap was not searched with this rule.
++
++The search puts one ``TBL_Q`` between two ``SWAP`` packets. Two ``TBL_Q``
++packets between them after every fourth sample of the ``L0,L2,L0,L3`` orbit
++clock the active macro on 750 per mille with writes on 250 per mille, and
++this group in turn with the single-write group on 733 per mille with writes
++on 200 per mille. Both are within 760 at 889 ps and over the grade's 717 per mille and
++2.5 mW (2.61 and 2.55 mW), so 714 is not the worst at those write rates. Both write
++far more often than the grade's 51 per mille. The figures are equal in the
++model and in the macro clock count on the RTL and on the grade's routed
++netlist (run record "SRAM power at the 1.2288 GHz grade"). At the grade,
++table writes between ``SWAP`` packets are therefore counted against the
++51 per mille write-rate limit too, and within it the search's worst is
++571 per mille (about 2.02 mW).
  
  Scan
  ----
