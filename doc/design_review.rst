@@ -217,3 +217,76 @@ run that produced them.
      - window 554 per mille at position 01 (model), 542 for ``u_ram_b01``
        measured, 1.777 mW in sign-off's power run, against the search's
        worst of 571 at the same write cap (run record ECO 1)
+   * - GR-1
+     - Review of the 1.2288 GHz grade. The flow reads Liberty only for the
+       flavours in its netlist, plus RVT, and release 1.1 has no SLVT cell.
+       A swap stage built on it would time swapped cells without arcs, so
+       their paths would drop out and look closed.
+     - major
+     - The grade's stage reads LVT, RVT and SLVT at SS, FF and TT whatever
+       its netlist holds, and stops on an instance with a signal pin but no
+       Liberty cell. Views, reports and proofs of the grade read all three.
+     - ``make grade`` (the stage's log lists the files per corner);
+       ``make grade-liberty-self-test``; ``make grade-equiv``
+       (``EQUIV_FLAVOURS``)
+     - the self-test's damaged database, one flop on a flavour that the
+       stage does not read, stops the stage; swapped ``_SL`` cells' arcs in
+       the final worst path (run record "1.2288 GHz grade, first attempt")
+   * - GR-2
+     - Review of the grade. A second attempt, a new layout of the 1.1
+       netlist, could not offer SLVT to repair, and nothing would hold the
+       SLVT cap while repair spends it.
+     - major
+     - Not needed: the first attempt met every target, so no new layout was
+       made. The swap stage counts the SLVT share after each round and stops
+       at 23%. 1.0's and 1.1's stages and stamps are unchanged.
+     - ``SWAP round`` lines of the stage's log; ``make own-slvt``
+     - 0.54% SLVT (204 of 37,768 cells) after 7 rounds; the second attempt
+       was not run
+   * - GR-3
+     - Review of the grade. With the block's locked limits, the grade's
+       clock and port budgets fail ``sdc`` and the 889 ps clock binds first;
+       keeping the sheet's fixed 400 ps leaves ``in_tag`` to
+       ``u_ingress.active_set`` short.
+     - major
+     - The grade's limits are a locked file of their own,
+       ``signoff/uist_tmc_1229.limits.toml``, which the grade's
+       configuration includes, and its func SDC gives the sheet's shares of
+       813.8 ps.
+     - ``signoff run signoff/uist_tmc_1229.toml --only lock,design`` (CI);
+       the same with the block's limits in a scratch clone
+     - passes; with the block's limits the lock check fails ("locked limits
+       files of this name are not included"); ``sdc`` passes on the grade's
+       layout, ``in_tag`` path +3.4 ps in the margin reading after the swap
+   * - GR-4
+     - Review of the grade. The plan sized the swap to the tool's full aim
+       (-70 ps), which includes its share on late data and stacked-input
+       term, and could have fired the second attempt on a reading that is
+       not the target.
+     - major
+     - One named margin reading, the crosstalk term alone, as a hook in the
+       tool layer. The swap aims at it, and the second attempt would fire
+       only on sign-off's targets or on that reading.
+     - ``make grade`` (three readings before and after);
+       ``make margin-report``
+     - on 1.1 at 813.8 ps: flow -73.8, eco -9.7, margin -24.9, sign-off
+       -6.3 ps at SS; after the swap: -66.4, +17.4, +2.1 and +21.2 ps
+   * - GR-5
+     - Review of the grade. At 1.2288 GHz a fully clocked macro draws
+       3.306 mW, so the active line is 717 per mille, not 760, and the
+       search's worst ``SWAP``, write, ``SWAP`` schedule (714 per mille)
+       draws 2.49 mW; its writes were capped at 56 per mille where the
+       grade's limit is 51.
+     - major
+     - The macro clock check takes its line from the design file's period
+       (717 per mille and 2.5 mW at 813.8 ps). The 714 schedule is a
+       gate-level case, and the search ran again at 51 per mille. The
+       specification and the integration notes give both grades' lines.
+     - ``make own-macro-clocks-1229-workload``, ``-frequent-writes``,
+       ``-swap-write-swap``, ``-self-test``; the search with
+       ``--max-write-permille 51``
+     - 714 per mille, 2.491 mW (passes by 0.4%); workload 542, 1.920 mW;
+       search at 51 per mille 571 (2.02 mW). Groups with two writes reach
+       733 and 750 per mille (2.55 and 2.61 mW), over the line, at write
+       rates far above 51 per mille: listed as a usage limit (run record
+       "SRAM power at the 1.2288 GHz grade")

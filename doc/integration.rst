@@ -16,6 +16,59 @@ ECO 1), so the notes below serve both releases. Its views come from
 ``make eco1-views`` into ``build/uist_tmc_eco1/``, and its LEF and Liberty are
 committed under ``views/1.1/``.
 
+Release 1.2 adds a faster grade of the same block, ``uist_tmc_1229``, at
+1.2288 GHz (813.8 ps). It is release 1.1's layout with 204 cells swapped from
+LVT to SLVT: same netlist connections, same places, same wires, so pins,
+outline, clock tree and function are release 1.1's (run record "1.2288 GHz
+grade, first attempt"). Its views come from ``make grade-views`` into
+``build/uist_tmc_1229/``, and its LEF and Liberty are committed under
+``views/1229/``.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - 1.2288 GHz grade (release 1.2)
+   * - ``core_clk`` in func, uncertainty setup / hold
+     - 889 ps, 27 / 8 ps
+     - 813.8 ps, 27 / 8 ps
+   * - ``in_data[*]``, ``in_tag``, ``in_valid`` (input) and ``in_ready``
+       (output), latest
+     - 400 ps
+     - 366.2 ps
+   * - ``out_data[*]``, ``out_valid`` (output) and ``out_ready`` (input),
+       latest
+     - 356 ps
+     - 325.9 ps
+   * - ``tx_on``, latest
+     - 490 ps
+     - 490 ps (wire from a far unit, not scaled)
+   * - ``core_rst_n``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]`` in func
+     - 444.5 ps
+     - 406.9 ps
+   * - Shift
+     - 10 ns, every port at 4 ns
+     - the same
+   * - SLVT cells
+     - none
+     - 204 (0.54%)
+
+Either grade fits any slot: the outline, pins, pin order, supply pins and
+M1 to M7 obstructions are the same, so the SoC can place one or the other in
+the same place. A slot clocked at 1.2288 GHz must take the grade, and its
+neighbours must meet the grade's budgets above, which keep the sheet's
+shares of the period. A slot at 1.125 GHz can take release 1.1. The grade
+was signed off at 813.8 ps only; at 889 ps its setup can only gain and its
+hold is the same, but no run judged it there. The views differ in three
+ways: the grade's LEF obstructs the SLVTN and SLVTP implant layers as well
+(its first comment line differs too), its Liberty models carry the faster
+arcs of the swapped cells, and its SDC files are written from the grade's
+constraints.
+
 Views
 -----
 
@@ -119,6 +172,40 @@ Power
      - 2.73 mW
      - 21.8 mW
 
+.. list-table:: Power of both grades (``uist_tmc_eco1`` and ``uist_tmc_1229`` sign-off runs; leakage at SS from ``make leakage-report``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, one block
+     - Release 1.1, eight
+     - Grade, one block
+     - Grade, eight
+   * - Total (TT, workload window)
+     - 21.51 mW
+     - 172.1 mW
+     - 23.40 mW
+     - 187.2 mW
+   * - SRAMs (TT)
+     - 2.71 mW
+     - 21.7 mW
+     - 2.87 mW
+     - 22.9 mW
+   * - Leakage at TT
+     - 1.08 mW
+     - 8.6 mW
+     - 1.08 mW
+     - 8.7 mW
+   * - Leakage at SS
+     - 1.42 mW
+     - 11.3 mW
+     - 1.43 mW
+     - 11.4 mW
+
+Of the leakage at SS, the eight SRAMs take 1.03 mW (their typical view) in
+both grades, and the standard cells 0.385 mW in release 1.1 and 0.394 mW
+in the grade, of which its 204 SLVT cells draw 0.011 mW. The grade's extra
+power is the faster clock on the same switching.
+
 The workload is the bench's ``workload`` run: full-scale noise-like samples
 at the shortest filter shifts, which the specification takes as the worst
 legal input for the SRAM read rate, counted over its steady window after
@@ -143,6 +230,62 @@ group clocks the active set's macro with its write, and the model's search
 keeps such schedules below 760 per mille (at most 714) on every input it
 tried.
 
+SRAM budgets at each grade
+--------------------------
+
+The 1.2288 GHz grade is release 1.1's design at an 813.8 ps clock. A clocked
+SRAM cycle costs the same 2 x 1.345 pJ at both grades, so the faster clock
+raises each macro's power at the same share of clocked cycles, and the
+share that the power limits allow falls with it. The SoC sees two numbers
+change: the active-set macro's line and the rate of table writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (889 ps)
+     - 1.2288 GHz grade (813.8 ps)
+   * - A macro clocked in every cycle
+     - 3.026 mW
+     - 3.305 mW
+   * - Active-set macro, at most
+     - 760 per mille, 2.5 mW
+     - 717 per mille, 2.5 mW
+   * - Shadow-set macro, at most
+     - 0.3 mW
+     - 0.3 mW
+   * - Table writes to one bank position, at most
+     - 56 per mille of cycles
+     - 51 per mille of cycles
+   * - Workload, worst active macro (``u_ram_b01``)
+     - 542 per mille, 1.769 mW
+     - 542 per mille, 1.920 mW
+   * - Workload, worst shadow macro (``u_ram_a01``)
+     - 11 per mille, 0.162 mW
+     - 11 per mille, 0.165 mW
+
+The active line at the grade is (2.5 - 0.13) mW over 3.305 mW, 717 per
+mille to the nearest. A macro at exactly 717 per mille draws 2.5003 mW, so
+the 2.5 mW limit is held beside the line and decides at the edge. The write
+limit is the shadow macro's 0.3 mW less its
+leakage, and in writes a second it is the same at both grades, about 63
+million to one position. An adaptation loop that meets release 1.1's limit
+in writes a second therefore meets the grade's too.
+
+A ``SWAP``, ``TBL_Q``, ``SWAP`` group writes the set that the samples use,
+so its write clocks the active macro and empties that set's records. The
+worst schedule of this kind that the model's search found, such a group
+after every fourth sample, clocks the active macro on 714 per mille. At the
+grade that is 2.491 mW, within the 2.5 mW limit by less than 0.4%, and it
+is a search result, not a bound. Two ``TBL_Q`` packets in the group raise
+the active macro to 750 per mille (2.61 mW), over the grade's limit. Both
+schedules write on 143 per mille of cycles or more. At the grade the
+writes of such groups therefore count against the same 51 per mille per
+position. Within that cap the search's worst active macro is
+571 per mille (2.02 mW). The workload and ``SWAP`` group figures are macro
+clock counts on the grade's routed netlist, and the search figures come
+from the reference model (run record "SRAM power at the 1.2288 GHz grade").
+
 Clock
 -----
 
@@ -156,6 +299,11 @@ arrival to each ``core_clk`` port. The timing models read the clock-tree
 path from ``core_clk`` to the registers as 140.6 to 177.5 ps at SS and 89.3
 to 111.2 ps at FF, at an ideal clock edge (``scripts/check_views.py`` prints
 these from the Liberty files).
+
+The grade has the same clock tree, with the same arrivals and skew (18.8 ps
+at SS in sign-off), and the same hold at every port register as the table
+below (``make port-hold-report`` on the grade's layout). Its worst hold at FF
+is +12.4 ps, as in release 1.1.
 
 The block's repair keeps a hold margin of 6 ps for the SoC's flat timing,
 which reads hold inside a block a few ps worse than the block alone. The

@@ -118,13 +118,36 @@ Checks
        pass.
      - The netlist or RTL, the design description's bench and cases, the
        project's SRAM and clock-gate models.
-     - Each active-set macro at most 760 per mille and 2.5 mW, each
-       shadow-set macro at most 0.3 mW (reported only for the
-       ``frequent_writes`` run, whose shadow rate is the write rate).
+     - Each active-set macro at most 2.5 mW and a per-mille line that
+       follows the design description's period: 760 at 889 ps, 717 at
+       813.8 ps ((2.5 - 0.13) mW over a macro clocked in every cycle, to the
+       nearest per mille, never above 760). Each shadow-set macro at most
+       0.3 mW. The shadow macros of ``frequent_writes`` and the active
+       macros of the grade's ``swap_write_mix`` case are reported only,
+       since their rates come from write rates outside the usage limits.
+       With ``--model-figures`` every macro's count must equal the model's.
      - ``make own-macro-clocks-self-test``: release 1.0's netlist on the
        ``frequent_writes`` run, ``u_ram_b00`` at 800 per mille and 2.551 mW.
-       Also a run without a window, a failed bench run, a missing netlist and
-       an unread edge line.
+       ``make own-macro-clocks-1229-self-test``: the ``swap_two_writes``
+       case passes at 889 ps and fails at 813.8 ps (750 per mille,
+       2.609 mW). Also a run without a window, a failed bench run, a missing
+       netlist, an unread edge line, a model figure changed and a missing
+       case.
+   * - ``own-hold-reserve``
+     - Sign-off's worst hold slack at FF, in every mode, at least the
+       reserve that the integration notes keep for flat timing of eight
+       copies.
+     - ``report.json`` of the sign-off run (``hold_slack_<mode>_FF_ns``).
+     - At least 6 ps.
+     - A copy of the report with hold at FF in func at 5.5 ps.
+   * - ``grade-liberty-self-test``
+     - The grade's swap stage stops on an instance with a signal pin and no
+       Liberty cell at some corner (``flow/grade_swap.tcl``). This is a
+       check inside the stage, so its self-test runs the stage.
+     - The routed database that the stage starts from.
+     - Every such instance has a cell at SS, FF and TT.
+     - A copy of release 1.1's database with ``u_power.s3_p[30]`` on its
+       twin of the kit's SRAM-row flavour (``scripts/damage_liberty.tcl``).
    * - ``eco1-clear-mutants``
      - Mutants of ECO 1's clear condition (``scripts/own/clear_mutants.py``):
        13 edits of ``tmc_lut.sv`` in the patched copy (set compare inverted,
@@ -275,6 +298,8 @@ Runs
 ----
 
 The figures of these checks on release 1.0's layout are in the run record
-"Closure on the frozen outline", and on ECO 1's layout in the run record "ECO 1". ``make signoff``
-runs ``make own`` on both layouts, then the macro clock counts and their
-self-test on ECO 1's.
+"Closure on the frozen outline", on ECO 1's layout in the run record "ECO 1",
+and on the 1.2288 GHz grade's in the run records "1.2288 GHz grade, first
+attempt" and "SRAM power at the 1.2288 GHz grade". ``make signoff`` runs
+``make own`` on all three layouts, then the macro clock counts and their
+self-tests on ECO 1's and the grade's, and the grade's Liberty self-test.

@@ -1,6 +1,73 @@
 Uist-TMC releases
 =================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a faster grade of release 1.1, ``uist_tmc_1229``, at
+1.2288 GHz (813.8 ps), pin for pin the same as release 1.1 so that the SoC
+can place either grade in the same slot. The grade runs release 1.1's RTL,
+model, bench and cases unchanged. Its design file differs from release
+1.1's in the clock period alone, so every bench run and the power window
+follow the new period and give the same words, valid and ready cycle by
+cycle. Releases 1.0 and 1.1 are unchanged and still rebuild byte for byte.
+
+The grade is a derivative that changes cell masters only. The stage
+``grade`` (``flow/grade_swap.tcl``) starts from release 1.1's routed
+database and swaps 204 setup-critical cells from LVT to SLVT in seven
+rounds, aimed at the margin reading (the layout tool's crosstalk term
+alone), which went from -24.9 ps to +2.1 ps at SS. No cell is added,
+removed or moved, no wire changes, the clock tree keeps its masters, and
+the GDS is merged again. The second attempt, a new layout, was not needed
+(run record "1.2288 GHz grade, first attempt").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (the grade)
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_1229.toml``: the grade's locked limits, release
+       1.1's power settings, the grade's design file, release 1.1's patched
+       synthesis as ``files.synth``, a ``[frozen]`` table on release 1.1's
+       routed DEF and ``[[rebuilt]]`` for the views below
+   * - Verdict
+     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
+       ``uist_tmc_1229`` (``runs/signoff_excerpt_1229.txt``)
+   * - ``frozen``
+     - logic, placement, clock tree, ports, pins, pin order and outline, and
+       every layer from M1 to M9, unchanged; 0 cells added, 0 removed,
+       204 resized (the cells swapped), 0 moved, 0 nets rerouted
+   * - Timing
+     - setup +21.2 ps at SS, hold +12.4 ps at FF; margin reading +2.1 ps at
+       SS
+   * - SLVT share
+     - 0.54% (204 of 37,768 cells)
+   * - Power
+     - 23.404 mW at TT on the workload (release 1.1: 21.507 mW); leakage
+       at SS 1.425 mW (release 1.1: 1.416 mW)
+   * - SRAM at 1.2288 GHz
+     - workload 542 per mille, 1.920 mW on the worst active macro;
+       ``SWAP``, write, ``SWAP`` case 714 per mille, 2.491 mW; frequent-write
+       input 0 per mille active, 200 shadow (0.791 mW, usage limit)
+   * - Views
+     - GDS ``build/uist_tmc_1229/swap/uist_tmc.gds``; LEF and Liberty at SS,
+       TT and FF committed under ``views/1229/``; scan netlist, SPEF and
+       the SDC of each mode in ``build/uist_tmc_1229/views/``
+       (``make grade-views``). The LEF equals release 1.1's but for its
+       first line and the SLVTN and SLVTP implant obstructions.
+
+``make signoff`` builds release 1.0, ECO 1 and the grade from a clean
+checkout, and runs sign-off and the own checks on all three layouts.
+
+Still open in release 1.2, besides release 1.1's shadow-set write rate:
+``SWAP``, ``TBL_Q``, ``SWAP`` groups with two writes between the swaps
+clock the active macro on up to 750 per mille (2.61 mW) at 1.2288 GHz, over
+its 717 per mille and 2.5 mW. They write on 200 to 250 per mille of cycles,
+so the grade's integration notes count every table write to one position
+against its 51 per mille write-rate limit, and the item is listed in
+``signoff/pending`` under a project key.
+
 Release 1.1
 -----------
 

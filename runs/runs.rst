@@ -64,5 +64,11 @@ The columns read as follows.
    "setup-reading", "timing of the release 1.0 database in scratch sessions", "+65.5 without the aim at sign-off (+4.9 with it), +68.9 sign-off", "0", "+12.5 (FF) without the aim, +12.4 sign-off", "n/a", "n/a", "5,343, 62.0%", "97902db", "2026-12-25", "`timing reading <setup_reading.rst>`__"
    "eco1", "ECO 1 stage and sign-off, SIGNOFF PASS, recorded", "+68.9 sign-off, +65.5 stage", "0", "+12.4 (FF) sign-off", "n/a (incremental)", "0 sign-off, 0 router", "5,348, 62.0%", "cdec793", "2026-12-25", "`ECO 1 <eco1.rst>`__"
    "release-1.1", "make signoff and both release runs in a clean clone, SIGNOFF PASS for 1.0 and ECO 1", "+68.9 sign-off", "0", "+12.4 (FF) sign-off", "n/a", "0 sign-off", "5,348, 62.0%", "900a6bc, clean clone", "2026-12-25", "`ECO 1 <eco1.rst>`__"
+   "grade-before", "sign-off slack of release 1.1's layout at 813.8 ps (scratch configuration variable) and the swap stage's three readings", "-6.3 sign-off, -9.7 eco, -24.9 margin, -73.8 flow", "-8.5 sign-off (2 endpoints), -901.7 margin", "+12.4 (FF) sign-off", "n/a", "n/a", "5,348, 62.0%", "release 1.1 layout, grade SDC of 398b79e", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
+   "grade-swap-0ps", "swap stage, failed: target in the wrong unit, aimed at 0 ps", "0.0 margin", "0", "+12.5 (FF) eco", "n/a", "0 router", "5,348, 62.0%, 179 SLVT", "uncommitted, before 398b79e", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
+   "grade-signoff-1", "sign-off of the swap, failed exceptions (a lost reason comment) and record", "+21.2 sign-off", "0", "+12.4 (FF) sign-off", "n/a", "0 sign-off", "5,348, 62.0%, 204 SLVT", "uncommitted, before 398b79e", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
+   "grade-1229", "swap stage and sign-off, SIGNOFF PASS, recorded", "+21.2 sign-off, +17.4 eco, +2.1 margin", "0", "+12.4 (FF) sign-off", "n/a (no wire changed)", "0 sign-off, 0 router", "5,348, 62.0%, 204 SLVT (0.54%)", "398b79e", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
+   "grade-lock-scratch", "lock check of the grade with the block's limits included, scratch clone", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "556daeb with the grade's configuration of the working tree, edited", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
+   "grade-sram", "macro clock counts at 813.8 ps and the read-rate search at 51 per mille", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "grade layout of 398b79e, release 1.1 layout", "2026-12-25", "`SRAM power at the grade <grade_sram.rst>`__"
 
 .. Closure runs go on at the end of the table, one line and one record each.

@@ -6,7 +6,9 @@ amplifier's thermal and trapping state from the sample power with three
 first-order filters, interpolates a complex gain from a 32x32 table held in
 eight 256x32 SRAMs, and applies a fifth-order memory polynomial and that gain.
 It is one flat block, `uist_tmc`, hardened on ASAP7 at 1.125 GHz (889 ps) and
-placed eight times in the radio SoC.
+placed eight times in the radio SoC. A faster grade of the same layout,
+`uist_tmc_1229`, runs at 1.2288 GHz (813.8 ps) with a few cells on a faster
+threshold.
 
 ![Routed layout](doc/img/layout.png)
 
@@ -14,10 +16,25 @@ The eight SRAMs stand in one row against the north edge as four A/B pairs;
 the data flows from the west edge (input) to the east edge (output). The
 picture is release 1.0's layout; release 1.1 adds 43 cells beside the
 read-on-change records under the SRAM row (marked in
-[doc/img/layout_eco1.png](doc/img/layout_eco1.png)).
+[doc/img/layout_eco1.png](doc/img/layout_eco1.png)), and the 1.2288 GHz
+grade swaps 204 cells of the arithmetic to SLVT (marked in
+[doc/img/layout_1229.png](doc/img/layout_1229.png)).
 
 ## Status
 
+- **Release 1.2** adds the 1.2288 GHz grade `uist_tmc_1229`
+  ([doc/release.rst](doc/release.rst)): release 1.1's layout at 813.8 ps
+  with 204 setup-critical cells swapped from LVT to SLVT on the routed
+  database, pin for pin release 1.1, so the SoC can place either grade in
+  the same slot. No cell is added, removed or moved and no wire changes
+  (sign-off's `frozen` check, 204 cells resized). Its configuration
+  (`signoff/uist_tmc_1229.toml`, with the grade's own locked limits) gives
+  **SIGNOFF PASS** (30 checks, recorded in [runs/signoff.csv](runs/signoff.csv);
+  excerpt with the worst paths:
+  [runs/signoff_excerpt_1229.txt](runs/signoff_excerpt_1229.txt); run
+  records: [runs/grade_1229.rst](runs/grade_1229.rst) and
+  [runs/grade_sram.rst](runs/grade_sram.rst)) on the layout of commit
+  `398b79e`, and the own checks pass on it.
 - **Release 1.1** is ECO 1 on the layout of release 1.0
   ([doc/release.rst](doc/release.rst)): a table write now clears only the
   read-on-change records of the set it writes, so the active set's macro is
@@ -38,42 +55,50 @@ read-on-change records under the SRAM row (marked in
   `97902db` (SIGNOFF PASS, 30 checks in a clean clone, `--release` passed;
   [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)). `make signoff`
   still rebuilds its database and signs it off before the ECO.
-- **Closed:** every target of the hand-off sheet on both releases, and the
-  active-set SRAM power on the frequent-write input (0 per mille on the
-  release 1.1 netlist, 800 on release 1.0's). **Open:** one usage limit,
-  the shadow-set SRAM power with frequent table writes (below).
+- **Closed:** every target of the hand-off sheet on all three layouts, and
+  the active-set SRAM power on the frequent-write input (0 per mille on the
+  release 1.1 netlist and the grade's, 800 on release 1.0's). **Open:** two
+  usage limits of the table writes: the shadow-set SRAM power with frequent
+  writes, and at the grade the active-set power of `SWAP` groups with two
+  writes (below).
 - **Outline:** frozen at 151.200 x 94.500 um (1.600:1, 14,288 um2), 53.09%
   starting utilisation of the netlist of the RTL freeze (commit `763d23b`).
 - Figures below come from the sign-off runs of the release 1.0 layout
-  (commit `97902db`) and the ECO 1 layout (commit `cdec793`) unless a row
-  names another run. The runs so far: [runs/runs.rst](runs/runs.rst).
+  (commit `97902db`), the ECO 1 layout (commit `cdec793`) and the grade's
+  layout (commit `398b79e`) unless a row names another run. The runs so
+  far: [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-| Target (hand-off sheet) | Limit | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 | +68.9 ps | +68.9 ps | signoff slack |
-| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0 | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | signoff slack |
-| Scan shift at 100 MHz (setup at SS / hold at FF) | >= 0 | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | signoff slack |
-| Clock skew / mean latency at SS / clock-pin slew at TT | report / report / 60 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | signoff clocks |
-| Port budgets and port-register skew | as the limits | pass, 8.7 ps | pass, 8.7 ps | signoff sdc, clocks |
-| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | the same | `make own-chains`, `own-flush`, `plan-check` |
-| Pin edges and orders | the specification's | pass | pass, unchanged (`frozen`) | `make plan-check`, signoff frozen |
-| Latency, fixed | at most 20 cycles | 16 in every run, spread 0 | 16 in every run, spread 0 | bench `latency_cycles` |
-| Throughput | 1 sample a cycle | 1000 per mille | 1000 per mille | bench workload |
-| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 53.09% (62.0% routed), die 14,288 um2 | unchanged (`frozen`), 62.0% routed | floorplan log, signoff placement, goals |
-| Signal layers | M1 to M7, M8/M9 free | pass | pass | signoff routing, `make plan-check` |
-| SLVT share | at most 25% of cells | 0.00% | 0.00% | `make own-slvt` |
-| Static IR drop, per rail | at most 3% | 0.64% (4.5 mV) | 0.64% (4.5 mV) | signoff ir |
-| Active-set SRAM power, each, workload | at most 2.5 mW | 1.79 mW worst (`u_lut.u_ram_b01`) | 1.78 mW (`u_lut.u_ram_b01`) | `make own-srampower` |
-| Active-set SRAM, frequent-write input | at most 760 per mille, 2.5 mW | 800 per mille, 2.55 mW: missed | 0 per mille, 0.13 mW | macro clock count on the routed netlist (`make own-macro-clocks-*`) |
-| Shadow-set SRAM power, each, workload | at most 0.3 mW | 0.16 mW worst (`u_lut.u_ram_a01`) | 0.16 mW | `make own-srampower` |
-| Shadow-set SRAM, frequent-write input | 0.3 mW | 0.735 mW | 0.735 mW: usage limit, listed | macro clock count |
-| Macro power, total | at most 11.2 mW | 2.73 mW | 2.71 mW | signoff goals |
-| Stalled run equals unstalled run | bit-identical | pass (both equal the model) | pass | bench `stalls` seeds 1, 2 |
-| Swap under traffic | new gain on the stated beat, no mixing | pass | pass | bench `swap` |
-| Size | about 50,000 placed cells (estimate) | 37,725 placed, 29,473 synthesized, `HORNER_STAGES = 2` | 37,768 placed (43 added), 28,749 synthesized from the patched RTL | signoff placement, size |
-| Coverage / mutants | 90% / the bars | 100% lines and branches / 30 of 30, 19 of 20 | 100% / 30 of 30, 19 of 20; clear-rule mutants 13 of 13 | signoff coverage, mutants; `make eco1-clear-mutants` |
+The grade is judged on its own locked limits: the same targets with the
+clock at 813.8 ps and the port budgets at the sheet's shares of it.
+
+| Target (hand-off sheet) | Limit | Release 1.0 | Release 1.1 | 1.2288 GHz grade (release 1.2) | Run |
+|---|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 at 889 ps (grade 813.8 ps) | +68.9 ps | +68.9 ps | +21.2 ps (margin reading +2.1 ps) | signoff slack; swap stage log |
+| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0; FF >= +6 ps reserve | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | signoff slack, `make own-hold-reserve` |
+| Scan shift at 100 MHz (setup at SS / hold at FF) | >= 0 | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | signoff slack |
+| Clock skew / mean latency at SS / clock-pin slew at TT | report / report / 60 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | signoff clocks |
+| Port budgets and port-register skew | as the limits | pass, 8.7 ps | pass, 8.7 ps | pass (grade's budgets), 8.7 ps | signoff sdc, clocks |
+| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | the same | the same | `make own-chains`, `own-flush`, `plan-check` |
+| Pin edges and orders | the specification's | pass | pass, unchanged (`frozen`) | pass, unchanged (`frozen`) | `make plan-check`, signoff frozen |
+| Latency, fixed | at most 20 cycles | 16 in every run, spread 0 | 16 in every run, spread 0 | 16 in every run, spread 0 | bench `latency_cycles` |
+| Throughput | 1 sample a cycle | 1000 per mille | 1000 per mille | 1000 per mille | bench workload |
+| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 53.09% (62.0% routed), die 14,288 um2 | unchanged (`frozen`), 62.0% routed | unchanged (`frozen`), 62.0% routed | floorplan log, signoff placement, goals |
+| Signal layers | M1 to M7, M8/M9 free | pass | pass | pass, every layer unchanged (`frozen`) | signoff routing, `make plan-check` |
+| SLVT share | at most 25% of cells | 0.00% | 0.00% | 0.54% (204 cells) | `make own-slvt` |
+| Static IR drop, per rail | at most 3% | 0.64% (4.5 mV) | 0.64% (4.5 mV) | 0.70% (4.9 mV) | signoff ir |
+| Active-set SRAM power, each, workload | at most 2.5 mW | 1.79 mW worst (`u_lut.u_ram_b01`) | 1.78 mW (`u_lut.u_ram_b01`) | 1.93 mW (`u_lut.u_ram_b01`) | `make own-srampower` |
+| Active-set SRAM, frequent-write input | at most 760 per mille (grade 717), 2.5 mW | 800 per mille, 2.55 mW: missed | 0 per mille, 0.13 mW | 0 per mille, 0.13 mW | macro clock count on the routed netlist (`make own-macro-clocks-*`) |
+| Active-set SRAM, the search's worst `SWAP`, write, `SWAP` schedule | at most 760 per mille (grade 717), 2.5 mW | not run | 714 per mille, 2.29 mW | 714 per mille, 2.491 mW | macro clock count (`make own-macro-clocks-1229-swap-write-swap`) |
+| Shadow-set SRAM power, each, workload | at most 0.3 mW | 0.16 mW worst (`u_lut.u_ram_a01`) | 0.16 mW | 0.16 mW | `make own-srampower` |
+| Shadow-set SRAM, frequent-write input | 0.3 mW | 0.735 mW | 0.735 mW: usage limit, listed | 0.791 mW: usage limit, listed | macro clock count |
+| Macro power, total | at most 11.2 mW | 2.73 mW | 2.71 mW | 2.87 mW | signoff goals |
+| Power, TT, workload (one block) | report | 21.52 mW | 21.51 mW | 23.40 mW | signoff power |
+| Stalled run equals unstalled run | bit-identical | pass (both equal the model) | pass | pass | bench `stalls` seeds 1, 2 |
+| Swap under traffic | new gain on the stated beat, no mixing | pass | pass | pass | bench `swap` |
+| Size | about 50,000 placed cells (estimate) | 37,725 placed, 29,473 synthesized, `HORNER_STAGES = 2` | 37,768 placed (43 added), 28,749 synthesized from the patched RTL | 37,768 placed, 204 resized, 0 added or moved | signoff placement, size, frozen |
+| Coverage / mutants | 90% / the bars | 100% lines and branches / 30 of 30, 19 of 20 | 100% / 30 of 30, 19 of 20; clear-rule mutants 13 of 13 | as release 1.1, at 813.8 ps | signoff coverage, mutants; `make eco1-clear-mutants` |
 
 ## Open items and notes
 
@@ -85,6 +110,22 @@ read-on-change records under the SRAM row (marked in
   change removes write energy; the integration notes give the write rate as
   a usage limit of the adaptation, and the item stands in `signoff/pending`
   under a project key, which the sign-off command does not read.
+- At the 1.2288 GHz grade, `SWAP`, `TBL_Q`, `SWAP` groups with two writes
+  between the swaps clock the active macro on 750 per mille (2.61 mW), and
+  in turn with one-write groups on 733 per mille (2.55 mW), over the grade's
+  717 per mille and 2.5 mW (within 760 and 2.5 mW at 889 ps). Both write on
+  200 to 250 per mille of cycles. The grade's integration notes therefore
+  count every table write to one position, between swaps too, against the
+  grade's 51 per mille write-rate limit, within which the search's worst is
+  571 per mille (2.02 mW). The item stands in `signoff/pending` under a
+  project key, and `make grade-signoff` reports the 733 per mille case
+  without holding it ([runs/grade_sram.rst](runs/grade_sram.rst)).
+- The grade's margin reading (the layout tool's crosstalk term alone) is
+  +2.1 ps at SS, where sign-off reads +21.2 ps; sign-off grounds the
+  couplings, and the margin reading is what keeps room for crosstalk. The
+  grade was signed off at 813.8 ps only. Its LEF equals release 1.1's but
+  for the SLVTN and SLVTP implant obstructions
+  ([runs/grade_1229.rst](runs/grade_1229.rst)).
 - With release 1.1's rule, the model's read-rate search finds at most
   571 per mille on an active macro with writes within 56 per mille of
   cycles, and 714 (2.29 mW) at any write rate, from `SWAP`, table write,
@@ -117,8 +158,9 @@ read-on-change records under the SRAM row (marked in
   The claim rests on transitivity, and `scan_out` is left to the chain and
   flush checks ([tools/README.rst](tools/README.rst), Equivalence). The
   routed netlist is compared by signoff's `equiv` and `rtl` checks in
-  `make signoff`, and `make eco1-equiv` proves the ECO's routed netlist equal
-  to the patched RTL with the same two proofs.
+  `make signoff`, and `make eco1-equiv` and `make grade-equiv` prove the
+  ECO's and the grade's routed netlists equal to the patched RTL with the
+  same two proofs.
 - The ECO stage's repair branch did not run, since the ECO left no timing
   miss. On a scratch copy with the period cut to 815 ps it mended setup
   (-8.5 to +0.6 ps) with 0 DRC markers, but 6 of its 15 resized cells moved,
@@ -140,12 +182,9 @@ read-on-change records under the SRAM row (marked in
   proof of the placed netlist against the RTL; then, for ECO 1 on its
   patched copy, the model's unit tests, the case-file check, signoff's
   `lock,design,bench,coverage,mutants` of `signoff/uist_tmc_eco1.toml` and
-  the clear-rule mutants. It ends with a line `N passed, N failed`, and each
-  step prints its time. On commit `b4b534d`, a clean clone with an empty
-  HOME ran `make tools-check` and `make test THREADS=8` in 301 s (14 passed):
-  `function` 59 s, `synth` 25 s, `place` 13 s, `early` 72 s,
-  `plan-self-test` 30 s, `equiv` 18 s, `eco1-function` 63 s, the rest under
-  10 s each.
+  the clear-rule mutants; then the grade's `lock,design` checks of
+  `signoff/uist_tmc_1229.toml` (`grade-lock-design`). It ends with a line
+  `N passed, N failed`, and each step prints its time.
 - Everything to GDS, the views and the whole sign-off: `make signoff`.
   Stages, each with a checkpoint under `build/uist_tmc/`: `synth`,
   `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, then `gds`, `views`,
@@ -155,17 +194,24 @@ read-on-change records under the SRAM row (marked in
   (`eco1-synth`), the ECO stage on release 1.0's routed database (`eco1`),
   `eco1-gds`, `eco1-views`, the ECO's sign-off run, the own checks with the
   macro clock counts, `eco1-equiv`, the views and plan checks and the
-  reports. A stage reruns when the content of its inputs changes.
+  reports. Then the 1.2288 GHz grade (`make grade-signoff`), under
+  `build/uist_tmc_1229/`: its design file (`grade-design`), the swap stage
+  on release 1.1's routed database (`grade`), `grade-gds`, `grade-views`,
+  the grade's sign-off run, the own checks with the macro clock counts at
+  813.8 ps and the Liberty self-test, `grade-equiv`, the views and plan
+  checks and the stall-enable, port-hold, margin and leakage reports. A
+  stage reruns when the content of its inputs changes.
   `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a
   change that moves the figures; `SIGNOFF_ARGS=--release` runs the release
-  bars. Both apply to both configurations.
+  bars. Both apply to all three configurations.
 - Hand-off views, each from the database that sign-off judges: for
   release 1.0 `build/uist_tmc/eco/uist_tmc.gds` (merged by KLayout) and, in
   `build/uist_tmc/views/`, the LEF, Liberty at SS, TT and FF, the scan
   netlist, SPEF at each corner and the SDC of each mode; for release 1.1 the
-  same under `build/uist_tmc_eco1/` (`eco1/uist_tmc.gds`, `views/`). The LEF
-  and Liberty of release 1.0 are committed in `views/`, those of release 1.1
-  in `views/1.1/`. Latency: 16 cycles. See
+  same under `build/uist_tmc_eco1/` (`eco1/uist_tmc.gds`, `views/`), and for
+  the grade under `build/uist_tmc_1229/` (`swap/uist_tmc.gds`, `views/`). The
+  LEF and Liberty of release 1.0 are committed in `views/`, those of release
+  1.1 in `views/1.1/` and the grade's in `views/1229/`. Latency: 16 cycles. See
   [doc/integration.rst](doc/integration.rst).
 
 ## Tools
@@ -185,12 +231,12 @@ which one runs each step.
 | `tb/` | testbench, the project's SRAM and clock-gate models |
 | `model/` | Python reference model, its tests, the case generator and the read-rate search |
 | `tests/cases/` | bench stimulus and expected data, generated by `model/gen_cases.py` |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the grade's func SDC at 813.8 ps |
 | `flow/` | one Tcl script per stage of the layout flow |
 | `tools/` | the tool layer: make include, synthesis script, layout hooks, simulator and equivalence commands |
 | `mk/` | make fragments by area |
 | `scripts/` | stamps, GDS merge, plan and views checks, reports, pictures, the project's own checks (`scripts/own/`) |
-| `signoff/` | signoff configuration, the locked limits, IR feed points |
-| `views/` | release LEF and Liberty models (generated by `make views`) |
+| `signoff/` | signoff configurations (release 1.0, ECO 1, the grade), the locked limits, IR feed points, open items |
+| `views/` | release LEF and Liberty models (generated by `make views`; `1.1/` and `1229/` for the later releases) |
 | `doc/` | specification, interface, integration notes, design review, verification plan, model, own checks, release |
 | `runs/` | run table, run records, the sign-off record and report excerpts |
