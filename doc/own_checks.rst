@@ -140,6 +140,14 @@ Checks
      - ``report.json`` of the sign-off run (``hold_slack_<mode>_FF_ns``).
      - At least 6 ps.
      - A copy of the report with hold at FF in func at 5.5 ps.
+   * - ``grade-margin``
+     - Setup at SS in the grade's margin reading (the layout tool's
+       crosstalk term alone) of the final database, from the swap stage's
+       log (``scripts/own/margin_reading.py``).
+     - ``build/uist_tmc_1229/swap/swap.log``.
+     - No setup miss (at least 0 ps).
+     - ``make grade-margin-self-test``: the reading of the same log before
+       the swap, -24.9 ps.
    * - ``grade-liberty-self-test``
      - The grade's swap stage stops on an instance with a signal pin and no
        Liberty cell at some corner (``flow/grade_swap.tcl``). This is a

@@ -101,8 +101,21 @@ grade-own:
 	    OWN_SIGNOFF=$(BUILD)/signoff/$(GRADE) CONFIG=$(GRADE_CONFIG) OWN_BUILD=$(BUILD)/own_1229 \
 	    OWN_DESIGN=$(GRADE_DESIGN)
 	$(MAKE) --no-print-directory grade-own-cases
-	$(PYTHON) scripts/test_suite.py own-macro-clocks-1229-workload own-macro-clocks-1229-frequent-writes \
-	    own-macro-clocks-1229-swap-write-swap own-macro-clocks-1229-swap-write-mix own-macro-clocks-1229-self-test
+	$(PYTHON) scripts/test_suite.py grade-margin grade-margin-self-test own-macro-clocks-1229-workload \
+	    own-macro-clocks-1229-frequent-writes own-macro-clocks-1229-swap-write-swap own-macro-clocks-1229-swap-write-mix \
+	    own-macro-clocks-1229-self-test
+
+# No setup miss at SS in the margin reading of the final database; the start's reading must fail it
+.PHONY: grade-margin grade-margin-self-test
+
+grade-margin: $(GRADE_DIR)/uist_tmc.odb
+	$(PYTHON) $(OWN_SCRIPTS)/margin_reading.py $(GRADE_DIR)/swap.log
+
+grade-margin-self-test: $(GRADE_DIR)/uist_tmc.odb
+	@if $(PYTHON) $(OWN_SCRIPTS)/margin_reading.py $(GRADE_DIR)/swap.log --stage start; then \
+	    echo "grade-margin-self-test: FAIL: the check passed on the reading before the swap"; exit 1; \
+	fi
+	@echo "grade-margin-self-test: PASS: the check fails on the reading before the swap"
 
 # The swap stage must stop on a database with a cell whose Liberty it does not read
 GRADE_DAMAGED := $(GRADE_BUILD)/damaged

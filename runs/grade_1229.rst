@@ -313,7 +313,9 @@ to M9 (25 items). Its figures: ``cells_added`` 0, ``cells_removed`` 0,
 ``cells_resized`` 204 (the cells swapped), ``cells_moved`` 0,
 ``nets_rerouted`` 0.
 
-Own checks on the grade's layout (``make grade-signoff``): SLVT 0.54%,
+Own checks on the grade's layout (``make grade-signoff``): the margin
+reading +2.1 ps at SS (``make grade-margin``, which fails on the log's
+reading before the swap), SLVT 0.54%,
 hold reserve +12.4 ps at FF against 6 ps, 24 chains of 173 to 174 flops
 with the flush passing, shift quiet, the four-state reset, the IR feed
 points, the SRAM power per macro from sign-off's power run, the plan check
