@@ -60,6 +60,26 @@ the GDS is merged again. The second attempt, a new layout, was not needed
 ``make signoff`` builds release 1.0, ECO 1 and the grade from a clean
 checkout, and runs sign-off and the own checks on all three layouts.
 
+Release 1.2 is commit ``6c95084``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (42 min 14 s on 8 threads): SIGNOFF PASS for
+  ``uist_tmc`` (30 checks), ``uist_tmc_eco1`` (31 checks) and
+  ``uist_tmc_1229`` (31 checks, ``frozen`` and ``rebuilt`` included), each
+  with ``record`` 24 of 24 equal. Every own check passed on all three
+  layouts (8 of 8 each), the macro clock counts of ECO 1 (3 of 3) and of the
+  grade with its margin check (7 of 7), the grade's Liberty self-test, both
+  equivalence proofs of ECO 1 and of the grade, the views and plan checks
+  and the reports. The DEF and GDS of all three layouts were byte for byte
+  those of the working build, and the checkout had no changed file
+  afterwards.
+* ``signoff run --release`` of the three configurations side by side, 5
+  cores each: SIGNOFF PASS for ``uist_tmc`` (30 checks, 11 min 19 s),
+  ``uist_tmc_eco1`` (31 checks, 11 min 27 s) and ``uist_tmc_1229`` (31
+  checks, 11 min 14 s).
+* CI's test command (``make tools-check`` and ``make test THREADS=8``):
+  15 passed in 355 s.
+
 Still open in release 1.2, besides release 1.1's shadow-set write rate:
 ``SWAP``, ``TBL_Q``, ``SWAP`` groups with two writes between the swaps
 clock the active macro on up to 750 per mille (2.61 mW) at 1.2288 GHz, over

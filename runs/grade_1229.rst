@@ -367,6 +367,15 @@ step). In a scratch clone whose grade configuration included the block's
 ``1 locked limits files of this name are not included:
 signoff/uist_tmc_1229.limits.toml``.
 
+Clean clones
+------------
+
+A clean clone of commit ``a4ca374`` ran ``make signoff`` in 47 min 22 s
+with SIGNOFF PASS for all three configurations and the same DEF and GDS
+as the working build. Release 1.2, commit ``6c95084``, was rebuilt and
+judged the same way, with ``--release`` runs and CI's test command (Uist-TMC
+releases, Release 1.2).
+
 Failed runs
 -----------
 

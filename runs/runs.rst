@@ -70,5 +70,7 @@ The columns read as follows.
    "grade-1229", "swap stage and sign-off, SIGNOFF PASS, recorded", "+21.2 sign-off, +17.4 eco, +2.1 margin", "0", "+12.4 (FF) sign-off", "n/a (no wire changed)", "0 sign-off, 0 router", "5,348, 62.0%, 204 SLVT (0.54%)", "398b79e", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
    "grade-lock-scratch", "lock check of the grade with the block's limits included, scratch clone", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "556daeb with the grade's configuration of the working tree, edited", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
    "grade-sram", "macro clock counts at 813.8 ps and the read-rate search at 51 per mille", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "grade layout of 398b79e, release 1.1 layout", "2026-12-25", "`SRAM power at the grade <grade_sram.rst>`__"
+   "pre-release-1.2", "make signoff in a clean clone, SIGNOFF PASS for 1.0, ECO 1 and the grade, records compared", "+21.2 sign-off (grade)", "0", "+12.4 (FF) sign-off", "n/a", "0 sign-off", "5,348, 62.0%", "a4ca374, clean clone", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
+   "release-1.2", "make signoff, the three release runs and CI's test command in clean clones, SIGNOFF PASS for 1.0, ECO 1 and the grade", "+21.2 sign-off (grade), +68.9 (1.0, 1.1)", "0", "+12.4 (FF) sign-off", "n/a", "0 sign-off", "5,348, 62.0%", "6c95084, clean clone", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
 
 .. Closure runs go on at the end of the table, one line and one record each.

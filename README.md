@@ -34,7 +34,11 @@ grade swaps 204 cells of the arithmetic to SLVT (marked in
   [runs/signoff_excerpt_1229.txt](runs/signoff_excerpt_1229.txt); run
   records: [runs/grade_1229.rst](runs/grade_1229.rst) and
   [runs/grade_sram.rst](runs/grade_sram.rst)) on the layout of commit
-  `398b79e`, and the own checks pass on it.
+  `398b79e`, and the own checks pass on it. **Release 1.2 is commit
+  `6c95084`**: in a clean clone with an empty HOME, `make signoff` gave
+  SIGNOFF PASS for all three configurations (records compared; the DEF and
+  GDS of releases 1.0 and 1.1 and of the grade byte for byte those of the
+  working build), and `signoff run --release` passed for all three.
 - **Release 1.1** is ECO 1 on the layout of release 1.0
   ([doc/release.rst](doc/release.rst)): a table write now clears only the
   read-on-change records of the set it writes, so the active set's macro is
@@ -184,7 +188,11 @@ clock at 813.8 ps and the port budgets at the sheet's shares of it.
   `lock,design,bench,coverage,mutants` of `signoff/uist_tmc_eco1.toml` and
   the clear-rule mutants; then the grade's `lock,design` checks of
   `signoff/uist_tmc_1229.toml` (`grade-lock-design`). It ends with a line
-  `N passed, N failed`, and each step prints its time.
+  `N passed, N failed`, and each step prints its time. On commit
+  `6c95084`, a clean clone with an empty HOME ran `make tools-check` and
+  `make test THREADS=8` in 355 s (15 passed): `function` 67 s, `synth`
+  28 s, `place` 16 s, `early` 83 s, `plan-self-test` 35 s, `equiv` 20 s,
+  `eco1-function` 74 s, `grade-lock-design` 7 s, the rest under 10 s each.
 - Everything to GDS, the views and the whole sign-off: `make signoff`.
   Stages, each with a checkpoint under `build/uist_tmc/`: `synth`,
   `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, then `gds`, `views`,
