@@ -396,5 +396,8 @@ Not checked
   (15 ps) were set once from the worst path and not varied.
 * The margin reading rests on the tool's crosstalk term, which no sign-off
   check of this project measures.
+* The grade's design file keeps release 1.1's ``flow.sdc`` entry, which
+  names the 889 ps SDC, because the file may differ from release 1.1's in
+  the period alone. Sign-off's ``sdc`` check notes it and passes.
 * The grade was signed off at 813.8 ps only. At 889 ps its setup can only
   gain and its hold is the same, but no run judged it there.
