@@ -3,6 +3,9 @@
 PYTHON ?= python3
 PICTURE_PYTHON ?= $(PYTHON_EXE)
 BACK_THREADS ?= 8
+# Stage script of the clock tree; a revision may name its own
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_SOURCES ?=
 
 BUILD_DIR ?= build/uist_tmc
 NETLIST ?= $(BUILD_DIR)/synth/uist_tmc.v
@@ -37,17 +40,17 @@ eco: $(ECO_DIR)/uist_tmc.odb doc/img/layout.png
 
 # Clock tree and repair
 $(CTS_DIR)/cts.stamp: $(BUILD_DIR)/place/uist_tmc.odb FORCE
-	$(PYTHON) scripts/stamp.py $@ $(BUILD_DIR)/place/uist_tmc.odb $(NETLIST) flow/common.tcl flow/cts.tcl \
-	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) --text "$(PNR_VERSION)" --text "threads $(BACK_THREADS)"
+	$(PYTHON) scripts/stamp.py $@ $(BUILD_DIR)/place/uist_tmc.odb $(NETLIST) flow/common.tcl $(CTS_SCRIPT) $(CTS_SOURCES) \
+	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
 
 $(CTS_DIR)/uist_tmc.odb: $(CTS_DIR)/cts.stamp
-	$(call run_back_stage,flow/cts.tcl,,$(CTS_DIR)/cts.log)
+	$(call run_back_stage,$(CTS_SCRIPT),,$(CTS_DIR)/cts.log)
 	grep '^CTS' $(CTS_DIR)/cts.log
 
 # Global and detailed route, repair, router checks
 $(ROUTE_DIR)/route.stamp: $(CTS_DIR)/uist_tmc.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(CTS_DIR)/uist_tmc.odb $(NETLIST) flow/common.tcl flow/route.tcl \
-	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) --text "$(PNR_VERSION)" --text "threads $(BACK_THREADS)"
+	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
 
 $(ROUTE_DIR)/uist_tmc.odb: $(ROUTE_DIR)/route.stamp
 	$(call run_back_stage,flow/route.tcl,,$(ROUTE_DIR)/route.log)
@@ -57,7 +60,7 @@ $(ROUTE_DIR)/uist_tmc.odb: $(ROUTE_DIR)/route.stamp
 # Fill, final DEF and netlist
 $(FINAL_DIR)/finish.stamp: $(ROUTE_DIR)/uist_tmc.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(ROUTE_DIR)/uist_tmc.odb $(NETLIST) flow/common.tcl flow/finish.tcl \
-	    $(PNR_HOOKS) --text "$(PNR_VERSION)"
+	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT)
 
 $(FINAL_DIR)/uist_tmc.odb: $(FINAL_DIR)/finish.stamp
 	$(call run_back_stage,flow/finish.tcl,,$(FINAL_DIR)/finish.log)
@@ -74,7 +77,7 @@ doc/img/layout.png: $(ECO_DIR)/uist_tmc.def scripts/layout_picture.py
 $(ECO_DIR)/eco.stamp: $(FINAL_DIR)/uist_tmc.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(FINAL_DIR)/uist_tmc.odb $(NETLIST) flow/common.tcl flow/eco.tcl \
 	    $(BACK_CONSTRAINTS) $(BACK_KIT) \
-	    $(PNR_HOOKS) --text "$(PNR_VERSION)" --text "threads $(BACK_THREADS)"
+	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
 
 $(ECO_DIR)/uist_tmc.odb: $(ECO_DIR)/eco.stamp
 	$(call run_back_stage,flow/eco.tcl,,$(ECO_DIR)/eco.log)

@@ -18,6 +18,10 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 KIT_FILES := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/setRC.tcl
 CONSTRAINTS := constraints/common.tcl constraints/uist_tmc_func.sdc
+# A revision's settings of every stage: the reading that repairs aim at (TIMING_AIM=margin), and measures that
+# a run for the record leaves out (LP_SKIP)
+PNR_STAMP_FILES = $(if $(TIMING_AIM),$(PNR_GRADE_HOOKS))
+PNR_STAMP_TEXT = $(if $(TIMING_AIM),--text "aim $(TIMING_AIM)") $(if $(LP_SKIP),--text "skip $(LP_SKIP)")
 PNR_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) THREADS=$(PNR_THREADS)
 
 # Runs one stage script and shows the end of its log on failure.
@@ -34,7 +38,7 @@ place: $(PLACE_DIR)/uist_tmc.odb
 # Floorplan: die, SRAM row, taps and pins
 $(FLOORPLAN_DIR)/floorplan.stamp: $(NETLIST) FORCE
 	$(PYTHON) scripts/stamp.py $@ $(NETLIST) flow/common.tcl flow/floorplan.tcl $(KIT_FILES) \
-	    $(PNR_HOOKS) --text "$(PNR_VERSION)" --text "threads $(PNR_THREADS)"
+	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(PNR_THREADS)"
 
 $(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.stamp
 	$(call run_stage,flow/floorplan.tcl,,$(FLOORPLAN_DIR)/floorplan.log)
@@ -43,7 +47,7 @@ $(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.stamp
 # Power grid
 $(FLOORPLAN_DIR)/pdn.stamp: $(FLOORPLAN_DIR)/1_floorplan.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DIR)/1_floorplan.odb flow/common.tcl flow/pdn.tcl \
-	    $(PNR_HOOKS) --text "$(PNR_VERSION)"
+	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT)
 
 $(FLOORPLAN_DIR)/2_pdn.odb: $(FLOORPLAN_DIR)/pdn.stamp
 	$(call run_stage,flow/pdn.tcl,,$(FLOORPLAN_DIR)/pdn.log)
@@ -51,7 +55,7 @@ $(FLOORPLAN_DIR)/2_pdn.odb: $(FLOORPLAN_DIR)/pdn.stamp
 # Scan swap
 $(FLOORPLAN_DIR)/scan_swap.stamp: $(FLOORPLAN_DIR)/2_pdn.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DIR)/2_pdn.odb flow/common.tcl flow/scan_swap.tcl \
-	    $(PNR_HOOKS) --text "$(PNR_VERSION)"
+	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT)
 
 $(FLOORPLAN_DIR)/3_scan_swap.odb: $(FLOORPLAN_DIR)/scan_swap.stamp
 	$(call run_stage,flow/scan_swap.tcl,,$(FLOORPLAN_DIR)/scan_swap.log)
@@ -61,7 +65,7 @@ $(FLOORPLAN_DIR)/3_scan_swap.odb: $(FLOORPLAN_DIR)/scan_swap.stamp
 $(PLACE_DIR)/place.stamp: $(FLOORPLAN_DIR)/3_scan_swap.odb FORCE
 	$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DIR)/3_scan_swap.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
 	    scripts/place_report.tcl $(CONSTRAINTS) \
-	    $(PNR_HOOKS) --text "$(PNR_VERSION)" --text "threads $(PNR_THREADS)" --text "density $(PLACE_DENSITY)" --text "seed $(PLACE_SEED)"
+	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(PNR_THREADS)" --text "density $(PLACE_DENSITY)" --text "seed $(PLACE_SEED)"
 
 $(PLACE_DIR)/uist_tmc.odb: $(PLACE_DIR)/place.stamp
 	$(call run_stage,flow/place.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED),$(PLACE_DIR)/place.log)
