@@ -277,6 +277,73 @@ pairs 0.280 um apart, so every origin is on the grid (the specification's
 Floorplan section). On that floorplan every check passes and all nine
 damages of ``make plan-self-test`` are caught.
 
+Power groups report
+-------------------
+
+``scripts/own/power_groups.py`` is a report, not a check: it has no limit
+and no PASS or FAIL. It groups the per-instance power of a sign-off run
+(``power/instances.tsv``) by cell role, with the routed netlist of the same
+layout for the connections. ``make power-groups-1.1`` writes release 1.1's
+report to ``build/reports/power_groups_1.1.txt`` (and the figures to
+``power_groups_1.1.json``). ``make lp-power-groups`` writes release 1.1
+beside the low-power revision, group by group with the deltas, to
+``build/reports/power_groups_lp.txt``; ``LP_POWER_RUN`` and
+``LP_POWER_NETLIST`` name the revision's run folder and netlist. The script
+itself takes ``--run DIR --netlist V [--label NAME]``, or two such sets with
+``--compare``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60
+
+   * - Group
+     - Holds
+   * - Roles
+     - Every row of the table in exactly one role: flops, clock gates,
+       clock-tree buffers, SRAM macros, hold buffers, repair buffers, port
+       buffers, combinational logic, fillers and taps. The roles are also
+       added up into the sign-off report's clock, sequential, combinational
+       and macro groups and shown beside ``report.json``.
+   * - Flops
+     - By master, and by the nearest clock gate upstream of the ``CLK`` pin:
+       register gates (top 15 by power), stage gates (``g_stage[*]``) and
+       flops on the ``core_clk`` tree without a gate.
+   * - Buffers
+     - Every buffer and inverter outside the clock tree by naming prefix and
+       the role it went to. Repair buffers are ``rebuffer*``, ``split*``,
+       ``load_slew*`` and any other buffer or inverter without a
+       hierarchical, top-level (``_N_``), ``remap*``, ``eco*``, ``hold*``,
+       ``input*`` or ``output*`` name.
+   * - Hold buffers
+     - Chains followed from each hold buffer not driven by another one,
+       through further hold buffers, to the end pins: ``SI``, ``D`` or ``SE``
+       of a flop, an SRAM input, a clock gate's ``ENA`` or ``SE``, other
+       logic, an output port. Other buffers and inverters at the end are
+       looked through. A chain whose ends fall in more than one class is
+       mixed.
+   * - Clock tree
+     - Buffers and inverters reached from the ``core_clk`` port through
+       buffers and clock gates (whatever their names), by master, by level
+       (1 is driven by the port net, and a gate is a level), and by what they
+       drive: leaf buffers drive flop clock pins.
+   * - Clock gates
+     - SRAM gates (``GCLK`` reaches a macro ``clk`` through buffers), stage
+       gates, register gates.
+   * - SRAMs, units
+     - Each macro with its leakage; combinational logic by the first
+       hierarchy component, with ``top`` for ``_N_`` cells and names without
+       hierarchy (``remap*``, ``eco*``) in their own rows.
+
+Every section ends in a sum, and the total must equal the table's sums
+within 1e-9 W. The script exits 1 on a missing or unfinished table, a line
+that it cannot read, an instance of the netlist missing from the table or on
+another master, a table row missing from the netlist that is not a filler or
+tap of no power, a pin of unknown direction, a clocked cell of no known kind,
+or a sum that differs. The netlist is read with ``scripts/own/netlist.py``;
+pin directions come from the kit's pin names (``Y``, ``QN``, ``GCLK``,
+``CON``, ``SN``, ``rd_out`` are outputs). A run takes about 5 s on release
+1.1.
+
 Assumptions
 -----------
 
