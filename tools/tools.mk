@@ -28,6 +28,8 @@ export PNR_ECO_HOOKS
 # The margin reading of the 1.2288 GHz grade
 PNR_GRADE_HOOKS := tools/pnr_grade_hooks.tcl
 export PNR_GRADE_HOOKS
+# The low-power revision's aim
+PNR_LP_HOOKS := tools/pnr_lp_hooks.tcl
 
 # Global-route summaries of a stage's log: the congestion table (GRT-0096), the tightest area (GRT-9011) and the
 # overflow left after each pass (GRT-9038)
