@@ -95,7 +95,7 @@ proc pnr_write_checkpoint {stage name} {
     write_def $folder/$name.def
 }
 
-set timing_aim [expr {[info exists ::env(TIMING_AIM)] ? $::env(TIMING_AIM) : "signoff"}]
+set revision_hooks [expr {[info exists ::env(REVISION_HOOKS)] ? $::env(REVISION_HOOKS) : ""}]
 
 # Timing at the slow corner with the mode func SDC. The platform's clock
 # wire value is 51 ohm/um; the tree is planned on M5 (19 ohm/um).
@@ -110,10 +110,10 @@ proc pnr_timing_setup {} {
     # inputs, clock-gate enables). On the first placement of the
     # 28,254-cell netlist, 33 ps of setup slack on plain tables read
     # -97 ps under it.
-    # A revision may repair to the margin reading (TIMING_AIM=margin), the crosstalk term alone.
-    if {$::timing_aim eq "margin"} {
-        source $::env(PNR_GRADE_HOOKS)
-        hook_margin_timing
+    # A revision may set its own aim in a hook file of its own (REVISION_HOOKS).
+    if {$::revision_hooks ne ""} {
+        source $::revision_hooks
+        hook_revision_timing
     } else {
         hook_signoff_timing
     }

@@ -18,7 +18,8 @@ BACK_KIT := $(BACK_LIBS) $(BACK_ASAP7)/lib/NLDM/fakeram7_256x32.lib $(BACK_ASAP7
 # The SDC reads at_mean_arrival from the sdc.tcl beside the installed signoff command.
 BACK_SIGNOFF_HELPER := $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 BACK_CONSTRAINTS := constraints/common.tcl constraints/uist_tmc_func.sdc constraints/uist_tmc_shift.sdc $(BACK_SIGNOFF_HELPER)
-BACK_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST)
+BACK_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(LAYOUT_NETLIST) $(if $(REVISION_HOOKS),REVISION_HOOKS=$(REVISION_HOOKS)) \
+    $(if $(LP_SKIP),LP_SKIP="$(LP_SKIP)")
 
 CTS_DIR := $(BUILD_DIR)/cts
 ROUTE_DIR := $(BUILD_DIR)/route
@@ -40,7 +41,7 @@ eco: $(ECO_DIR)/uist_tmc.odb doc/img/layout.png
 
 # Clock tree and repair
 $(CTS_DIR)/cts.stamp: $(BUILD_DIR)/place/uist_tmc.odb FORCE
-	$(PYTHON) scripts/stamp.py $@ $(BUILD_DIR)/place/uist_tmc.odb $(NETLIST) flow/common.tcl $(CTS_SCRIPT) $(CTS_SOURCES) \
+	$(PYTHON) scripts/stamp.py $@ $(BUILD_DIR)/place/uist_tmc.odb $(LAYOUT_NETLIST) flow/common.tcl $(CTS_SCRIPT) $(CTS_SOURCES) \
 	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
 
 $(CTS_DIR)/uist_tmc.odb: $(CTS_DIR)/cts.stamp
@@ -49,7 +50,7 @@ $(CTS_DIR)/uist_tmc.odb: $(CTS_DIR)/cts.stamp
 
 # Global and detailed route, repair, router checks
 $(ROUTE_DIR)/route.stamp: $(CTS_DIR)/uist_tmc.odb FORCE
-	$(PYTHON) scripts/stamp.py $@ $(CTS_DIR)/uist_tmc.odb $(NETLIST) flow/common.tcl flow/route.tcl \
+	$(PYTHON) scripts/stamp.py $@ $(CTS_DIR)/uist_tmc.odb $(LAYOUT_NETLIST) flow/common.tcl flow/route.tcl \
 	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
 
 $(ROUTE_DIR)/uist_tmc.odb: $(ROUTE_DIR)/route.stamp
@@ -59,7 +60,7 @@ $(ROUTE_DIR)/uist_tmc.odb: $(ROUTE_DIR)/route.stamp
 
 # Fill, final DEF and netlist
 $(FINAL_DIR)/finish.stamp: $(ROUTE_DIR)/uist_tmc.odb FORCE
-	$(PYTHON) scripts/stamp.py $@ $(ROUTE_DIR)/uist_tmc.odb $(NETLIST) flow/common.tcl flow/finish.tcl \
+	$(PYTHON) scripts/stamp.py $@ $(ROUTE_DIR)/uist_tmc.odb $(LAYOUT_NETLIST) flow/common.tcl flow/finish.tcl \
 	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT)
 
 $(FINAL_DIR)/uist_tmc.odb: $(FINAL_DIR)/finish.stamp
@@ -75,7 +76,7 @@ doc/img/layout.png: $(ECO_DIR)/uist_tmc.def scripts/layout_picture.py
 
 # ECO on the finished layout, timed on its own extraction
 $(ECO_DIR)/eco.stamp: $(FINAL_DIR)/uist_tmc.odb FORCE
-	$(PYTHON) scripts/stamp.py $@ $(FINAL_DIR)/uist_tmc.odb $(NETLIST) flow/common.tcl flow/eco.tcl \
+	$(PYTHON) scripts/stamp.py $@ $(FINAL_DIR)/uist_tmc.odb $(LAYOUT_NETLIST) flow/common.tcl flow/eco.tcl \
 	    $(BACK_CONSTRAINTS) $(BACK_KIT) \
 	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
 

@@ -12,11 +12,19 @@ LP_CONFIG := signoff/$(LP).toml
 LP_SYNTH_DIR := $(LP_BUILD)/synth
 LP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
 LP_THREADS ?= 8
-# The revision's clock tree: gates near their registers, leaf buffers sized to load, the scan chains in leaf order
-# and power recovery. Every stage repairs to the margin reading, the crosstalk term alone, which read setup
-# about 19 ps below sign-off on the 1.2288 GHz grade, where the full aim read 65 to 90 ps below it.
-LP_LAYOUT_ARGS = BUILD_DIR=$(LP_BUILD) NETLIST=$(LP_SYNTH_DIR)/uist_tmc.v CTS_SCRIPT=flow/lp_cts.tcl \
-    CTS_SOURCES="flow/scan_stitch.tcl flow/scan_reorder.tcl" PNR_THREADS=$(LP_THREADS) BACK_THREADS=$(LP_THREADS) TIMING_AIM=margin
+# Stage settings of the revision's folder, for every make call that reaches its stages (views and reports
+# name the routed netlist as NETLIST). The revision's clock tree sizes leaf buffers to load and puts the scan
+# chains in leaf order. Every stage repairs to the margin reading, the crosstalk term alone, which read setup
+# about 19 ps below sign-off on the 1.2288 GHz grade, where the full aim read 65 to 90 ps below it, and prices
+# power, so that placement lines registers up under their clock (tools/pnr_lp_hooks.tcl).
+ifeq ($(BUILD_DIR),$(LP_BUILD))
+LAYOUT_NETLIST := $(LP_SYNTH_DIR)/uist_tmc.v
+CTS_SCRIPT := flow/lp_cts.tcl
+CTS_SOURCES := flow/scan_stitch.tcl flow/scan_reorder.tcl
+REVISION_HOOKS := $(PNR_LP_HOOKS)
+PNR_THREADS := $(LP_THREADS)
+BACK_THREADS := $(LP_THREADS)
+endif
 
 .PHONY: lp-source lp-design lp-synth lp-layout
 
@@ -69,7 +77,7 @@ $(LP_SYNTH_DIR)/uist_tmc.v: $(LP_SYNTH_DIR)/inputs.stamp
 # The sub-make reads the stage rules with the revision's folder; this rule stands only outside it.
 ifneq ($(BUILD_DIR),$(LP_BUILD))
 $(LP_BUILD)/eco/uist_tmc.odb: $(LP_SYNTH_DIR)/uist_tmc.v FORCE
-	$(MAKE) --no-print-directory $@ $(LP_LAYOUT_ARGS)
+	$(MAKE) --no-print-directory $@ BUILD_DIR=$(LP_BUILD)
 endif
 
 $(LP_BUILD)/eco/uist_tmc.def $(LP_BUILD)/eco/uist_tmc.v: $(LP_BUILD)/eco/uist_tmc.odb

@@ -18,11 +18,14 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 KIT_FILES := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/setRC.tcl
 CONSTRAINTS := constraints/common.tcl constraints/uist_tmc_func.sdc
-# A revision's settings of every stage: the reading that repairs aim at (TIMING_AIM=margin), and measures that
-# a run for the record leaves out (LP_SKIP)
-PNR_STAMP_FILES = $(if $(TIMING_AIM),$(PNR_GRADE_HOOKS))
-PNR_STAMP_TEXT = $(if $(TIMING_AIM),--text "aim $(TIMING_AIM)") $(if $(LP_SKIP),--text "skip $(LP_SKIP)")
-PNR_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) THREADS=$(PNR_THREADS)
+# A revision's settings of every stage: the hook file of its timing and power aim (REVISION_HOOKS), and
+# measures that a run for the record leaves out (LP_SKIP)
+PNR_STAMP_FILES = $(REVISION_HOOKS)
+PNR_STAMP_TEXT = $(if $(LP_SKIP),--text "skip $(LP_SKIP)")
+# A revision's folder may build from another netlist than the one its views read
+LAYOUT_NETLIST ?= $(NETLIST)
+PNR_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(LAYOUT_NETLIST) THREADS=$(PNR_THREADS) $(if $(REVISION_HOOKS),REVISION_HOOKS=$(REVISION_HOOKS)) \
+    $(if $(LP_SKIP),LP_SKIP="$(LP_SKIP)")
 
 # Runs one stage script and shows the end of its log on failure.
 define run_stage
@@ -36,8 +39,8 @@ floorplan: $(FLOORPLAN_DIR)/3_scan_swap.odb
 place: $(PLACE_DIR)/uist_tmc.odb
 
 # Floorplan: die, SRAM row, taps and pins
-$(FLOORPLAN_DIR)/floorplan.stamp: $(NETLIST) FORCE
-	$(PYTHON) scripts/stamp.py $@ $(NETLIST) flow/common.tcl flow/floorplan.tcl $(KIT_FILES) \
+$(FLOORPLAN_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
+	$(PYTHON) scripts/stamp.py $@ $(LAYOUT_NETLIST) flow/common.tcl flow/floorplan.tcl $(KIT_FILES) \
 	    $(PNR_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" $(PNR_STAMP_TEXT) --text "threads $(PNR_THREADS)"
 
 $(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.stamp
