@@ -80,6 +80,235 @@ Expected data, ``tests/cases/NAME.exp``:
   reset marker. Outputs after it must equal the samples after it, in full.
   No output of a beat transferred before the reset may leave after it.
 
+Low-power revision
+------------------
+
+The low-power revision ``uist_tmc_lp`` is release 1.1's RTL with clock gates
+for registers that hold for many cycles. They are the coefficients C1, C3, C5
+and B1 of both sets, the scale registers, the configuration registers,
+``tbl_ptr`` and ``tbl_i``, and each bank position's records and held words.
+Every new gate opens on its register's load condition and-ed with ``pipe_en``,
+which is the edge at which the stage clock would have loaded the register (for
+the records of position ``p``, ``pipe_en & miss[p]``). The revision must keep
+release 1.1's ports cycle for cycle, so we check it with release 1.1's bench,
+model and cases, and with a bench of its own that holds the gated registers'
+stages in stalls.
+
+Make builds the revision's sources as a copy of release 1.1's patched copy with
+the revision's RTL patches on top. The released bench opens its cases in
+release 1.1's copy whichever copy it runs from, so ``lp-copy-check`` holds the
+revision's ``tb/``, ``model/``, ``tests/`` and ``design.json`` to release 1.1's
+byte for byte before any result counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Target
+     - What it runs
+     - Result
+   * - ``lp-copy-check``
+     - Compares the two copies file by file. A changed, missing or extra file
+       fails it. Python byte-code caches are left out.
+     - 42 files equal
+   * - ``lp-copy-check-self-test``
+     - The same check on a scratch copy with one digit of
+       ``tests/cases/workload.exp`` changed, which must fail, and then on the
+       real copy, which must pass.
+     - pass
+   * - ``lp-model-test``
+     - The model's unit tests in the revision's copy.
+     - 77 pass
+   * - ``lp-bench``
+     - Every run of the revision's design file on its copy's file list.
+     - 12 of 12 pass
+   * - ``lp-function``
+     - Sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and
+       ``mutants`` checks of the revision's configuration, which pass as
+       SIGNOFF PARTIAL. It takes about 95 s on 3 cores.
+     - 5 of 5 checks pass, 100% of lines and branches, mutants 30 of 30
+       and 19 of 20
+   * - ``lp-stall-cases``
+     - The stall cases below on release 1.1's RTL, the revision's RTL and the
+       revision's routed netlist, after ``lp-stall-cases-check`` has
+       regenerated the cases and found them equal to the committed ones.
+     - 12 of 12 runs pass
+   * - ``lp-stall-cases-self-test``
+     - The stall cases on broken copies of their inputs (below).
+     - 5 of 5 caught
+
+The mutant that survives is the set bit at S1 inverted
+(``rtl/uist_tmc.sv:178``), the same one as in releases 1.0 and 1.1, which only
+renames sets A and B. Every mutant that the draw placed in the new gates was
+caught. Note that the one with ``pipe_en`` stuck at 1 in a records' gate was
+caught by the ``stalls`` run with seed 1 alone, which is why the stall cases
+aim at that gate directly.
+
+Stall cases
+~~~~~~~~~~~
+
+A stall holds every stage while ``out_ready`` is low and the output register
+holds a sample, and none of the new gates may open then. The bench
+``tests/lp/lp_stall_tb.sv`` runs the design under test beside release 1.1's
+RTL, whose modules ``tests/lp/stall_bench.py`` copies into the build folder
+with the prefix ``ref_``. Both take the same inputs. From the fourth cycle on,
+``in_ready``, ``out_valid`` and ``out_data`` of the two must be equal in every
+cycle, whether ``out_valid`` is high or not, and every output sample must equal
+the model's. The run on release 1.1's RTL is therefore judged by the model. The
+routed netlist runs with cell models written from the kit's Liberty and with
+``scan_en`` and ``scan_in`` held at 0. Its ``scan_out`` is not compared, since
+the RTL ties it to 0.
+
+``tests/lp/gen_stall_cases.py`` writes the cases into ``tests/lp/cases/`` with
+release 1.1's case generator and model, in the case format above with two more
+stimulus ops. ``tx_on`` stays high, so the stream has no gaps, and the
+generator checks that the beat in the output register is a sample whenever a
+stall is asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``[39:36]`` op
+     - Fields
+     - Bench action
+   * - 5, require
+     - ``[15:8]`` scenario, ``[7:0]`` stall length (0 for any)
+     - fail at the end unless the run reached the scenario with a stall of
+       exactly that length
+   * - 6, stall
+     - ``[15:8]`` stage, ``[7:0]`` cycles
+     - drive ``out_ready`` low for that many cycles while the next beat sits at
+       that stage; fail if ``out_valid`` is 0 then
+
+.. list-table:: Stall cases
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - Stimulus
+   * - ``table_stall``
+     - ``TBL_PTR``, ``TBL_I`` and two ``TBL_Q`` held at S7, then the two words
+       read. A pointer that moved in a stall puts the second word at another
+       entry.
+   * - ``miss_stall``
+     - A sample that misses at all four positions held at S7, once with
+       ``rec0`` valid and once with ``rec0`` cleared by a table write, then a
+       visit to the cell before.
+   * - ``swap_stall``
+     - A ``SWAP`` transferred while a sample at S7 or a register write at its
+       own stage is held (C5 at S3, C3 at S4, ``TRAP_SCALE`` at S5, C1 at S6,
+       B1 at S7), and a ``SWAP`` held at S0.
+   * - ``table_reset``
+     - Resets with ``TBL_PTR``, ``TBL_I``, ``TBL_Q``, ``TBL_Q`` in flight, the
+       last at S4 to S8, with the sink ready and with it stalled. After each
+       reset a ``TBL_Q`` lands at entry 0 of set B only if the table registers
+       were reset.
+
+The bench counts the scenarios on release 1.1's RTL by hierarchical names, and
+since the ports match, the counts hold for a netlist too. Each stall is counted
+by its length and by what it holds. The counts below are the same on all three
+designs.
+
+.. list-table:: Scenarios reached
+   :header-rows: 1
+   :widths: 34 16 10 10 10 20
+
+   * - Scenario
+     - Case
+     - 1 cycle
+     - 2 cycles
+     - 3 cycles
+     - Stalled cycles
+   * - ``TBL_PTR`` at S7
+     - ``table_stall``
+     - 1
+     - 1
+     - 1
+     - 6
+   * - ``TBL_I`` at S7
+     - ``table_stall``
+     - 1
+     - 1
+     - 1
+     - 6
+   * - ``TBL_Q`` at S7
+     - ``table_stall``
+     - 2
+     - 2
+     - 2
+     - 12
+   * - Miss at S7
+     - ``miss_stall``
+     - 2
+     - 2
+     - 2
+     - 12
+   * - ``SWAP`` behind a stall
+     - ``swap_stall``
+     - 6
+     - 6
+     - 6
+     - 36
+   * - ``SWAP`` at S0
+     - ``swap_stall``
+     - 1
+     - 1
+     - 1
+     - 6
+   * - ``TBL_PTR`` at S7
+     - ``table_reset``
+     - 0
+     - 1
+     - 0
+     - 2
+   * - ``TBL_I`` at S7
+     - ``table_reset``
+     - 0
+     - 1
+     - 0
+     - 2
+   * - ``TBL_Q`` at S7
+     - ``table_reset``
+     - 0
+     - 2
+     - 0
+     - 4
+
+In ``table_reset``, 8 of the 10 resets rise with a table packet between S0 and
+S7. The other two cut the sequence after all four packets have passed S7.
+
+A repeated clock shows at the ports only in the table pointer and the records.
+The other gated registers reload the same packet's value, so a gate that also
+opened in a stall would go unseen there, and ``swap_stall`` checks those
+registers' values, not their gates.
+
+.. list-table:: Self-test (``lp-stall-cases-self-test``)
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Broken input
+     - Case that must fail
+     - Failure
+   * - Revision's RTL, ``pipe_en`` dropped from the records' gates
+     - ``miss_stall``
+     - ``out_data`` differs at cycle 717
+   * - Revision's RTL, ``pipe_en`` dropped from the table registers' gate
+     - ``table_stall``
+     - ``out_data`` unknown at cycle 535
+   * - Revision's RTL, ``rst`` dropped from the table registers' gate
+     - ``table_reset``
+     - ``out_data`` differs at cycle 828
+   * - Routed netlist, ``ENA`` of position 00's record gate tied high
+     - ``miss_stall``
+     - ``out_data`` differs at cycle 718 (``table_reset`` fails too)
+   * - One expected sample of ``miss_stall`` changed, on release 1.1's RTL
+     - ``miss_stall``
+     - mismatch with the model at sample 362
+
+Scan shift (``scan_en`` high) and stalls longer than 3 cycles are not run
+here. The netlist result holds for the routed netlist as it stood on that run,
+and ``lp-stall-cases`` must run again on every new layout.
+
 Bench runs
 ----------
 
