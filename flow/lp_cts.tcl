@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/scan_stitch.tcl
 source flow/scan_reorder.tcl
 
-# The chain reorder is left out where LP_SKIP names it, for the run record's share
+# Measures that LP_SKIP names (reorder, leaves) are left out, for the run record's shares
 set skipped [expr {[info exists ::env(LP_SKIP)] ? $::env(LP_SKIP) : ""}]
 
 # Targets
@@ -63,7 +63,8 @@ if {[llength $sram_gates] != [llength [pnr_sram_instances]]} {
 # itself the builder hangs macros on a tree of their own, clocked well ahead of the registers, which costs hold
 # buffers on every SRAM input. The gates stay ICGx2, the cell that tmc_cgate names; the builder buffers the long
 # net from each gate to its macro's clk pin at the far end of the macro.
-set tree_buffers [lmap size {4f 6f 8 10 12f 16f} { string cat BUFx $size _ASAP7_75t_L }]
+set tree_sizes [expr {"leaves" in $skipped ? {12f 16f} : {4f 6f 8 10 12f 16f}}]
+set tree_buffers [lmap size $tree_sizes { string cat BUFx $size _ASAP7_75t_L }]
 hook_clock_tree $sram_gates BUFx16f_ASAP7_75t_L $tree_buffers $tree_slew $tree_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
