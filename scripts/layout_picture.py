@@ -16,7 +16,7 @@ BACKGROUND = (255, 255, 255)
 CELL_COLOUR = (200, 200, 200)
 INK = (20, 20, 20)
 MARK_COLOUR = (230, 0, 180)
-# Colours of the groups that --mark-master picks out, in the order given
+# Colours of the groups that --mark-master and then --mark-name pick out, in the order given
 MASTER_MARK_COLOURS = ((230, 0, 180), (0, 150, 60), (240, 140, 0))
 # Routing layers from the bottom up, each drawn over the ones below it
 METAL_COLOURS = {
@@ -187,6 +187,9 @@ def main():
     parser.add_argument("--mark-label", default="marked cells")
     parser.add_argument("--mark-master", action="append", default=[], metavar="PATTERN=LABEL",
                         help="mark the logic cells whose master matches the regular expression, such as a Vt flavour")
+    parser.add_argument("--mark-name", action="append", default=[], metavar="PATTERN=LABEL",
+                        help="mark the logic cells whose instance name, without the DEF's escapes, matches the "
+                             "regular expression")
     args = parser.parse_args()
     master_marks = []
     for entry in args.mark_master:
@@ -194,8 +197,15 @@ def main():
         if not separator or not pattern or not label:
             sys.exit(f"--mark-master takes PATTERN=LABEL, not {entry}")
         master_marks.append((re.compile(pattern), label, []))
-    if len(master_marks) > len(MASTER_MARK_COLOURS):
-        sys.exit(f"at most {len(MASTER_MARK_COLOURS)} --mark-master groups")
+    # A name pattern may hold an equals sign, a label does not
+    name_marks = []
+    for entry in args.mark_name:
+        pattern, separator, label = entry.rpartition("=")
+        if not separator or not pattern or not label:
+            sys.exit(f"--mark-name takes PATTERN=LABEL, not {entry}")
+        name_marks.append((re.compile(pattern), label, []))
+    if len(master_marks) + len(name_marks) > len(MASTER_MARK_COLOURS):
+        sys.exit(f"at most {len(MASTER_MARK_COLOURS)} --mark-master and --mark-name groups")
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
@@ -233,10 +243,16 @@ def main():
             for pattern, label, group in master_marks:
                 if pattern.search(master):
                     group.append((x + width / 2, y + height / 2))
+            for pattern, label, group in name_marks:
+                if pattern.search(name.replace("\\", "")):
+                    group.append((x + width / 2, y + height / 2))
     if len(srams) != 8:
         sys.exit(f"{len(srams)} SRAMs found in {args.def_file}, 8 expected")
     if args.mark and not marked:
         sys.exit(f"no cell named {args.mark}* in {args.def_file}")
+    for pattern, label, group in name_marks:
+        if not group:
+            sys.exit(f"no logic cell name matches {pattern.pattern} in {args.def_file}")
 
     canvas = Canvas(die, args.width, LEGEND_HEIGHT_PX)
     canvas.paint(canvas.coverage(canvas.region(cells)), CELL_COLOUR, CELL_OPACITY)
@@ -269,7 +285,7 @@ def main():
         mark_um = 2 * canvas.pitch
         region = canvas.region([(x - mark_um, y - mark_um, x + mark_um, y + mark_um) for x, y in marked])
         canvas.paint(canvas.coverage(region), MARK_COLOUR)
-    for (pattern, label, group), colour in zip(master_marks, MASTER_MARK_COLOURS):
+    for (pattern, label, group), colour in zip(master_marks + name_marks, MASTER_MARK_COLOURS):
         mark_um = 2 * canvas.pitch
         region = canvas.region([(x - mark_um, y - mark_um, x + mark_um, y + mark_um) for x, y in group])
         canvas.paint(canvas.coverage(region), colour)
@@ -280,7 +296,7 @@ def main():
     entries += [("cells", CELL_COLOUR, CELL_OPACITY), ("pins, SRAMs", INK, 1.0)]
     if marked:
         entries.append((args.mark_label, MARK_COLOUR, 1.0))
-    for (pattern, label, group), colour in zip(master_marks, MASTER_MARK_COLOURS):
+    for (pattern, label, group), colour in zip(master_marks + name_marks, MASTER_MARK_COLOURS):
         entries.append((f"{label} ({len(group)})", colour, 1.0))
     slot = args.width * canvas.pitch / len(entries)
     swatch = 12 * canvas.pitch

@@ -35,3 +35,20 @@ reason = "scan chains are stitched after the first global placement"
 start = "build/uist_tmc_eco1/eco1/uist_tmc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a new layout of the revised netlist in release 1.1's slot: its ports, pins, pin order and outline stay"
+
+# Views of the revision: the copies under views/lp/ (make lp-views-commit) equal those rebuilt from this layout
+[[rebuilt]]
+committed = "views/lp/uist_tmc.lef"
+built = "build/uist_tmc_lp/views/uist_tmc.lef"
+
+[[rebuilt]]
+committed = "views/lp/uist_tmc_ss.lib"
+built = "build/uist_tmc_lp/views/uist_tmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/lp/uist_tmc_ff.lib"
+built = "build/uist_tmc_lp/views/uist_tmc_ff.lib"
+
+[[rebuilt]]
+committed = "views/lp/uist_tmc_tt.lib"
+built = "build/uist_tmc_lp/views/uist_tmc_tt.lib"

@@ -10,5 +10,8 @@ mode stay in the build folder.
 |---|---|---|---|
 | `views/` | 1.0 | the routed database of release 1.0 | `make views`, `make views-commit` |
 | `views/1.1/` | 1.1 | ECO 1 on that database | `make eco1-views`, `make eco1-views-commit` |
+| `views/1229/` | 1.2 | the 1.2288 GHz grade, release 1.1's database with cells swapped to SLVT | `make grade-views`, `make grade-views-commit` |
+| `views/lp/` | 1.3 | the low-power revision, a new layout of its own netlist | `make lp-views`, `make lp-views-commit` |
 
-The two releases have the same pins, pin order and outline.
+Every release has the same pins, pin order and outline. The revision's LEF
+equals release 1.1's in size, pins and obstructions (`make lp-lef-compare`).
