@@ -65,3 +65,25 @@ uist_tmc_eco1,setup_slack_ns,0.06894
 uist_tmc_eco1,synth_cells,28749
 uist_tmc_eco1,timed_endpoints,17216
 uist_tmc_eco1,wire_length_um,181078
+uist_tmc_lp,bench_cycles,5588
+uist_tmc_lp,bench_latency_cycles,16
+uist_tmc_lp,bench_read_rate_permille_00,0
+uist_tmc_lp,bench_read_rate_permille_01,554
+uist_tmc_lp,bench_read_rate_permille_10,0
+uist_tmc_lp,bench_read_rate_permille_11,0
+uist_tmc_lp,bench_throughput_permille,1000
+uist_tmc_lp,bench_window_end_ns,4657.47
+uist_tmc_lp,bench_window_start_ns,1990.47
+uist_tmc_lp,cell_area_um2,5025.45
+uist_tmc_lp,core_area_um2,13245.6
+uist_tmc_lp,die_area_um2,14288.4
+uist_tmc_lp,excepted_endpoints,0
+uist_tmc_lp,exceptions,2
+uist_tmc_lp,hold_slack_ns,0.010615
+uist_tmc_lp,latency_spread_cycles,0
+uist_tmc_lp,period_ns,0.889
+uist_tmc_lp,power_mw,18.8423
+uist_tmc_lp,setup_slack_ns,0.037821
+uist_tmc_lp,synth_cells,29794
+uist_tmc_lp,timed_endpoints,17268
+uist_tmc_lp,wire_length_um,171617
