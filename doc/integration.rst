@@ -24,6 +24,14 @@ grade, first attempt"). Its views come from ``make grade-views`` into
 ``build/uist_tmc_1229/``, and its LEF and Liberty are committed under
 ``views/1229/``.
 
+Release 1.3 adds a low-power revision, ``uist_tmc_lp``, for the next
+tape-out: release 1.1's function, clock, pins and outline in a new layout of
+a revised netlist (release 1.1's RTL with 26 register clock gates). It draws
+18.84 mW on the workload at TT against release 1.1's 21.51 mW (run record
+"Low-power revision: power recovery runs"). Its views come from
+``make lp-views`` into ``build/uist_tmc_lp/``, and its LEF and Liberty are
+committed under ``views/lp/``.
+
 Speed grades
 ------------
 
@@ -229,6 +237,54 @@ ECO's routed netlist, run record ECO 1). A ``SWAP``, ``TBL_Q``, ``SWAP``
 group clocks the active set's macro with its write, and the model's search
 keeps such schedules below 760 per mille (at most 714) on every input it
 tried.
+
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.1 and the low-power revision (``uist_tmc_eco1`` and ``uist_tmc_lp`` sign-off runs; leakage at SS from ``make leakage-report``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, one block
+     - Release 1.1, eight
+     - Revision, one block
+     - Revision, eight
+   * - Total (TT, workload window)
+     - 21.51 mW
+     - 172.1 mW
+     - 18.84 mW
+     - 150.7 mW
+   * - SRAMs (TT)
+     - 2.71 mW
+     - 21.7 mW
+     - 2.71 mW
+     - 21.7 mW
+   * - Leakage at TT
+     - 1.08 mW
+     - 8.6 mW
+     - 1.07 mW
+     - 8.6 mW
+   * - Leakage at SS
+     - 1.42 mW
+     - 11.3 mW
+     - 1.38 mW
+     - 11.1 mW
+
+Either release fits the slot. The revision's LEF equals release 1.1's in
+size, pins, supply pins and obstructions (``make lp-lef-compare``), and its
+function, ports and port budgets are release 1.1's, so the SoC can place one
+or the other without a change. The revision changes no SRAM enable, and its
+macro clock counts and SRAM power equal release 1.1's on the workload and the
+frequent-write input (``make lp-own``), so the table-write limit below holds
+for it as it stands. The Liberty models differ where the new clock tree and
+port registers differ. The tree to the port registers is shorter (the
+minimum clock path is 129.6 ps at SS against 140.7 ps), so the revision's
+minimum clock-to-output on ``out_data`` is 127.1 ps at FF against 135.9 ps,
+9 ps less hold margin for the neighbour that captures it. The hold
+requirement of ``out_ready`` fell from 51.9 to 5.4 ps at FF, and that of
+``in_tag`` rose from 32.8 to 52.7 ps, which the CFR's side must meet. Setup
+requirements moved by up to 65 ps in both directions and stay within the
+budgets (``make lp-views-check``).
 
 SRAM budgets at each grade
 --------------------------

@@ -1,6 +1,62 @@
 Uist-TMC releases
 =================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a low-power revision of release 1.1, ``uist_tmc_lp``, for
+the next tape-out. It keeps release 1.1's function, clock, pins, pin order
+and outline, so that it drops into the same slot, and draws 18.842 mW at TT
+on the workload against 21.507 mW. Its RTL is release 1.1's patched copy
+with the revision's patches on top (``eco/lp``: 26 register clock gates and
+the copy's RTL unit notes), and its bench, model and cases are release
+1.1's, byte for byte. Releases 1.0, 1.1 and the grade are unchanged and
+still rebuild byte for byte.
+
+The revision is a new layout of its own netlist. Synthesis, floorplan,
+power grid, scan swap, placement, routing, fill and the ECO stage are the
+block's. The clock-tree stage is the revision's own (``flow/lp_cts.tcl``):
+tree cells from BUFx4f to BUFx16f sized to load, and the scan chains
+stitched again in clock-leaf order before hold repair. Every stage repairs
+to the margin reading and prices power (``tools/pnr_lp_hooks.tcl``), so
+that placement lines registers up under their clock. The first run missed
+the goal at 20.230 mW and the second and third attempts reached it (run
+record "Low-power revision: power recovery runs").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (the low-power revision)
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_lp.toml``: the revision's locked limits (the
+       block's limits and the power goal, with the power run's mode,
+       corner, workload and window), release 1.1's supply points, the
+       revision's design file and synthesis, a ``[frozen]`` table on
+       release 1.1's routed DEF and ``[[rebuilt]]`` for the views below
+   * - Verdict
+     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
+       ``uist_tmc_lp`` (``runs/signoff_excerpt_lp.txt``)
+   * - ``frozen``
+     - ports, pins, pin order and outline of release 1.1 kept
+   * - Power
+     - 18.842 mW at TT on the workload, goal at most 19.35 mW (release 1.1:
+       21.507 mW); leakage at SS 1.383 mW (1.416 mW)
+   * - Timing
+     - setup +37.8 ps at SS (release 1.1: +68.9 ps), hold +10.6 ps at FF
+       (+12.4 ps); clock skew 23.8 ps and mean latency 192.3 ps at SS
+       (18.8 and 192.5 ps)
+   * - SRAMs
+     - macro clock counts and SRAM power equal to release 1.1's on the
+       workload (542 per mille, 1.769 mW on ``u_ram_b01``) and the
+       frequent-write input (200 per mille shadow, usage limit)
+   * - Views
+     - GDS ``build/uist_tmc_lp/eco/uist_tmc.gds``; LEF and Liberty at SS,
+       TT and FF committed under ``views/lp/``; scan netlist, SPEF and the
+       SDC of each mode in ``build/uist_tmc_lp/views/`` (``make lp-views``).
+       The LEF equals release 1.1's in size, pins and obstructions; the
+       Liberty models carry the new tree's arcs.
+
 Release 1.2
 -----------
 

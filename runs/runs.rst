@@ -72,5 +72,18 @@ The columns read as follows.
    "grade-sram", "macro clock counts at 813.8 ps and the read-rate search at 51 per mille", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "grade layout of 398b79e, release 1.1 layout", "2026-12-25", "`SRAM power at the grade <grade_sram.rst>`__"
    "pre-release-1.2", "make signoff in a clean clone, SIGNOFF PASS for 1.0, ECO 1 and the grade, records compared", "+21.2 sign-off (grade)", "0", "+12.4 (FF) sign-off", "n/a", "0 sign-off", "5,348, 62.0%", "a4ca374, clean clone", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
    "release-1.2", "make signoff, the three release runs and CI's test command in clean clones, SIGNOFF PASS for 1.0, ECO 1 and the grade", "+21.2 sign-off (grade), +68.9 (1.0, 1.1)", "0", "+12.4 (FF) sign-off", "n/a", "0 sign-off", "5,348, 62.0%", "6c95084, clean clone", "2026-12-25", "`grade, first attempt <grade_1229.rst>`__"
+   "lp-try1", "scratch layout of the revision to the ECO stage, power run; missed 19.35 mW (20.230)", "-16.6 (block's aim)", "not recorded", "+8.9 (FF)", "6", "0 router", "not recorded", "working tree after d88de72 (RTL patch of 0b926a3, single-drive flops)", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-b", "scratch layout, gates alone in the block's flow, power run (19.816)", "+9.1 (block's aim)", "0", "+6.2", "1", "0 router", "8,061 design area, 61%", "working tree after 44c5450", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-a", "scratch layout, gates and sized tree, power run (19.975)", "+6.0 (block's aim)", "0", "+7.9", "2", "0 router", "8,166 design area, 62%", "working tree after d88de72", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-d", "scratch layout, lp-try1 to the margin reading, power run (19.587)", "+11.2 (margin)", "0", "+7.8", "1", "0 router", "8,167 design area, 62%", "working tree after d88de72", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-c", "scratch layout, lp-a to the margin reading, power and slack runs (19.414; sign-off setup +48.6, hold +9.7)", "+26.8 (margin)", "0", "+6.2 flow, +9.7 sign-off", "1", "0 router", "8,058 design area, 61%", "working tree after d88de72", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-e", "scratch layout, lp-c with leaf-order chains, power run (19.208)", "+11.7 (margin)", "0", "+6.7", "10", "0 router", "7,950 design area, 60%", "working tree after d88de72", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-f", "scratch layout, lp-e with power recovery, power run (19.294)", "+17.5 (margin)", "0", "+6.6", "20", "0 router", "7,962 design area, 60%", "working tree after d88de72", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-h", "scratch layout, lp-e with single-drive flops after the tree, power run (19.587)", "+27.2 (margin)", "0", "+7.2", "8", "0 router", "8,013 design area, 60%", "working tree after f1b9ad6", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-g", "scratch layout, lp-e with power priced, power run (18.842)", "+10.7 (margin)", "0", "+6.2", "5", "0 router", "7,893 design area, 60%", "working tree after f1b9ad6", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-i", "scratch layout, lp-g with single-drive flops after the tree, power run (19.100)", "+23.3 (margin)", "0", "+6.3", "1", "0 router", "7,855 design area, 59%", "working tree after f1b9ad6, hooks of 3a78ad7", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-j", "scratch layout, lp-g with the block's tree cells, power run (19.128)", "+1.7 (margin)", "0", "+7.1", "4", "0 router", "7,834 design area, 59%", "working tree after cfc7266", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp-k", "scratch layout, lp-g without the chain reorder, power run (18.997)", "+10.1 (margin)", "0", "+8.3", "3", "0 router", "7,905 design area, 60%", "working tree after cfc7266", "2026-12-25", "`low-power revision <lp_power.rst>`__"
+   "lp", "make lp-layout and sign-off with --record, SIGNOFF PASS (18.842)", "+37.8 sign-off, +10.7 margin", "0", "+10.6 (FF) sign-off", "5", "0 sign-off, 0 router", "5,025, 59.6%", "cfc7266, rebuilt unchanged at 08cbe22", "2026-12-25", "`low-power revision <lp_power.rst>`__"
 
 .. Closure runs go on at the end of the table, one line and one record each.
