@@ -290,3 +290,64 @@ run that produced them.
        733 and 750 per mille (2.55 and 2.61 mW), over the line, at write
        rates far above 51 per mille: listed as a usage limit (run record
        "SRAM power at the 1.2288 GHz grade")
+   * - LP-1
+     - Review of the low-power revision. The coefficients, records and table
+       pointer sit on stage clocks that ``pipe_en`` opens. A new gate with
+       the write strobe or the miss alone as its enable steps ``tbl_ptr`` at
+       every stalled edge of a held ``TBL_Q`` (the word lands at 0x43, not
+       0x40), and shifts a record that misses during a stall while its macro
+       is not clocked.
+     - fatal
+     - Every new gate takes the register's whole load condition from
+       release 1.1's RTL and-ed with ``pipe_en``, with the internal reset
+       or-ed in where the registers reset, and ``scan_en`` on the test pin.
+     - ``make lp-stall-cases`` (``TBL_PTR``, ``TBL_I``, ``TBL_Q`` and a
+       miss held at S7 for one to three cycles, resets during table
+       writes, ``SWAP`` behind a stall) on release 1.1's RTL, the
+       revision's RTL and routed netlist; ``lp-stall-cases-self-test``;
+       ``make lp-bench``; ``make lp-rtl-equiv``
+     - 12 of 12 runs pass; a records' gate without ``pipe_en`` fails
+       ``miss_stall`` at cycle 717, a table gate without ``pipe_en`` fails
+       ``table_stall``
+   * - LP-2
+     - Review of the low-power revision. The skid's load, the set bit's
+       swap toggle and the pipe enable start at ports. Registered, they move
+       a load by one cycle: the skid takes the next beat, a swap starts one
+       sample late, a stall does not freeze in its first cycle.
+     - major
+     - No strobe from a port is registered. The skid and the set bit keep
+       their clocks, and every new enable is timed like the stage gates.
+     - ``make lp-reports`` (stall-enable report with all 76 gates); the
+       released bench's ``stalls``, ``swap`` and skid runs on the revision
+       (``make lp-bench``, ``lp-function``)
+     - new gates +137.8 ps and more at SS; worst gate the SRAM gate
+       ``u_gate_ram_b00`` at +105.3 ps; every bench run passes
+   * - LP-3
+     - Review of the low-power revision. The plan's first attempt added up
+       to 1.7 mW of the 2.16 mW needed, counted the chain reorder against
+       all 3,033 hold buffers where only 1,297 end at scan-in pins, and
+       took position 01's gated registers as idle.
+     - major
+     - Figures corrected; the first attempt adds leaf-level clustering of
+       register copies, leaf buffers sized to load and flops taken back to
+       the single drive; later attempts add other measures, each measured.
+     - run record "Low-power revision: power recovery runs"; ``make
+       lp-power-groups``
+     - first run 20.230 mW (missed: repair buffers +0.956 mW); repairs to
+       the margin reading, leaf-order chains and power-priced placement
+       bring the final layout to 18.842 mW. Flops back to the single drive
+       cost 0.26 to 0.38 mW in every form and are not used.
+   * - LP-4
+     - Review of the low-power revision. The locked power run left its
+       corner open, so a project file could measure at SS, and 19.4 mW
+       admits 9.8%. The revision's patches could also change the bench copy
+       that prints the window.
+     - major
+     - The locked limits set corner TT and at most 19.35 mW, and the
+       revision's configuration sets no ``[power]`` value. The patches touch
+       RTL and documents only, and an own check holds the copy's bench,
+       model and cases to release 1.1's.
+     - ``signoff run signoff/uist_tmc_lp.toml`` (``power``, ``goals``);
+       ``make lp-copy-check``, ``lp-copy-check-self-test``
+     - 18.842 mW at TT on the workload's window (1990.5 to 4657.5 ns);
+       42 files equal, and the check fails on one changed case digit

@@ -1,5 +1,5 @@
 # Low-power revision, sign-off side: GDS, views, own checks, reports and the layout picture of its routed database:
-# make lp-gds|lp-views|lp-views-commit|lp-views-check|lp-lef-compare|lp-own|lp-reports|lp-plan-check|lp-picture
+# make lp-signoff|lp-gds|lp-views|lp-views-commit|lp-views-check|lp-lef-compare|lp-own|lp-reports|lp-plan-check|lp-picture
 
 LP_LAST_DIR := $(LP_BUILD)/eco
 LP_ROUTED := $(addprefix $(LP_LAST_DIR)/uist_tmc.,odb def v)
@@ -16,8 +16,20 @@ define lp_routed_present
 	done
 endef
 
-.PHONY: lp-gds lp-views lp-views-commit lp-views-check lp-lef-compare lp-lef-compare-self-test lp-own lp-reports \
+.PHONY: lp-signoff lp-signoff-run lp-gds lp-views lp-views-commit lp-views-check lp-lef-compare lp-lef-compare-self-test lp-own lp-reports \
     lp-plan-check lp-picture
+
+# Sign-off of the revision's configuration, then the project's own checks, proofs and reports on its layout
+lp-signoff: lp-synth lp-layout
+	$(MAKE) --no-print-directory lp-gds lp-views
+	$(MAKE) --no-print-directory lp-signoff-run
+	$(MAKE) --no-print-directory lp-own
+	$(MAKE) --no-print-directory lp-views-check lp-lef-compare lp-lef-compare-self-test lp-plan-check lp-reports
+	$(MAKE) --no-print-directory lp-copy-check lp-copy-check-self-test lp-stall-cases lp-stall-cases-self-test
+	$(MAKE) --no-print-directory lp-power-groups leakage-report REPORTS_BUILD_DIR=$(LP_BUILD) REPORTS_SIGNOFF_DIR=$(LP_SIGNOFF_DIR)
+
+lp-signoff-run:
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_$(LP).log
 
 # GDS and views
 # Release 1.1's rules with the revision's folders and limits. flow/views.tcl writes each corner's timing model in a

@@ -8,7 +8,9 @@ eight 256x32 SRAMs, and applies a fifth-order memory polynomial and that gain.
 It is one flat block, `uist_tmc`, hardened on ASAP7 at 1.125 GHz (889 ps) and
 placed eight times in the radio SoC. A faster grade of the same layout,
 `uist_tmc_1229`, runs at 1.2288 GHz (813.8 ps) with a few cells on a faster
-threshold.
+threshold. A low-power revision, `uist_tmc_lp`, keeps release 1.1's function,
+clock, pins and outline in a new layout with register clock gates, at 12%
+less power.
 
 ![Routed layout](doc/img/layout.png)
 
@@ -18,10 +20,26 @@ picture is release 1.0's layout; release 1.1 adds 43 cells beside the
 read-on-change records under the SRAM row (marked in
 [doc/img/layout_eco1.png](doc/img/layout_eco1.png)), and the 1.2288 GHz
 grade swaps 204 cells of the arithmetic to SLVT (marked in
-[doc/img/layout_1229.png](doc/img/layout_1229.png)).
+[doc/img/layout_1229.png](doc/img/layout_1229.png)). The low-power
+revision's layout, with its 26 new clock gates and the 895 registers behind
+them marked, is [doc/img/layout_lp.png](doc/img/layout_lp.png).
 
 ## Status
 
+- **Release 1.3** adds the low-power revision `uist_tmc_lp`
+  ([doc/release.rst](doc/release.rst)) for the next tape-out: release 1.1's
+  RTL with 26 register clock gates (patches in `eco/lp/`, applied by make to
+  a copy), synthesized and laid out anew in release 1.1's outline with the
+  same pins and pin order (sign-off's `frozen` check against release 1.1's
+  DEF). It draws **18.842 mW** at TT on the workload against release 1.1's
+  21.507 mW (goal at most 19.35 mW), 150.7 mW for eight blocks against
+  172.1 mW. Its configuration (`signoff/uist_tmc_lp.toml`, with the
+  revision's own locked limits) gives **SIGNOFF PASS** (30 checks, recorded
+  in [runs/signoff.csv](runs/signoff.csv); excerpt with the worst paths:
+  [runs/signoff_excerpt_lp.txt](runs/signoff_excerpt_lp.txt); run record:
+  [runs/lp_power.rst](runs/lp_power.rst)) on the layout of commit
+  `cfc7266`, and the own checks pass on it. The release commit and its
+  clean-clone record follow in [doc/release.rst](doc/release.rst).
 - **Release 1.2** adds the 1.2288 GHz grade `uist_tmc_1229`
   ([doc/release.rst](doc/release.rst)): release 1.1's layout at 813.8 ps
   with 204 setup-critical cells swapped from LVT to SLVT on the routed
@@ -59,7 +77,8 @@ grade swaps 204 cells of the arithmetic to SLVT (marked in
   `97902db` (SIGNOFF PASS, 30 checks in a clean clone, `--release` passed;
   [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)). `make signoff`
   still rebuilds its database and signs it off before the ECO.
-- **Closed:** every target of the hand-off sheet on all three layouts, and
+- **Closed:** every target of the hand-off sheet on all four layouts, the
+  revision's power goal, and
   the active-set SRAM power on the frequent-write input (0 per mille on the
   release 1.1 netlist and the grade's, 800 on release 1.0's). **Open:** two
   usage limits of the table writes: the shadow-set SRAM power with frequent
@@ -69,7 +88,8 @@ grade swaps 204 cells of the arithmetic to SLVT (marked in
   starting utilisation of the netlist of the RTL freeze (commit `763d23b`).
 - Figures below come from the sign-off runs of the release 1.0 layout
   (commit `97902db`), the ECO 1 layout (commit `cdec793`) and the grade's
-  layout (commit `398b79e`) unless a row names another run. The runs so
+  layout (commit `398b79e`) and the revision's layout (commit `cfc7266`)
+  unless a row names another run. The runs so
   far: [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
@@ -77,35 +97,57 @@ grade swaps 204 cells of the arithmetic to SLVT (marked in
 The grade is judged on its own locked limits: the same targets with the
 clock at 813.8 ps and the port budgets at the sheet's shares of it.
 
-| Target (hand-off sheet) | Limit | Release 1.0 | Release 1.1 | 1.2288 GHz grade (release 1.2) | Run |
-|---|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 at 889 ps (grade 813.8 ps) | +68.9 ps | +68.9 ps | +21.2 ps (margin reading +2.1 ps) | signoff slack; swap stage log |
-| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0; FF >= +6 ps reserve | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | signoff slack, `make own-hold-reserve` |
-| Scan shift at 100 MHz (setup at SS / hold at FF) | >= 0 | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | signoff slack |
-| Clock skew / mean latency at SS / clock-pin slew at TT | report / report / 60 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | signoff clocks |
-| Port budgets and port-register skew | as the limits | pass, 8.7 ps | pass, 8.7 ps | pass (grade's budgets), 8.7 ps | signoff sdc, clocks |
-| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | the same | the same | `make own-chains`, `own-flush`, `plan-check` |
-| Pin edges and orders | the specification's | pass | pass, unchanged (`frozen`) | pass, unchanged (`frozen`) | `make plan-check`, signoff frozen |
-| Latency, fixed | at most 20 cycles | 16 in every run, spread 0 | 16 in every run, spread 0 | 16 in every run, spread 0 | bench `latency_cycles` |
-| Throughput | 1 sample a cycle | 1000 per mille | 1000 per mille | 1000 per mille | bench workload |
-| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 53.09% (62.0% routed), die 14,288 um2 | unchanged (`frozen`), 62.0% routed | unchanged (`frozen`), 62.0% routed | floorplan log, signoff placement, goals |
-| Signal layers | M1 to M7, M8/M9 free | pass | pass | pass, every layer unchanged (`frozen`) | signoff routing, `make plan-check` |
-| SLVT share | at most 25% of cells | 0.00% | 0.00% | 0.54% (204 cells) | `make own-slvt` |
-| Static IR drop, per rail | at most 3% | 0.64% (4.5 mV) | 0.64% (4.5 mV) | 0.70% (4.9 mV) | signoff ir |
-| Active-set SRAM power, each, workload | at most 2.5 mW | 1.79 mW worst (`u_lut.u_ram_b01`) | 1.78 mW (`u_lut.u_ram_b01`) | 1.93 mW (`u_lut.u_ram_b01`) | `make own-srampower` |
-| Active-set SRAM, frequent-write input | at most 760 per mille (grade 717), 2.5 mW | 800 per mille, 2.55 mW: missed | 0 per mille, 0.13 mW | 0 per mille, 0.13 mW | macro clock count on the routed netlist (`make own-macro-clocks-*`) |
-| Active-set SRAM, the search's worst `SWAP`, write, `SWAP` schedule | at most 760 per mille (grade 717), 2.5 mW | not run | 714 per mille, 2.29 mW | 714 per mille, 2.491 mW | macro clock count (`make own-macro-clocks-1229-swap-write-swap`) |
-| Shadow-set SRAM power, each, workload | at most 0.3 mW | 0.16 mW worst (`u_lut.u_ram_a01`) | 0.16 mW | 0.16 mW | `make own-srampower` |
-| Shadow-set SRAM, frequent-write input | 0.3 mW | 0.735 mW | 0.735 mW: usage limit, listed | 0.791 mW: usage limit, listed | macro clock count |
-| Macro power, total | at most 11.2 mW | 2.73 mW | 2.71 mW | 2.87 mW | signoff goals |
-| Power, TT, workload (one block) | report | 21.52 mW | 21.51 mW | 23.40 mW | signoff power |
-| Stalled run equals unstalled run | bit-identical | pass (both equal the model) | pass | pass | bench `stalls` seeds 1, 2 |
-| Swap under traffic | new gain on the stated beat, no mixing | pass | pass | pass | bench `swap` |
-| Size | about 50,000 placed cells (estimate) | 37,725 placed, 29,473 synthesized, `HORNER_STAGES = 2` | 37,768 placed (43 added), 28,749 synthesized from the patched RTL | 37,768 placed, 204 resized, 0 added or moved | signoff placement, size, frozen |
-| Coverage / mutants | 90% / the bars | 100% lines and branches / 30 of 30, 19 of 20 | 100% / 30 of 30, 19 of 20; clear-rule mutants 13 of 13 | as release 1.1, at 813.8 ps | signoff coverage, mutants; `make eco1-clear-mutants` |
+| Target (hand-off sheet) | Limit | Release 1.0 | Release 1.1 | 1.2288 GHz grade (release 1.2) | Low-power revision (release 1.3) | Run |
+|---|---|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | >= 0 at 889 ps (grade 813.8 ps) | +68.9 ps | +68.9 ps | +21.2 ps (margin reading +2.1 ps) | +37.8 ps (margin reading +10.7 ps) | signoff slack; swap stage log |
+| Hold, func, SS / TT / FF, 8 ps uncertainty | >= 0; FF >= +6 ps reserve | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | +32.1 / +19.5 / +12.4 ps | +31.7 / +18.4 / +10.6 ps | signoff slack, `make own-hold-reserve` |
+| Scan shift at 100 MHz (setup at SS / hold at FF) | >= 0 | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | +5.58 ns / +12.4 ps | +5.55 ns / +10.6 ps | signoff slack |
+| Clock skew / mean latency at SS / clock-pin slew at TT | report / report / 60 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | 18.8 / 192.5 / 39.1 ps | 23.8 / 192.3 / 44.9 ps | signoff clocks |
+| Port budgets and port-register skew | as the limits | pass, 8.7 ps | pass, 8.7 ps | pass (grade's budgets), 8.7 ps | pass, 16.2 ps | signoff sdc, clocks |
+| Scan chains | 24 of at most 400 | 24 of 173 to 174 flops, flush passes | the same | the same | 24 of 173 to 174 flops in clock-leaf order, flush passes | `make own-chains`, `own-flush`, `plan-check` |
+| Pin edges and orders | the specification's | pass | pass, unchanged (`frozen`) | pass, unchanged (`frozen`) | pass, unchanged against release 1.1 (`frozen`) | `make plan-check`, signoff frozen |
+| Latency, fixed | at most 20 cycles | 16 in every run, spread 0 | 16 in every run, spread 0 | 16 in every run, spread 0 | 16 in every run, spread 0 | bench `latency_cycles` |
+| Throughput | 1 sample a cycle | 1000 per mille | 1000 per mille | 1000 per mille | 1000 per mille | bench workload |
+| Outline | 1.6:1 at 53% starting utilisation | 1.600:1 at 53.09% (62.0% routed), die 14,288 um2 | unchanged (`frozen`), 62.0% routed | unchanged (`frozen`), 62.0% routed | unchanged against release 1.1 (`frozen`), 59.6% routed | floorplan log, signoff placement, goals |
+| Signal layers | M1 to M7, M8/M9 free | pass | pass | pass, every layer unchanged (`frozen`) | pass | signoff routing, `make plan-check` |
+| SLVT share | at most 25% of cells | 0.00% | 0.00% | 0.54% (204 cells) | 0.00% | `make own-slvt` |
+| Static IR drop, per rail | at most 3% | 0.64% (4.5 mV) | 0.64% (4.5 mV) | 0.70% (4.9 mV) | 0.64% (4.5 mV) | signoff ir |
+| Active-set SRAM power, each, workload | at most 2.5 mW | 1.79 mW worst (`u_lut.u_ram_b01`) | 1.78 mW (`u_lut.u_ram_b01`) | 1.93 mW (`u_lut.u_ram_b01`) | 1.78 mW (`u_lut.u_ram_b01`), equal to release 1.1 | `make own-srampower` |
+| Active-set SRAM, frequent-write input | at most 760 per mille (grade 717), 2.5 mW | 800 per mille, 2.55 mW: missed | 0 per mille, 0.13 mW | 0 per mille, 0.13 mW | 0 per mille, 0.13 mW, equal to release 1.1 | macro clock count on the routed netlist (`make own-macro-clocks-*`) |
+| Active-set SRAM, the search's worst `SWAP`, write, `SWAP` schedule | at most 760 per mille (grade 717), 2.5 mW | not run | 714 per mille, 2.29 mW | 714 per mille, 2.491 mW | not run; no SRAM enable changed | macro clock count (`make own-macro-clocks-1229-swap-write-swap`) |
+| Shadow-set SRAM power, each, workload | at most 0.3 mW | 0.16 mW worst (`u_lut.u_ram_a01`) | 0.16 mW | 0.16 mW | 0.16 mW | `make own-srampower` |
+| Shadow-set SRAM, frequent-write input | 0.3 mW | 0.735 mW | 0.735 mW: usage limit, listed | 0.791 mW: usage limit, listed | 0.735 mW: usage limit, listed | macro clock count |
+| Macro power, total | at most 11.2 mW | 2.73 mW | 2.71 mW | 2.87 mW | 2.71 mW | signoff goals |
+| Power, TT, workload (one block) | report | 21.52 mW | 21.51 mW | 23.40 mW | 18.84 mW (goal at most 19.35 mW) | signoff power |
+| Stalled run equals unstalled run | bit-identical | pass (both equal the model) | pass | pass | pass; stall cases 12 of 12 (`make lp-stall-cases`) | bench `stalls` seeds 1, 2 |
+| Swap under traffic | new gain on the stated beat, no mixing | pass | pass | pass | pass | bench `swap` |
+| Size | about 50,000 placed cells (estimate) | 37,725 placed, 29,473 synthesized, `HORNER_STAGES = 2` | 37,768 placed (43 added), 28,749 synthesized from the patched RTL | 37,768 placed, 204 resized, 0 added or moved | 35,049 placed, 29,794 synthesized from the revision's RTL | signoff placement, size, frozen |
+| Coverage / mutants | 90% / the bars | 100% lines and branches / 30 of 30, 19 of 20 | 100% / 30 of 30, 19 of 20; clear-rule mutants 13 of 13 | as release 1.1, at 813.8 ps | 100% / 30 of 30, 19 of 20 | signoff coverage, mutants; `make eco1-clear-mutants` |
 
 ## Open items and notes
 
+- The low-power revision's stages repair to the margin reading (the layout
+  tool's crosstalk term alone) where release 1.0's repair to the tool's full
+  aim, which reads setup 64 ps below sign-off. This gives back setup that the
+  releases hold: +37.8 ps at SS against +68.9 ps, and hold at FF +10.6 ps
+  against +12.4 ps, both within their limits. Taking flops back to the single
+  drive, the plan's fifth measure, cost 0.26 to 0.38 mW in each form tried and
+  is not in the flow; the revision still has 119 SDFHx4 and 330 SDFHx2 flops
+  ([runs/lp_power.rst](runs/lp_power.rst)).
+- Each measured share of the revision comes from one layout per setting at a
+  fixed placement seed; the spread of placement itself was not measured, so
+  a share under about 0.1 mW may lie within it. The records and held words of
+  bank position 01 still load on 554 per mille of the workload's cycles
+  (0.170 mW behind their gate), and the revision's synthesis of `u_index`
+  draws 0.197 mW more than release 1.1's.
+- The revision's timing models give `out_data` a minimum clock-to-output at
+  FF 9 ps below release 1.1's (127.1 against 135.9 ps), and `in_tag` a hold
+  requirement 20 ps above it; the integration notes list both for the SoC.
+- A stalled packet that reloads a coefficient, scale or configuration
+  register writes the value it already holds, so dropping `pipe_en` from
+  those gates cannot show at the ports; the stall cases catch it only for
+  the table pointer and the records, and the equivalence of the revision's
+  RTL with release 1.1's covers the rest (below).
 - Shadow-set SRAM power with frequent table writes (review SR-4). Each table
   write clocks the shadow macro of its position, so writes to one position
   above about 56 per mille of cycles pass the 0.3 mW shadow-set limit by
@@ -187,7 +229,11 @@ clock at 813.8 ps and the port budgets at the sheet's shares of it.
   patched copy, the model's unit tests, the case-file check, signoff's
   `lock,design,bench,coverage,mutants` of `signoff/uist_tmc_eco1.toml` and
   the clear-rule mutants; then the grade's `lock,design` checks of
-  `signoff/uist_tmc_1229.toml` (`grade-lock-design`). It ends with a line
+  `signoff/uist_tmc_1229.toml` (`grade-lock-design`); then, for the
+  low-power revision, the check that its copy's bench, model and cases equal
+  release 1.1's (`lp-copy-check`), the model's unit tests and signoff's
+  `lock,design,bench,coverage,mutants` of `signoff/uist_tmc_lp.toml`
+  (`lp-function`). It ends with a line
   `N passed, N failed`, and each step prints its time. On commit
   `6c95084`, a clean clone with an empty HOME ran `make tools-check` and
   `make test THREADS=8` in 355 s (15 passed): `function` 67 s, `synth`
@@ -207,19 +253,30 @@ clock at 813.8 ps and the port budgets at the sheet's shares of it.
   on release 1.1's routed database (`grade`), `grade-gds`, `grade-views`,
   the grade's sign-off run, the own checks with the macro clock counts at
   813.8 ps and the Liberty self-test, `grade-equiv`, the views and plan
-  checks and the stall-enable, port-hold, margin and leakage reports. A
-  stage reruns when the content of its inputs changes.
+  checks and the stall-enable, port-hold, margin and leakage reports. Then
+  the low-power revision (`make lp-signoff`), under `build/uist_tmc_lp/`:
+  the revision's copy (`lp-source`), its design file and synthesis
+  (`lp-synth`), the block's floorplan, grid, placement, routing, fill and
+  ECO stages with the revision's clock tree (`lp-layout`), `lp-gds`,
+  `lp-views`, the revision's sign-off run, the own checks with the macro
+  clock counts held equal to release 1.1's, `lp-equiv` and the RTL
+  comparison with release 1.1, the views, LEF, plan and copy checks, the
+  stall cases, the reports and the power by cell role
+  (`lp-power-groups`). A stage reruns when the content of its inputs
+  changes.
   `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a
   change that moves the figures; `SIGNOFF_ARGS=--release` runs the release
-  bars. Both apply to all three configurations.
+  bars. Both apply to all four configurations.
 - Hand-off views, each from the database that sign-off judges: for
   release 1.0 `build/uist_tmc/eco/uist_tmc.gds` (merged by KLayout) and, in
   `build/uist_tmc/views/`, the LEF, Liberty at SS, TT and FF, the scan
   netlist, SPEF at each corner and the SDC of each mode; for release 1.1 the
   same under `build/uist_tmc_eco1/` (`eco1/uist_tmc.gds`, `views/`), and for
-  the grade under `build/uist_tmc_1229/` (`swap/uist_tmc.gds`, `views/`). The
-  LEF and Liberty of release 1.0 are committed in `views/`, those of release
-  1.1 in `views/1.1/` and the grade's in `views/1229/`. Latency: 16 cycles. See
+  the grade under `build/uist_tmc_1229/` (`swap/uist_tmc.gds`, `views/`), and
+  for the revision under `build/uist_tmc_lp/` (`eco/uist_tmc.gds`, `views/`).
+  The LEF and Liberty of release 1.0 are committed in `views/`, those of
+  release 1.1 in `views/1.1/`, the grade's in `views/1229/` and the
+  revision's in `views/lp/`. Latency: 16 cycles. See
   [doc/integration.rst](doc/integration.rst).
 
 ## Tools
@@ -239,12 +296,14 @@ which one runs each step.
 | `tb/` | testbench, the project's SRAM and clock-gate models |
 | `model/` | Python reference model, its tests, the case generator and the read-rate search |
 | `tests/cases/` | bench stimulus and expected data, generated by `model/gen_cases.py` |
+| `tests/lp/` | the low-power revision's stall cases, their generator and bench |
+| `eco/` | patches of ECO 1 (`eco1/`) and of the low-power revision (`lp/`), applied by make to copies |
 | `constraints/` | SDC for the modes `func` and `shift`, and the grade's func SDC at 813.8 ps |
 | `flow/` | one Tcl script per stage of the layout flow |
 | `tools/` | the tool layer: make include, synthesis script, layout hooks, simulator and equivalence commands |
 | `mk/` | make fragments by area |
 | `scripts/` | stamps, GDS merge, plan and views checks, reports, pictures, the project's own checks (`scripts/own/`) |
-| `signoff/` | signoff configurations (release 1.0, ECO 1, the grade), the locked limits, IR feed points, open items |
-| `views/` | release LEF and Liberty models (generated by `make views`; `1.1/` and `1229/` for the later releases) |
+| `signoff/` | signoff configurations (release 1.0, ECO 1, the grade, the low-power revision), the locked limits, IR feed points, open items |
+| `views/` | release LEF and Liberty models (generated by `make views`; `1.1/`, `1229/` and `lp/` for the later releases) |
 | `doc/` | specification, interface, integration notes, design review, verification plan, model, own checks, release |
 | `runs/` | run table, run records, the sign-off record and report excerpts |
