@@ -344,6 +344,45 @@ pin directions come from the kit's pin names (``Y``, ``QN``, ``GCLK``,
 ``CON``, ``SN``, ``rd_out`` are outputs). A run takes about 5 s on release
 1.1.
 
+Low-power revision
+------------------
+
+The revision keeps release 1.1's function, pins and SRAM enables, so three
+short checks hold it to release 1.1 where sign-off does not compare the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Target
+     - Check
+     - Self-test
+   * - ``lp-copy-check``
+     - ``scripts/own/lp_copy_check.py`` compares the revision copy's
+       ``tb/``, ``model/``, ``tests/`` and ``design.json`` with release
+       1.1's patched copy byte for byte, so that the released bench and
+       cases run unchanged on the revision. A changed, missing or extra
+       file fails it.
+     - a scratch copy with one digit of ``tests/cases/workload.exp``
+       changed must fail
+   * - ``lp-macro-clocks-equal``
+     - ``scripts/own/macro_clocks_equal.py`` reads the macro clock counts of
+       the revision's and release 1.1's routed netlists on the workload and
+       the frequent-write input and fails unless every macro's per-mille
+       count and power are equal. Each log carries the hash of its netlist,
+       so a log of an older netlist fails too.
+     - copies with another hash, one figure changed by one unit, or one
+       figure dropped must fail
+   * - ``lp-lef-compare``
+     - ``scripts/compare_lef.py`` compares the revision's LEF with release
+       1.1's: size, every pin's direction, use, layers and shapes, and
+       every obstruction. A line it cannot read fails it.
+     - copies with a pin moved or dropped, the size changed or an unknown
+       line must fail
+
+The other own checks run on the revision's layout as they run on the
+releases (``make lp-own``).
+
 Assumptions
 -----------
 
@@ -374,7 +413,9 @@ Runs
 
 The figures of these checks on release 1.0's layout are in the run record
 "Closure on the frozen outline", on ECO 1's layout in the run record "ECO 1",
-and on the 1.2288 GHz grade's in the run records "1.2288 GHz grade, first
-attempt" and "SRAM power at the 1.2288 GHz grade". ``make signoff`` runs
-``make own`` on all three layouts, then the macro clock counts and their
-self-tests on ECO 1's and the grade's, and the grade's Liberty self-test.
+on the 1.2288 GHz grade's in the run records "1.2288 GHz grade, first
+attempt" and "SRAM power at the 1.2288 GHz grade", and on the low-power
+revision's in the run record "Low-power revision: power recovery runs".
+``make signoff`` runs ``make own`` on all four layouts, then the macro clock
+counts and their self-tests on ECO 1's, the grade's and the revision's, the
+grade's Liberty self-test and the revision's three checks above.
