@@ -53,6 +53,7 @@ sim_bench = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 --threads $(3
 EQUIV := eqcheck
 EQUIV_VERSION := $(shell eqcheck --version)
 include tools/equiv.mk
+include tools/rtl_equiv.mk
 
 # Every tool that the flow runs, and the versions that the stamps record
 .PHONY: tools-check
