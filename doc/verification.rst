@@ -309,6 +309,31 @@ Scan shift (``scan_en`` high) and stalls longer than 3 cycles are not run
 here. The netlist result holds for the routed netlist as it stood on that run,
 and ``lp-stall-cases`` must run again on every new layout.
 
+Equivalence
+~~~~~~~~~~~
+
+``make lp-equiv`` proves the revision's routed netlist equal to its RTL with
+release 1.0's two chained proofs (the RTL against the synthesized netlist,
+that against the routed one), in mode func with ``scan_en`` at 0. On the
+final layout both are EQUIVALENT, in 9.4 s (606 compare points) and 4.7 s
+(8,946 compare points) on 4 threads. Sign-off's ``equiv`` and ``rtl`` checks
+compare the routed netlist with the RTL too.
+
+We also tried to prove the revision's RTL equal to release 1.1's RTL, from a
+reset of 3 cycles, with the new clock gates taken as enables of the flops
+they clock and registers free (``make lp-rtl-equiv``). The result depends on
+the time the solver gets. A scratch job with the same inputs and keys and a
+budget of 1,700 s was EQUIVALENT after 927 s on 4 threads, and the same job
+on a copy whose C5 gates load the wrong set was NOT-EQUIVALENT after 1,010 s
+(first difference at ``out_data[0]`` in frame 65). The target's own run, on
+a machine loaded with layout runs, ended INCONCLUSIVE after 1,965 s ("no
+relation between the registers was found"), and so did a run with the new
+registers renamed to release 1.1's names, after 2,395 s. We therefore count
+the RTL-to-RTL proof as found once and not reproduced by the target, and
+``make signoff`` does not run it. The revision's function rests on release
+1.1's bench and cases, the mutants, the stall cases beside release 1.1's
+RTL, and the netlist-to-RTL proofs.
+
 Bench runs
 ----------
 

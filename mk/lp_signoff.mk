@@ -24,6 +24,7 @@ lp-signoff: lp-synth lp-layout
 	$(MAKE) --no-print-directory lp-gds lp-views
 	$(MAKE) --no-print-directory lp-signoff-run
 	$(MAKE) --no-print-directory lp-own
+	$(MAKE) --no-print-directory lp-equiv
 	$(MAKE) --no-print-directory lp-views-check lp-lef-compare lp-lef-compare-self-test lp-plan-check lp-reports
 	$(MAKE) --no-print-directory lp-copy-check lp-copy-check-self-test lp-stall-cases lp-stall-cases-self-test
 	$(MAKE) --no-print-directory lp-power-groups leakage-report REPORTS_BUILD_DIR=$(LP_BUILD) REPORTS_SIGNOFF_DIR=$(LP_SIGNOFF_DIR)

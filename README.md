@@ -146,8 +146,13 @@ clock at 813.8 ps and the port budgets at the sheet's shares of it.
 - A stalled packet that reloads a coefficient, scale or configuration
   register writes the value it already holds, so dropping `pipe_en` from
   those gates cannot show at the ports; the stall cases catch it only for
-  the table pointer and the records, and the equivalence of the revision's
-  RTL with release 1.1's covers the rest (below).
+  the table pointer and the records. The proof of the revision's RTL
+  against release 1.1's with the gates taken as enables covers the rest, but
+  it was found once only: a scratch run was EQUIVALENT after 927 s, and the
+  committed target (`make lp-rtl-equiv`, not in `make signoff`) ended without
+  an answer after 1,965 s on a loaded machine (Uist-TMC verification plan,
+  Low-power revision). The routed netlist is proved equal to the revision's
+  RTL (`make lp-equiv`, sign-off's `equiv`).
 - Shadow-set SRAM power with frequent table writes (review SR-4). Each table
   write clocks the shadow macro of its position, so writes to one position
   above about 56 per mille of cycles pass the 0.3 mW shadow-set limit by
