@@ -327,8 +327,10 @@ budget of 1,700 s was EQUIVALENT after 927 s on 4 threads, and the same job
 on a copy whose C5 gates load the wrong set was NOT-EQUIVALENT after 1,010 s
 (first difference at ``out_data[0]`` in frame 65). The target's own run, on
 a machine loaded with layout runs, ended INCONCLUSIVE after 1,965 s ("no
-relation between the registers was found"), and so did a run with the new
-registers renamed to release 1.1's names, after 2,395 s. We therefore count
+relation between the registers was found"), and so did two runs with the
+new registers renamed to release 1.1's names, after 2,395 s each.
+``make lp-rtl-equiv-self-test`` runs the target's job on the damaged copy and
+passes only on NOT-EQUIVALENT, which it gave after 1,523 s. We therefore count
 the RTL-to-RTL proof as found once and not reproduced by the target, and
 ``make signoff`` does not run it. The revision's function rests on release
 1.1's bench and cases, the mutants, the stall cases beside release 1.1's
