@@ -57,6 +57,36 @@ record "Low-power revision: power recovery runs").
        The LEF equals release 1.1's in size, pins and obstructions; the
        Liberty models carry the new tree's arcs.
 
+``make signoff`` builds release 1.0, ECO 1, the grade and the revision from
+a clean checkout, and runs sign-off and the own checks on all four layouts.
+
+Release 1.3 is commit ``5f83183``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (46 min 40 s on 8 threads): SIGNOFF PASS for
+  ``uist_tmc`` (30 checks), ``uist_tmc_eco1`` (31 checks),
+  ``uist_tmc_1229`` (31 checks) and ``uist_tmc_lp`` (31 checks, ``frozen``
+  and ``rebuilt`` included), each with ``record`` 24 of 24 equal. Every own
+  check passed on all four layouts (8 of 8 each), the macro clock counts of
+  ECO 1 (3 of 3), of the grade (7 of 7) and of the revision with their
+  equality to release 1.1's (6 of 6), the revision's stall cases (12 of 12)
+  and their self-test (5 of 5), the equivalence proofs of ECO 1, the grade
+  and the revision, the views, LEF, plan and copy checks and the reports.
+  The DEF and GDS of all four layouts were byte for byte those of the
+  working build, and the checkout had no changed file afterwards.
+* ``signoff run --release`` of the four configurations side by side, 3
+  cores each: SIGNOFF PASS for ``uist_tmc`` (30 checks, 13 min 35 s),
+  ``uist_tmc_eco1`` (31 checks, 14 min 1 s), ``uist_tmc_1229`` (31 checks,
+  13 min 49 s) and ``uist_tmc_lp`` (31 checks, 13 min 38 s).
+* CI's test command (``make tools-check`` and ``make test THREADS=8``) on
+  ``132d882``, which adds notes only: 18 passed in 336 s.
+
+Still open in release 1.3, besides the earlier releases' table-write usage
+limits: the proof of the revision's RTL against release 1.1's with the
+gates as enables was found once in a scratch run and not reproduced by its
+target, and taking flops back to the single drive did not pay in any form
+tried.
+
 Release 1.2
 -----------
 

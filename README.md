@@ -38,8 +38,11 @@ them marked, is [doc/img/layout_lp.png](doc/img/layout_lp.png).
   in [runs/signoff.csv](runs/signoff.csv); excerpt with the worst paths:
   [runs/signoff_excerpt_lp.txt](runs/signoff_excerpt_lp.txt); run record:
   [runs/lp_power.rst](runs/lp_power.rst)) on the layout of commit
-  `cfc7266`, and the own checks pass on it. The release commit and its
-  clean-clone record follow in [doc/release.rst](doc/release.rst).
+  `cfc7266`, and the own checks pass on it. **Release 1.3 is commit
+  `5f83183`**: in a clean clone with an empty HOME, `make signoff` gave
+  SIGNOFF PASS for all four configurations (records compared; the DEF and
+  GDS of releases 1.0, 1.1, the grade and the revision byte for byte those
+  of the working build), and `signoff run --release` passed for all four.
 - **Release 1.2** adds the 1.2288 GHz grade `uist_tmc_1229`
   ([doc/release.rst](doc/release.rst)): release 1.1's layout at 813.8 ps
   with 204 setup-critical cells swapped from LVT to SLVT on the routed
@@ -83,7 +86,8 @@ them marked, is [doc/img/layout_lp.png](doc/img/layout_lp.png).
   release 1.1 netlist and the grade's, 800 on release 1.0's). **Open:** two
   usage limits of the table writes: the shadow-set SRAM power with frequent
   writes, and at the grade the active-set power of `SWAP` groups with two
-  writes (below).
+  writes (below). The proof of the revision's RTL against release 1.1's
+  was found once and not reproduced by its target (below).
 - **Outline:** frozen at 151.200 x 94.500 um (1.600:1, 14,288 um2), 53.09%
   starting utilisation of the netlist of the RTL freeze (commit `763d23b`).
 - Figures below come from the sign-off runs of the release 1.0 layout
@@ -240,10 +244,11 @@ clock at 813.8 ps and the port budgets at the sheet's shares of it.
   `lock,design,bench,coverage,mutants` of `signoff/uist_tmc_lp.toml`
   (`lp-function`). It ends with a line
   `N passed, N failed`, and each step prints its time. On commit
-  `6c95084`, a clean clone with an empty HOME ran `make tools-check` and
-  `make test THREADS=8` in 355 s (15 passed): `function` 67 s, `synth`
-  28 s, `place` 16 s, `early` 83 s, `plan-self-test` 35 s, `equiv` 20 s,
-  `eco1-function` 74 s, `grade-lock-design` 7 s, the rest under 10 s each.
+  `132d882`, a clean clone with an empty HOME ran `make tools-check` and
+  `make test THREADS=8` in 336 s (18 passed): `function` 52 s, `synth`
+  22 s, `place` 11 s, `early` 64 s, `plan-self-test` 25 s, `equiv` 15 s,
+  `eco1-function` 56 s, `grade-lock-design` 5 s, `lp-function` 65 s, the
+  rest under 10 s each.
 - Everything to GDS, the views and the whole sign-off: `make signoff`.
   Stages, each with a checkpoint under `build/uist_tmc/`: `synth`,
   `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, then `gds`, `views`,
