@@ -308,8 +308,8 @@ run that produced them.
        ``make lp-bench``; ``make lp-rtl-equiv``
      - 12 of 12 runs pass; a records' gate without ``pipe_en`` fails
        ``miss_stall`` at cycle 717, a table gate without ``pipe_en`` fails
-       ``table_stall``; the RTL proof against release 1.1 was EQUIVALENT
-       once in a scratch run and INCONCLUSIVE in the target's run
+       ``table_stall``; the RTL proof against release 1.1 EQUIVALENT in
+       705 s on an unloaded machine, INCONCLUSIVE at 1,965 s on a loaded one
    * - LP-2
      - Review of the low-power revision. The skid's load, the set bit's
        swap toggle and the pipe enable start at ports. Registered, they move

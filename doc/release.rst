@@ -83,9 +83,9 @@ Release 1.3 is commit ``5f83183``. A clean clone of it with an empty HOME
 
 Still open in release 1.3, besides the earlier releases' table-write usage
 limits: the proof of the revision's RTL against release 1.1's with the
-gates as enables was found once in a scratch run and not reproduced by its
-target, and taking flops back to the single drive did not pay in any form
-tried.
+gates as enables reaches EQUIVALENT only when it has the machine to itself
+(705 s after the release), so ``make signoff`` does not run it, and taking
+flops back to the single drive did not pay in any form tried.
 
 Release 1.2
 -----------

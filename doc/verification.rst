@@ -330,11 +330,13 @@ a machine loaded with layout runs, ended INCONCLUSIVE after 1,965 s ("no
 relation between the registers was found"), and so did two runs with the
 new registers renamed to release 1.1's names, after 2,395 s each.
 ``make lp-rtl-equiv-self-test`` runs the target's job on the damaged copy and
-passes only on NOT-EQUIVALENT, which it gave after 1,523 s. We therefore count
-the RTL-to-RTL proof as found once and not reproduced by the target, and
-``make signoff`` does not run it. The revision's function rests on release
-1.1's bench and cases, the mutants, the stall cases beside release 1.1's
-RTL, and the netlist-to-RTL proofs.
+passes only on NOT-EQUIVALENT, which it gave after 1,523 s. On a machine
+with nothing else running, the target's own run was EQUIVALENT after 705 s
+(552 compare points). The proof therefore holds, but whether a run reaches
+it within its budget depends on the time the solver gets, so ``make
+signoff`` does not run it. A pass claims that after a reset of 3 cycles
+both RTL designs give the same outputs and SRAM pin values for every input
+sequence in mode func, with each library clock gate standing for an enable.
 
 Bench runs
 ----------

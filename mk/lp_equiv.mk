@@ -14,8 +14,8 @@ lp-equiv: $(LP_SYNTH_DIR)/uist_tmc.v
 	    EQUIV_SYNTH_DIR=$(LP_SYNTH_DIR) EQUIV_DIR=$(LP_BUILD)/equiv EQUIV_DESIGN=$(LP_DESIGN) EQUIV_FLAVOURS=LVT
 
 # The revision's RTL against release 1.1's, from reset, with the new clock gates taken as enables. Its answer depends
-# on the time the solver gets (EQUIVALENT after 927 s on an idle machine, no answer after 1,965 s on a loaded one),
-# so make signoff does not run it.
+# on the time the solver gets (EQUIVALENT after 705 s with nothing else running, no answer after 1,965 s on a loaded
+# machine), so make signoff does not run it.
 lp-rtl-equiv: $(LP_DESIGN)
 	$(MAKE) --no-print-directory rtl-equiv RTL_EQUIV_GOLDEN="$(ECO1_RTL)" RTL_EQUIV_CANDIDATE="$(LP_RTL)" \
 	    RTL_EQUIV_DIR=$(LP_BUILD)/rtl_equiv

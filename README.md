@@ -87,7 +87,8 @@ them marked, is [doc/img/layout_lp.png](doc/img/layout_lp.png).
   usage limits of the table writes: the shadow-set SRAM power with frequent
   writes, and at the grade the active-set power of `SWAP` groups with two
   writes (below). The proof of the revision's RTL against release 1.1's
-  was found once and not reproduced by its target (below).
+  reaches its answer only on an unloaded machine, so it stays out of
+  `make signoff` (below).
 - **Outline:** frozen at 151.200 x 94.500 um (1.600:1, 14,288 um2), 53.09%
   starting utilisation of the netlist of the RTL freeze (commit `763d23b`).
 - Figures below come from the sign-off runs of the release 1.0 layout
@@ -99,7 +100,9 @@ them marked, is [doc/img/layout_lp.png](doc/img/layout_lp.png).
 ## Targets and results
 
 The grade is judged on its own locked limits: the same targets with the
-clock at 813.8 ps and the port budgets at the sheet's shares of it.
+clock at 813.8 ps and the port budgets at the sheet's shares of it. The
+low-power revision is judged on its own locked limits too: the block's
+targets with a power goal of at most 19.35 mW at TT on the workload.
 
 | Target (hand-off sheet) | Limit | Release 1.0 | Release 1.1 | 1.2288 GHz grade (release 1.2) | Low-power revision (release 1.3) | Run |
 |---|---|---|---|---|---|---|
@@ -151,10 +154,10 @@ clock at 813.8 ps and the port budgets at the sheet's shares of it.
   register writes the value it already holds, so dropping `pipe_en` from
   those gates cannot show at the ports; the stall cases catch it only for
   the table pointer and the records. The proof of the revision's RTL
-  against release 1.1's with the gates taken as enables covers the rest, but
-  it was found once only: a scratch run was EQUIVALENT after 927 s, and the
-  committed target (`make lp-rtl-equiv`, not in `make signoff`) ended without
-  an answer after 1,965 s on a loaded machine (Uist-TMC verification plan,
+  against release 1.1's with the gates taken as enables covers the rest:
+  `make lp-rtl-equiv` was EQUIVALENT after 705 s with nothing else running
+  (commit `b728b97`), but ended without an answer after 1,965 s on a loaded
+  machine, so `make signoff` does not run it (Uist-TMC verification plan,
   Low-power revision). The routed netlist is proved equal to the revision's
   RTL (`make lp-equiv`, sign-off's `equiv`).
 - Shadow-set SRAM power with frequent table writes (review SR-4). Each table
