@@ -31,10 +31,20 @@ set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
 # Outline, frozen at RTL freeze: 1.6:1 with west and east short, 53% starting
 # utilisation of the frozen netlist (the specification's floorplan section
 # derives these numbers). 334 rows of 0.270 um and 2,720 sites of 0.054 um
-# inside a 2.16 um margin.
+# inside a 2.16 um margin. The share of the pin channel's vertical tracks
+# that the channel width counts on is set here too (see below).
 set rows 334
 set sites 2720
 set margin 2.160
+set track_share 0.4
+# A level with an outline of its own names a plan file (FLOORPLAN_PLAN) that
+# sets rows, sites and track_share in place of these, and may ask for spare
+# cells (spare_columns by spare_rows clusters).
+set spare_columns 0
+set spare_rows 0
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) ne ""} {
+    source $::env(FLOORPLAN_PLAN)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -56,8 +66,8 @@ puts [format "FLOORPLAN core_um %.3f x %.3f die_um %.3f x %.3f aspect %.3f rows 
 
 # Pin channel between the two SRAMs of a pair. Both macros' signal pins
 # leave the channel at its south mouth on the vertical layers M3 and M5,
-# of which 40% of the tracks are counted on; the rest carries the power
-# straps and the nets that cross.
+# of which a share of the tracks is counted on (40% for the block); the rest
+# carries the power straps and the nets that cross.
 set signal_pins 0
 foreach mterm [$sram_master_db getMTerms] {
     if {[$mterm getSigType] in {SIGNAL CLOCK}} {
@@ -65,7 +75,6 @@ foreach mterm [$sram_master_db getMTerms] {
     }
 }
 set vertical_tracks_per_um [expr {1.0 / 0.036 + 1.0 / 0.048}]
-set track_share 0.4
 # Common multiple of the site width (0.054) and the M5 pitch (0.048)
 set placement_grid 0.432
 set channel_raw [expr {2 * $signal_pins / ($vertical_tracks_per_um * $track_share)}]
@@ -205,6 +214,13 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         pnr_fail "port [$bterm getName] has no pin"
     }
+}
+
+# Spare cells for a later metal-only change (flow/spares.tcl), in the free rows
+if {$spare_columns > 0 && $spare_rows > 0} {
+    source flow/spares.tcl
+    spares_insert $spare_columns $spare_rows [list [expr {$row_x0 - $halo_x}] [expr {$sram_y - $halo_y}] \
+        [expr {$row_x1 + $halo_x}] $core_y1]
 }
 
 pnr_write_checkpoint floorplan 1_floorplan

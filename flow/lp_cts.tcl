@@ -69,6 +69,29 @@ hook_clock_tree $sram_gates BUFx16f_ASAP7_75t_L $tree_buffers $tree_slew $tree_s
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Spare flops (flow/spares.tcl) hang on the leaf that the builder gave them; from here on no repair touches them.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set driver ""
+    if {$leaf ne "NULL"} {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+    }
+    if {![string match clkbuf* $driver]} {
+        pnr_fail "spare flop [$inst getName] hangs on no leaf of the tree"
+    }
+    $inst setDoNotTouch 1
+    incr spare_flops
+}
+puts "CTS spare_flops_on_leaves $spare_flops"
+
 # Port budgets from the tree
 # With the tree built, the SDC sets port delays against the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -37,14 +37,16 @@ proc scan_out_driver_pin {block name} {
     return $bterm
 }
 
-# Buffers and inverters left without loads, removed back to the flop or net that drove them
+# Buffers and inverters left without loads, removed back to the flop or net that drove them; spare cells, whose
+# outputs are open by design, stay
 proc scan_drop_dead_buffers {block} {
     set removed 0
     set again 1
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+            if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]
+                || [scan_is_spare $inst]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]
@@ -65,8 +67,13 @@ proc scan_drop_dead_buffers {block} {
 proc scan_reorder {chain_count max_length report_path} {
     set block [ord::get_db_block]
     set flops {}
+    set spares 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {[scan_is_spare $inst]} {
+                incr spares
+                continue
+            }
             set clock [[$inst findITerm CLK] getNet]
             if {$clock eq "NULL"} {
                 pnr_fail "scan flop [$inst getName] has no clock net"
@@ -74,6 +81,7 @@ proc scan_reorder {chain_count max_length report_path} {
             lappend flops [concat [list $inst] [scan_flop_center $inst] [list [$clock getName]]]
         }
     }
+    puts "CTS scan_reorder spare_flops_left_out $spares"
     set flop_count [llength $flops]
     set base [expr {$flop_count / $chain_count}]
     set longer [expr {$flop_count % $chain_count}]

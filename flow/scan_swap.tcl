@@ -16,7 +16,13 @@ set scan_enable [$scan_enable_port getNet]
 
 set swapped 0
 set unswapped {}
+# Spare cells (flow/spares.tcl) are left out by name: their flop is a scan flop already and stays off the chains.
+set spares_left_out 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spares_left_out
+        continue
+    }
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(SL|L|R)$} $master_name match drive flavour]} {
         if {[regexp {^(DFF|DHL|DLL|SDF|ASYNC)} $master_name]} {
@@ -87,13 +93,32 @@ foreach inst [$block getInsts] {
 
 set report [open [pnr_report_file floorplan scan_swap.rpt] w]
 puts $report "flops swapped to SDFH: $swapped"
+puts $report "spare cells left out: $spares_left_out"
 puts $report "clock gates with SE on scan_en: $gates_on_scan_enable"
 puts $report "clock gates with SE tied low: $gates_tied_low"
 puts $report "clock gates with SE on other nets: [llength $gates_other]"
 foreach gate $gates_other {
     puts $report "  $gate"
 }
+
+# Density of the free rows after the swap: standard cells (taps and spares too) over the rows' area
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+}
+puts $report [format "free-row density: %.2f%% (%.1f um2 of cells in %.1f um2 of rows)" \
+    [expr {100 * $cell_area / $row_area}] $cell_area $row_area]
 close $report
-puts "SCAN_SWAP flops $swapped gates_scan_en $gates_on_scan_enable gates_tied_low $gates_tied_low gates_other [llength $gates_other]"
+puts "SCAN_SWAP flops $swapped gates_scan_en $gates_on_scan_enable gates_tied_low $gates_tied_low gates_other [llength $gates_other] spares_left_out $spares_left_out"
+puts [format "SCAN_SWAP free_row_density_pct %.2f cells_um2 %.1f rows_um2 %.1f" [expr {100 * $cell_area / $row_area}] $cell_area $row_area]
 
 pnr_write_checkpoint floorplan 3_scan_swap

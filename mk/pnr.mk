@@ -18,14 +18,15 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 KIT_FILES := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/setRC.tcl
 CONSTRAINTS := constraints/common.tcl constraints/uist_tmc_func.sdc
-# A revision's settings of every stage: the hook file of its timing and power aim (REVISION_HOOKS), and
-# measures that a run for the record leaves out (LP_SKIP)
-PNR_STAMP_FILES = $(REVISION_HOOKS)
+# A revision's settings of every stage: the hook file of its timing and power aim (REVISION_HOOKS), a floorplan
+# of its own (FLOORPLAN_PLAN, which flow/floorplan.tcl sources), and measures that a run for the record leaves
+# out (LP_SKIP)
+PNR_STAMP_FILES = $(REVISION_HOOKS) $(FLOORPLAN_PLAN) $(if $(FLOORPLAN_PLAN),flow/spares.tcl)
 PNR_STAMP_TEXT = $(if $(LP_SKIP),--text "skip $(LP_SKIP)")
 # A revision's folder may build from another netlist than the one its views read
 LAYOUT_NETLIST ?= $(NETLIST)
 PNR_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(LAYOUT_NETLIST) THREADS=$(PNR_THREADS) $(if $(REVISION_HOOKS),REVISION_HOOKS=$(REVISION_HOOKS)) \
-    $(if $(LP_SKIP),LP_SKIP="$(LP_SKIP)")
+    $(if $(FLOORPLAN_PLAN),FLOORPLAN_PLAN=$(FLOORPLAN_PLAN)) $(if $(LP_SKIP),LP_SKIP="$(LP_SKIP)")
 
 # Runs one stage script and shows the end of its log on failure.
 define run_stage

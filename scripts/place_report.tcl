@@ -106,36 +106,58 @@ global_route -allow_congestion -verbose
 set segments_file [pnr_report_file place global_route_segments.txt]
 write_global_route_segments $segments_file
 
-# Route usage in the lerp region, by layer: global-route wire length there
-# over the length of its tracks. Supply straps count as free tracks, so on
-# M5 to M7 the figure is a lower bound.
-lassign $lerp_box lx0 ly0 lx1 ly1
-set demand [dict create]
+# Route usage by layer in a box: global-route wire length there over the
+# length of its tracks. Supply straps count as free tracks, so on M5 to M7
+# the figure is a lower bound.
+set route_segments {}
 set handle [open $segments_file r]
 while {[gets $handle line] >= 0} {
-    if {[llength $line] != 6} {
-        continue
-    }
-    lassign $line x0 y0 layer0 x1 y1 layer1
-    if {$layer0 ne $layer1} {
-        continue
-    }
-    set along_x [overlap [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] $lx0 $lx1]
-    set along_y [overlap [expr {min($y0, $y1)}] [expr {max($y0, $y1)}] $ly0 $ly1]
-    if {$y0 == $y1 && $y0 >= $ly0 && $y0 < $ly1} {
-        add_to demand $layer0 $along_x
-    } elseif {$x0 == $x1 && $x0 >= $lx0 && $x0 < $lx1} {
-        add_to demand $layer0 $along_y
+    if {[llength $line] == 6 && [lindex $line 2] eq [lindex $line 5]} {
+        lappend route_segments $line
     }
 }
 close $handle
-set tech [ord::get_db_tech]
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set tech_layer [$tech findLayer $layer]
-    set pitch [$tech_layer getPitch]
-    set capacity [expr {double($lx1 - $lx0) * ($ly1 - $ly0) / $pitch}]
-    set used [expr {[dict exists $demand $layer] ? [dict get $demand $layer] : 0.0}]
-    note [format "lerp_route_usage_pct %s %.1f" $layer [expr {100.0 * $used / $capacity}]]
+
+proc route_usage {box layers} {
+    lassign $box lx0 ly0 lx1 ly1
+    set demand [dict create]
+    foreach segment $::route_segments {
+        lassign $segment x0 y0 layer0 x1 y1 layer1
+        set along_x [overlap [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] $lx0 $lx1]
+        set along_y [overlap [expr {min($y0, $y1)}] [expr {max($y0, $y1)}] $ly0 $ly1]
+        if {$y0 == $y1 && $y0 >= $ly0 && $y0 < $ly1} {
+            add_to demand $layer0 $along_x
+        } elseif {$x0 == $x1 && $x0 >= $lx0 && $x0 < $lx1} {
+            add_to demand $layer0 $along_y
+        }
+    }
+    set tech [ord::get_db_tech]
+    set usage {}
+    foreach layer $layers {
+        set pitch [[$tech findLayer $layer] getPitch]
+        set capacity [expr {double($lx1 - $lx0) * ($ly1 - $ly0) / $pitch}]
+        set used [expr {[dict exists $demand $layer] ? [dict get $demand $layer] : 0.0}]
+        lappend usage $layer [expr {100.0 * $used / $capacity}]
+    }
+    return $usage
+}
+
+# Under the SRAM row: the lerp region
+foreach {layer pct} [route_usage $lerp_box {M2 M3 M4 M5 M6 M7}] {
+    note [format "lerp_route_usage_pct %s %.1f" $layer $pct]
+}
+
+# Pin channels: between the two SRAMs of each pair over the macros' height, and in the channel's lowest 10 um,
+# its mouth, on the layers that take the pins (M4) and carry them south (M3, M5)
+set srams_by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [pnr_sram_instances]]
+foreach {west east} $srams_by_x {
+    set x0 [[$west getBBox] xMax]
+    set x1 [[$east getBBox] xMin]
+    set y0 [[$west getBBox] yMin]
+    set name [regsub {.*u_ram_a} [$west getName] {}]
+    foreach {part box} [list whole [list $x0 $y0 $x1 [[$west getBBox] yMax]] mouth [list $x0 $y0 $x1 [expr {$y0 + $window_um * $dbu}]]] {
+        note "channel_route_usage_pct $name $part [join [lmap {layer pct} [route_usage $box {M3 M4 M5}] { format "%s %.1f" $layer $pct }]]"
+    }
 }
 
 # Setup at SS in func on the placement estimate (ideal clocks)
