@@ -6,8 +6,12 @@ PLAN_FLOW ?= flow
 PLAN_SCRATCH ?= $(BUILD_DIR)/plan_self_test
 # A routed DEF, when given, is checked for layers and supply pins as well
 PLAN_ROUTED_DEF ?=
+# Each level is held to its own outline table: the block's (releases 1.0 to 1.3) or the compact derivative's,
+# whose free-row density is read after the scan swap
+PLAN_OUTLINE ?= block
 PLAN_INPUTS = --floorplan $(BUILD_DIR)/floorplan/1_floorplan.def --pdn $(BUILD_DIR)/floorplan/2_pdn.def \
-    --placed $(BUILD_DIR)/place/uist_tmc.def --stitch-list $(BUILD_DIR)/place/reports/scan_chains.txt --flow $(PLAN_FLOW)
+    --placed $(BUILD_DIR)/place/uist_tmc.def --stitch-list $(BUILD_DIR)/place/reports/scan_chains.txt --flow $(PLAN_FLOW) \
+    $(if $(filter-out block,$(PLAN_OUTLINE)),--outline $(PLAN_OUTLINE) --swapped $(BUILD_DIR)/floorplan/3_scan_swap.def)
 
 .PHONY: plan-check plan-self-test
 

@@ -80,7 +80,8 @@ def edge_of(location, die_box):
     return min(distances, key=distances.get)
 
 
-def check(def_path, lef_path):
+def check(def_path, lef_path, clock_tolerance=None):
+    """Errors and pin count; with clock_tolerance (um), core_clk must also lie that close to the middle of the south edge."""
     die_box, pins, srams = read_def(def_path)
     width, height = sram_width(lef_path)
     errors = []
@@ -131,6 +132,9 @@ def check(def_path, lef_path):
         middle = (x0 + x1) / 2
         if abs(pins["core_clk"][0] - middle) > 0.05 * (x1 - x0):
             errors.append(f"core_clk lies at x {pins['core_clk'][0]:.3f} um, over 5% of the width from the middle {middle:.3f} um")
+        elif clock_tolerance is not None and abs(pins["core_clk"][0] - middle) > clock_tolerance + 1e-9:
+            errors.append(f"core_clk lies at x {pins['core_clk'][0]:.3f} um, over {clock_tolerance:.3f} um from the middle "
+                          f"{middle:.3f} um")
     return errors, len(pins)
 
 

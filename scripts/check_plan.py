@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Checks the floorplan and placed DEFs of uist_tmc and the flow's layer settings against the frozen plan."""
+"""Checks the floorplan and placed DEFs of a level of uist_tmc and the flow's layer settings against the level's frozen
+plan: release 1.0's block outline (also the low-power revision's) or the compact derivative's (--outline)."""
 
 import argparse
 import os
@@ -11,26 +12,65 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_pins  # noqa: E402
 
-# Frozen outline
-DIE = (151.200, 94.500)
-CORE = (2.160, 2.160, 149.040, 92.340)
-ROWS = 334
-SITES = 2720
+# Frozen outline of each level. The block's is release 1.0's, which the low-power revision keeps; it is checked for
+# 53% starting utilisation of the netlist (1_floorplan.def, taps left out). The compact derivative (flow/compact_plan.tcl)
+# is checked for the density of its free rows at the start instead (3_scan_swap.def: every standard cell, taps and
+# spares too, over the rows' area, as flow/scan_swap.tcl prints it), for core_clk within one M5 pitch of the middle of
+# the south edge, for the gap between pairs, and for its spare cells (flow/spares.tcl). A figure set to None is not
+# checked for that level.
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
-UTILISATION = 53.0
-UTILISATION_TOLERANCE = 0.5
-
-# SRAM row, west to east
 SRAM_MASTER = "fakeram7_256x32"
-SRAM_ORDER = ["a00", "b00", "a01", "b01", "a10", "b10", "a11", "b11"]
-SRAM_ORIENTATION = {"a": "FN", "b": "N"}
-M4_PITCH = 0.048
-PLACEMENT_GRID = 0.432
-CHANNEL = 8.056
-HALO_X = 4.028
-HALO_Y = 2.160
-MOUTH_DEPTH = 5.400
+OUTLINES = {
+    "block": {
+        "die": (151.200, 94.500),
+        "aspect": 1.6,
+        "core": (2.160, 2.160, 149.040, 92.340),
+        "rows": 334,
+        "sites": 2720,
+        "utilisation": 53.0,
+        "density": None,
+        "tolerance": 0.5,
+        # SRAM row, west to east
+        "sram_order": ["a00", "b00", "a01", "b01", "a10", "b10", "a11", "b11"],
+        "sram_orientation": {"a": "FN", "b": "N"},
+        "m4_pitch": 0.048,
+        "placement_grid": 0.432,
+        "channel": 8.056,
+        "pair_gap": None,
+        "halo_x": 4.028,
+        "halo_y": 2.160,
+        "mouth_depth": 5.400,
+        # core_clk within this many um of the middle of the south edge; None keeps check_pins' 5% of the width
+        "clock_tolerance": None,
+        "spare_clusters": 0,
+    },
+    "compact": {
+        "die": (143.856, 89.910),
+        "aspect": 1.6,
+        "core": (2.160, 2.160, 141.696, 87.750),
+        "rows": 317,
+        "sites": 2584,
+        "utilisation": None,
+        "density": 59.28,
+        "tolerance": 0.5,
+        "sram_order": ["a00", "b00", "a01", "b01", "a10", "b10", "a11", "b11"],
+        "sram_orientation": {"a": "FN", "b": "N"},
+        "m4_pitch": 0.048,
+        "placement_grid": 0.432,
+        "channel": 5.464,
+        "pair_gap": 0.280,
+        "halo_x": 2.732,
+        "halo_y": 2.160,
+        "mouth_depth": 5.400,
+        "clock_tolerance": 0.048,
+        "spare_clusters": 20,
+    },
+}
+
+# Spare cells of the metal-only change, named spare_cNN_KIND, left out of the scan checks by name
+SPARE_PREFIX = "spare_"
+SPARE_CELLS_PER_CLUSTER = 12
 
 # Scan
 CHAINS = 24
@@ -158,6 +198,10 @@ class Def:
             width, height = height, width
         return (component.x, component.y, component.x + width, component.y + height)
 
+    def row_area(self):
+        """Area of every row in um2."""
+        return sum(row[4] * row[5] for row in self.rows) * ROW_HEIGHT / self.dbu
+
     def srams(self):
         """Instances of the SRAM master from west to east, each with its position (a00 to b11) or else its name."""
         found = []
@@ -168,30 +212,31 @@ class Def:
         return found
 
 
-def check_outline(design):
+def check_outline(design, plan):
     x0, y0, x1, y1 = design.die
     width, height = (x1 - x0) / design.dbu, (y1 - y0) / design.dbu
-    result(design.die == (0, 0, design.um(DIE[0]), design.um(DIE[1])), f"outline die ({design.name})",
-           f"{width:.3f} x {height:.3f} um, {DIE[0]:.3f} x {DIE[1]:.3f} required")
-    result(abs(width / height - 1.6) < 0.001 and width > height, f"outline aspect ({design.name})",
+    die = plan["die"]
+    result(design.die == (0, 0, design.um(die[0]), design.um(die[1])), f"outline die ({design.name})",
+           f"{width:.3f} x {height:.3f} um, {die[0]:.3f} x {die[1]:.3f} required")
+    result(abs(width / height - plan["aspect"]) < 0.001 and width > height, f"outline aspect ({design.name})",
            f"{width / height:.3f}:1 with the {'west and east' if width > height else 'north and south'} edges short")
 
     core = tuple(value / design.dbu for value in design.core)
-    result(design.core == tuple(design.um(value) for value in CORE), f"outline core ({design.name})",
+    result(design.core == tuple(design.um(value) for value in plan["core"]), f"outline core ({design.name})",
            "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(*core))
 
     heights = sorted({row[3] for row in design.rows})
     pitches = {upper - lower for lower, upper in zip(heights, heights[1:])}
     steps = {row[5] for row in design.rows}
     sites = (design.core[2] - design.core[0]) / design.um(SITE_WIDTH)
-    ok = (len(heights) == ROWS and pitches == {design.um(ROW_HEIGHT)} and steps == {design.um(SITE_WIDTH)}
-          and sites == SITES and {row[1] for row in design.rows} == {"asap7sc7p5t"})
+    ok = (len(heights) == plan["rows"] and pitches == {design.um(ROW_HEIGHT)} and steps == {design.um(SITE_WIDTH)}
+          and sites == plan["sites"] and {row[1] for row in design.rows} == {"asap7sc7p5t"})
     result(ok, f"outline rows ({design.name})",
            f"{len(heights)} rows at pitches {listed(f'{pitch / design.dbu:.3f}' for pitch in sorted(pitches))} um, "
            f"{sites:g} sites of {listed(f'{step / design.dbu:.3f}' for step in sorted(steps))} um")
 
 
-def check_utilisation(design):
+def check_utilisation(design, plan):
     # Taps and endcaps (SOURCE DIST) are left out, as in the floorplan log's figure, which is taken before they go in
     cells = macros = 0.0
     for component in design.components:
@@ -207,23 +252,44 @@ def check_utilisation(design):
     x0, y0, x1, y1 = design.core
     core = (x1 - x0) * (y1 - y0) / design.dbu ** 2
     utilisation = 100 * (cells + macros) / core
-    result(abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE, f"utilisation ({design.name})",
+    required, tolerance = plan["utilisation"], plan["tolerance"]
+    result(abs(utilisation - required) <= tolerance, f"utilisation ({design.name})",
            f"{utilisation:.2f}% = ({cells:.1f} um2 cells + {macros:.1f} um2 macros) / {core:.1f} um2 core, "
-           f"{UTILISATION:g}% within {UTILISATION_TOLERANCE} points required")
+           f"{required:g}% within {tolerance} points required")
 
 
-def check_macros(design):
+def check_density(design, plan):
+    # Every standard cell counts, taps, endcaps and spares too, over the rows' area, as flow/scan_swap.tcl prints it
+    cells = 0.0
+    for component in design.components:
+        if component.master not in design.lef.sizes:
+            raise ValueError(f"{component.master} of {component.name} is in no LEF")
+        if component.master not in design.lef.blocks:
+            width, height = design.lef.sizes[component.master]
+            cells += width * height
+    rows = design.row_area()
+    density = 100 * cells / rows
+    required, tolerance = plan["density"], plan["tolerance"]
+    result(abs(density - required) <= tolerance, f"density ({design.name})",
+           f"{density:.2f}% = {cells:.1f} um2 of cells (taps and spares too) / {rows:.1f} um2 of rows, "
+           f"{required:g}% within {tolerance} points required")
+
+
+def check_macros(design, plan):
     found = design.srams()
     order = [position for position, _ in found]
-    result(order == SRAM_ORDER, f"macros order ({design.name})", f"{' '.join(order)} from west to east")
-    if order != SRAM_ORDER:
+    result(order == plan["sram_order"], f"macros order ({design.name})", f"{' '.join(order)} from west to east")
+    if order != plan["sram_order"]:
         raise ValueError("the SRAM row is not whole, so its placement is not checked")
     width, height = (design.um(size) for size in design.lef.sizes[SRAM_MASTER])
     srams = dict(found)
 
-    wrong = [f"{position} {sram.orient}" for position, sram in srams.items() if sram.orient != SRAM_ORIENTATION[position[0]]]
+    orientation = plan["sram_orientation"]
+    wrong = [f"{position} {sram.orient}" for position, sram in srams.items() if sram.orient != orientation[position[0]]]
+    named = {"FN": "FN (MY)", "N": "N (R0)"}
+    required = [f"{bank} {named.get(orientation[bank], orientation[bank])}" for bank in ("a", "b")]
     result(not wrong, f"macros orientation ({design.name})",
-           f"{listed(wrong)}, a FN (MY) and b N (R0) required" if wrong else "a FN (MY), b N (R0)")
+           f"{listed(wrong)}, {' and '.join(required)} required" if wrong else ", ".join(required))
 
     wrong = [f"{position} {sram.status}" for position, sram in srams.items() if sram.status not in ("FIXED", "FIRM")]
     result(not wrong, f"macros status ({design.name})", listed(wrong) if wrong else "FIXED or FIRM")
@@ -233,29 +299,37 @@ def check_macros(design):
              if not (x0 <= sram.x and sram.x + width <= x1 and y0 <= sram.y and sram.y + height <= y1)]
     result(not wrong, f"macros inside core ({design.name})", f"{listed(wrong) or 'none'} outside")
 
+    m4_pitch, placement_grid = plan["m4_pitch"], plan["placement_grid"]
     gaps = sorted({(y1 - sram.y - height) / design.dbu for sram in srams.values()})
-    ok = len(gaps) == 1 and 0 <= gaps[0] < M4_PITCH
+    ok = len(gaps) == 1 and 0 <= gaps[0] < m4_pitch
     result(ok, f"macros north row ({design.name})",
-           f"top {listed(f'{gap:.3f}' for gap in gaps)} um below the core's north edge, under {M4_PITCH} required")
+           f"top {listed(f'{gap:.3f}' for gap in gaps)} um below the core's north edge, under {m4_pitch} required")
 
+    # The channel inside each pair and, where the level's plan holds it, the gap between neighbouring pairs
+    order = plan["sram_order"]
     channels = [(srams["b" + position[1:]].x - srams[position].x - width) / design.dbu
-                for position in SRAM_ORDER if position[0] == "a"]
-    ok = all(abs(channel - CHANNEL) < 0.5 / design.dbu for channel in channels)
-    result(ok, f"macros pairs ({design.name})",
-           f"channels {' '.join(f'{channel:.3f}' for channel in channels)} um, {CHANNEL:.3f} required")
+                for position in order if position[0] == "a"]
+    ok = all(abs(channel - plan["channel"]) < 0.5 / design.dbu for channel in channels)
+    figure = f"channels {' '.join(f'{channel:.3f}' for channel in channels)} um, {plan['channel']:.3f} required"
+    if plan["pair_gap"] is not None:
+        pair_gaps = [(srams[east].x - srams[west].x - width) / design.dbu
+                     for west, east in zip(order[1::2], order[2::2])]
+        ok = ok and all(abs(gap - plan["pair_gap"]) < 0.5 / design.dbu for gap in pair_gaps)
+        figure += f"; pair gaps {' '.join(f'{gap:.3f}' for gap in pair_gaps)} um, {plan['pair_gap']:.3f} required"
+    result(ok, f"macros pairs ({design.name})", figure)
 
-    wrong = [f"{position} at {sram.y / design.dbu:.3f} um" for position, sram in srams.items() if sram.y % design.um(M4_PITCH)]
+    wrong = [f"{position} at {sram.y / design.dbu:.3f} um" for position, sram in srams.items() if sram.y % design.um(m4_pitch)]
     result(not wrong, f"macros y grid ({design.name})",
-           f"{listed(wrong) if wrong else 'every origin'} {'off' if wrong else 'on'} the {M4_PITCH} um M4 track grid")
+           f"{listed(wrong) if wrong else 'every origin'} {'off' if wrong else 'on'} the {m4_pitch} um M4 track grid")
 
-    wrong = [f"{position} at {sram.x / design.dbu:.3f} um" for position, sram in srams.items() if sram.x % design.um(PLACEMENT_GRID)]
+    wrong = [f"{position} at {sram.x / design.dbu:.3f} um" for position, sram in srams.items() if sram.x % design.um(placement_grid)]
     result(not wrong, f"macros x grid ({design.name})",
-           f"{listed(wrong, 8) if wrong else 'every origin'} {'off' if wrong else 'on'} the {PLACEMENT_GRID} um placement grid")
+           f"{listed(wrong, 8) if wrong else 'every origin'} {'off' if wrong else 'on'} the {placement_grid} um placement grid")
 
 
-def check_halos(design, mouths):
+def check_halos(design, plan, mouths):
     width, height = (design.um(size) for size in design.lef.sizes[SRAM_MASTER])
-    halo_x, halo_y = design.um(HALO_X), design.um(HALO_Y)
+    halo_x, halo_y = design.um(plan["halo_x"]), design.um(plan["halo_y"])
     srams = dict(design.srams())
     halos = [(sram.x - halo_x, sram.y - halo_y, sram.x + width + halo_x, sram.y + height + halo_y) for sram in srams.values()]
 
@@ -280,15 +354,51 @@ def check_halos(design, mouths):
     for position in ("00", "01", "10", "11"):
         first, second = srams.get("a" + position), srams.get("b" + position)
         top = first.y - halo_y if first else 0
-        if not (first and second) or (first.x + width - halo_x, top - design.um(MOUTH_DEPTH), second.x + halo_x, top) not in soft:
+        if not (first and second) or (first.x + width - halo_x, top - design.um(plan["mouth_depth"]), second.x + halo_x, top) not in soft:
             missing.append(position)
     result(not missing, f"halos mouth blockages ({design.name})",
            f"{4 - len(missing)} of 4 soft placement blockages below the channels{', missing ' + listed(missing) if missing else ''}")
 
 
-def check_pin_plan(design, lef_folder):
-    errors, count = check_pins.check(str(design.path), str(Path(lef_folder) / MACRO_LEF))
-    result(not errors, f"pins ({design.name})", "; ".join(errors[:3]) if errors else f"{count} pins on their edges and in order")
+def check_pin_plan(design, lef_folder, plan):
+    errors, count = check_pins.check(str(design.path), str(Path(lef_folder) / MACRO_LEF), plan["clock_tolerance"])
+    figure = f"{count} pins on their edges and in order"
+    if plan["clock_tolerance"] is not None:
+        figure += f", core_clk within {plan['clock_tolerance']:.3f} um of the middle of the south edge"
+    result(not errors, f"pins ({design.name})", "; ".join(errors[:3]) if errors else figure)
+
+
+def check_spares(design, plan):
+    """Every spare cell of the level's clusters lies whole on a row, clear of the halos and the SRAM row."""
+    expected = plan["spare_clusters"] * SPARE_CELLS_PER_CLUSTER
+    spares = [component for component in design.components if component.name.startswith(SPARE_PREFIX)]
+    width = design.um(design.lef.sizes[SRAM_MASTER][0])
+    halo_x, halo_y = design.um(plan["halo_x"]), design.um(plan["halo_y"])
+    srams = [sram for _, sram in design.srams()]
+    if not srams:
+        raise ValueError("no SRAM, so the SRAM row's box is not known")
+    # The SRAM row with its halos reaches to the core's north edge
+    sram_row = (min(sram.x for sram in srams) - halo_x, min(sram.y for sram in srams) - halo_y,
+                max(sram.x for sram in srams) + width + halo_x, design.core[3])
+    row_height = design.um(ROW_HEIGHT)
+    wrong = []
+    for component in spares:
+        if component.master not in design.lef.sizes:
+            raise ValueError(f"{component.master} of {component.name} is in no LEF")
+        if component.status not in ("FIXED", "FIRM"):
+            wrong.append(f"{component.name} {component.status or 'UNPLACED'}")
+            continue
+        box = design.box(component)
+        on_row = any(row[3] == box[1] and box[3] - box[1] == row_height and row[2] <= box[0]
+                     and box[2] <= row[2] + row[4] * row[5] for row in design.rows)
+        if not on_row:
+            wrong.append(f"{component.name} on no row")
+        elif overlaps(box, sram_row):
+            wrong.append(f"{component.name} in the SRAM row or a halo")
+    ok = len(spares) == expected and not wrong
+    result(ok, f"spares in free rows ({design.name})",
+           f"{len(spares)} {SPARE_PREFIX}* cells, {expected} required ({plan['spare_clusters']} clusters of "
+           f"{SPARE_CELLS_PER_CLUSTER})" + (f"; {listed(wrong)}" if wrong else ", all fixed on rows clear of the SRAM row and halos"))
 
 
 def read_stitch_list(path):
@@ -306,7 +416,7 @@ def read_stitch_list(path):
     return chains
 
 
-def check_scan(design, stitch_list):
+def check_scan(design, stitch_list, plan):
     # Connections from NETS
     masters = {component.name: component.master for component in design.components}
     net_of = {}
@@ -323,7 +433,7 @@ def check_scan(design, stitch_list):
                 loads[name].append((instance, pin))
                 net_of[instance, pin] = name
 
-    # SI pins and scan_out ports that a net reaches through buffers and inverters
+    # SI pins and scan_out ports that a net reaches through buffers and inverters; a spare flop's SI breaks the chain
     def reach(net):
         found, queue, seen = [], [(net, 0)], set()
         while queue:
@@ -335,7 +445,7 @@ def check_scan(design, stitch_list):
             for instance, pin in loads[net]:
                 master = masters.get(instance, "")
                 if pin == "SI" and master.startswith("SDFH"):
-                    found.append(("flop", instance, inverters))
+                    found.append(("spare" if instance.startswith(SPARE_PREFIX) else "flop", instance, inverters))
                 elif pin == "A" and master.startswith(("BUF", "INV")) and (instance, "Y") in net_of:
                     queue.append((net_of[instance, "Y"], inverters + master.startswith("INV")))
         return found
@@ -373,9 +483,14 @@ def check_scan(design, stitch_list):
     result(ok, f"scan chains ({design.name})", listed(broken, 2) if broken else
            f"{CHAINS} chains from scan_in to scan_out of {min(lengths)} to {max(lengths)} flops, at most {MAX_CHAIN}")
 
-    scan_flops = {component.name for component in design.components if component.master.startswith("SDFH")}
-    result(set(chain_of) == scan_flops, f"scan flops on one chain ({design.name})",
-           f"{len(chain_of)} of {len(scan_flops)} SDFH flops on a chain, {len(scan_flops - set(chain_of))} on none")
+    # Spare flops (spare_*) stay off the chains and are left out by name
+    spares = {component.name for component in design.components
+              if component.master.startswith("SDFH") and component.name.startswith(SPARE_PREFIX)}
+    scan_flops = {component.name for component in design.components if component.master.startswith("SDFH")} - spares
+    figure = f"{len(chain_of)} of {len(scan_flops)} SDFH flops on a chain, {len(scan_flops - set(chain_of))} on none"
+    if spares or plan["spare_clusters"]:
+        figure += f", {len(spares)} spare flops ({SPARE_PREFIX}*) left out by name"
+    result(set(chain_of) == scan_flops, f"scan flops on one chain ({design.name})", figure)
     result(odd == 0, f"scan inversion ({design.name})", f"{odd} links through an odd number of inverters")
 
     listed_chains = read_stitch_list(stitch_list)
@@ -460,6 +575,10 @@ def main():
     parser.add_argument("--placed", required=True, help="placed and stitched DEF")
     parser.add_argument("--stitch-list", required=True, help="scan_chains.txt of the place stage")
     parser.add_argument("--routed", help="a routed DEF, checked for layers only")
+    parser.add_argument("--swapped", help="3_scan_swap.def, for the free-row density at the start of a level whose "
+                        "outline table holds one (compact); not read for the block")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="block",
+                        help="the level's outline table: block (release 1.0 and the low-power revision) or compact")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     default_lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef") if "FLOW_HOME" in os.environ else None
     parser.add_argument("--lef-dir", default=default_lef)
@@ -476,18 +595,35 @@ def main():
             loaded[path] = Def(path, loaded["lef"])
         return loaded[path]
 
+    def no_swapped():
+        raise ValueError("no --swapped DEF (3_scan_swap.def) given for the density check")
+
+    plan = OUTLINES[arguments.outline]
     floorplan, pdn, placed, routed = arguments.floorplan, arguments.pdn, arguments.placed, arguments.routed
+    swapped = arguments.swapped
     steps = [
-        ("outline", floorplan, lambda: check_outline(load(floorplan))),
-        ("outline", placed, lambda: check_outline(load(placed))),
-        ("utilisation", floorplan, lambda: check_utilisation(load(floorplan))),
-        ("macros", floorplan, lambda: check_macros(load(floorplan))),
-        ("macros", placed, lambda: check_macros(load(placed))),
-        ("halos", floorplan, lambda: check_halos(load(floorplan), mouths=True)),
-        ("halos", placed, lambda: check_halos(load(placed), mouths=False)),
-        ("pins", floorplan, lambda: check_pin_plan(load(floorplan), arguments.lef_dir)),
-        ("pins", placed, lambda: check_pin_plan(load(placed), arguments.lef_dir)),
-        ("scan", placed, lambda: check_scan(load(placed), arguments.stitch_list)),
+        ("outline", floorplan, lambda: check_outline(load(floorplan), plan)),
+        ("outline", placed, lambda: check_outline(load(placed), plan)),
+    ]
+    if plan["utilisation"] is not None:
+        steps.append(("utilisation", floorplan, lambda: check_utilisation(load(floorplan), plan)))
+    if plan["density"] is not None:
+        steps.append(("density", swapped or "--swapped", lambda: check_density(load(swapped), plan) if swapped else no_swapped()))
+    steps += [
+        ("macros", floorplan, lambda: check_macros(load(floorplan), plan)),
+        ("macros", placed, lambda: check_macros(load(placed), plan)),
+        ("halos", floorplan, lambda: check_halos(load(floorplan), plan, mouths=True)),
+        ("halos", placed, lambda: check_halos(load(placed), plan, mouths=False)),
+    ]
+    if plan["spare_clusters"]:
+        steps += [
+            ("spares", floorplan, lambda: check_spares(load(floorplan), plan)),
+            ("spares", placed, lambda: check_spares(load(placed), plan)),
+        ]
+    steps += [
+        ("pins", floorplan, lambda: check_pin_plan(load(floorplan), arguments.lef_dir, plan)),
+        ("pins", placed, lambda: check_pin_plan(load(placed), arguments.lef_dir, plan)),
+        ("scan", placed, lambda: check_scan(load(placed), arguments.stitch_list, plan)),
         ("settings", arguments.flow, lambda: check_settings(arguments.flow)),
     ]
     for path in filter(None, (floorplan, pdn, placed, routed)):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Damages copies of the plan check's inputs, one class at a time, and passes only if the check catches each damage."""
+"""Damages copies of the plan check's inputs, one class at a time, and passes only if the check catches each damage.
+The damages are those that the level's outline table (--outline) is checked for."""
 
 import argparse
 import re
@@ -38,8 +39,8 @@ def resize_die(inputs, folder):
                                r"\1( 152064 95040 )", "resize the die")
 
 
-def drop_cells(inputs, folder):
-    text = Path(inputs["floorplan"]).read_text()
+def drop_cells(inputs, folder, key="floorplan"):
+    text = Path(inputs[key]).read_text()
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;\n(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise DamageError("no COMPONENTS section")
@@ -48,14 +49,41 @@ def drop_cells(inputs, folder):
     dropped = set(netlist_cells[::4])
     kept = [line for index, line in enumerate(lines) if index not in dropped]
     body = f"COMPONENTS {int(section.group(1)) - len(dropped)} ;\n" + "".join(kept)
-    target = damaged_path(inputs["floorplan"], folder)
+    target = damaged_path(inputs[key], folder)
     target.write_text(text[:section.start()] + body + text[section.end(2):])
-    inputs["floorplan"] = target
+    inputs[key] = target
+
+
+def drop_swapped_cells(inputs, folder):
+    if not inputs.get("swapped"):
+        raise DamageError("no --swapped DEF to damage")
+    drop_cells(inputs, folder, "swapped")
+
+
+def spare_on_sram(inputs, folder):
+    text = Path(inputs["floorplan"]).read_text()
+    sram = re.search(r"u_ram_a00 fakeram7_256x32 \+ \S+ \(\s*(\d+)\s+(\d+)\s*\)", text)
+    if not sram:
+        raise DamageError("no u_ram_a00")
+    inputs["floorplan"] = edit(inputs["floorplan"], folder, r"(- spare_c00_inv0 \S+ \+ FIXED )\(\s*\d+\s+\d+\s*\)",
+                               rf"\1( {sram.group(1)} {sram.group(2)} )", "move spare_c00_inv0 onto u_ram_a00")
 
 
 def flip_sram(inputs, folder):
     inputs["floorplan"] = edit(inputs["floorplan"], folder, r"(u_ram_a00 fakeram7_256x32 \+ (?:FIXED|FIRM) \(\s*\d+\s+\d+\s*\)) FN ;",
                                r"\1 N ;", "flip u_ram_a00")
+
+
+def widen_pair_gap(inputs, folder):
+    text = Path(inputs["floorplan"]).read_text()
+    for name in ("u_ram_a11", "u_ram_b11"):
+        text, count = re.subn(rf"({name} fakeram7_256x32 \+ (?:FIXED|FIRM) \(\s*)(\d+)", lambda match: match.group(1) +
+                              str(int(match.group(2)) + 432), text, count=1)
+        if count != 1:
+            raise DamageError(f"could not move {name}")
+    target = damaged_path(inputs["floorplan"], folder)
+    target.write_text(text)
+    inputs["floorplan"] = target
 
 
 def row_in_halo(inputs, folder):
@@ -106,6 +134,11 @@ def route_on_m8(inputs, folder):
     inputs["flow"] = flow
 
 
+def clock_off_middle(inputs, folder):
+    inputs["placed"] = edit(inputs["placed"], folder, r"(- core_clk \+ NET core_clk [^;]*?\+ (?:FIXED|PLACED) \(\s*)(\d+)",
+                            lambda match: match.group(1) + str(int(match.group(2)) + 96), "move core_clk 0.096 um east")
+
+
 def pin_on_m8(inputs, folder):
     inputs["placed"] = edit(inputs["placed"], folder, r"(- in_valid \+ NET in_valid [^;]*?\+ LAYER )M4", r"\1M8",
                             "move in_valid to M8")
@@ -115,18 +148,27 @@ def supply_off_m7(inputs, folder):
     inputs["pdn"] = edit(inputs["pdn"], folder, r"(- VDD \+ NET VDD [^;]*?\+ LAYER )M7", r"\1M6", "move a VDD shape to M6")
 
 
-# Class, damage, the check that must turn from PASS to FAIL
+# Class, damage, the check that must turn from PASS to FAIL, the damage; the levels (outline tables) it is made for
+ALL = ("block", "compact")
 DAMAGES = [
-    ("outline", "die resized to 152.064 x 95.040 um", "outline die (floorplan/1_floorplan.def)", resize_die),
-    ("utilisation", "every fourth netlist cell removed", "utilisation (floorplan/1_floorplan.def)", drop_cells),
-    ("macros", "u_ram_a00 flipped from FN to N", "macros orientation (floorplan/1_floorplan.def)", flip_sram),
-    ("halos", "a row of 100 sites two rows below u_ram_a00", "halos rows (floorplan/1_floorplan.def)", row_in_halo),
-    ("pins", "in_data[5] and in_data[6] swapped", "pins (place/uist_tmc.def)", swap_bus_pins),
+    ("outline", "die resized to 152.064 x 95.040 um", "outline die (floorplan/1_floorplan.def)", resize_die, ALL),
+    ("utilisation", "every fourth netlist cell removed", "utilisation (floorplan/1_floorplan.def)", drop_cells, ("block",)),
+    ("density", "every fourth netlist cell removed from 3_scan_swap.def", "density (floorplan/3_scan_swap.def)",
+     drop_swapped_cells, ("compact",)),
+    ("macros", "u_ram_a00 flipped from FN to N", "macros orientation (floorplan/1_floorplan.def)", flip_sram, ALL),
+    ("pair-gap", "u_ram_a11 and u_ram_b11 moved 0.432 um east", "macros pairs (floorplan/1_floorplan.def)", widen_pair_gap,
+     ("compact",)),
+    ("halos", "a row of 100 sites two rows below u_ram_a00", "halos rows (floorplan/1_floorplan.def)", row_in_halo, ALL),
+    ("spares", "spare_c00_inv0 moved onto u_ram_a00", "spares in free rows (floorplan/1_floorplan.def)", spare_on_sram,
+     ("compact",)),
+    ("pins", "in_data[5] and in_data[6] swapped", "pins (place/uist_tmc.def)", swap_bus_pins, ALL),
+    ("clock-pin", "core_clk moved two M5 pitches (0.096 um) east", "pins (place/uist_tmc.def)", clock_off_middle,
+     ("compact",)),
     ("scan", "SI pins of the second and third flop of chain 0 exchanged",
-     "scan flops on one chain (place/uist_tmc.def)", exchange_scan_inputs),
-    ("settings", "place.tcl routes signals on M2-M8", "settings (flow/place.tcl)", route_on_m8),
-    ("metal", "in_valid pin moved from M4 to M8", "metal above M7 (place/uist_tmc.def)", pin_on_m8),
-    ("supply", "one VDD pin shape moved from M7 to M6", "supply pins on M7 (floorplan/2_pdn.def)", supply_off_m7),
+     "scan flops on one chain (place/uist_tmc.def)", exchange_scan_inputs, ALL),
+    ("settings", "place.tcl routes signals on M2-M8", "settings (flow/place.tcl)", route_on_m8, ALL),
+    ("metal", "in_valid pin moved from M4 to M8", "metal above M7 (place/uist_tmc.def)", pin_on_m8, ALL),
+    ("supply", "one VDD pin shape moved from M7 to M6", "supply pins on M7 (floorplan/2_pdn.def)", supply_off_m7, ALL),
 ]
 
 
@@ -144,15 +186,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     for name in ("floorplan", "pdn", "placed", "stitch-list"):
         parser.add_argument(f"--{name}", required=True)
+    parser.add_argument("--swapped", help="3_scan_swap.def, for the density check of the compact outline")
+    parser.add_argument("--outline", choices=ALL, default="block", help="the level's outline table in check_plan.py")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef-dir")
     parser.add_argument("--scratch", required=True, help="folder for the damaged copies")
     arguments = parser.parse_args()
-    clean = {name: getattr(arguments, name) for name in ("floorplan", "pdn", "placed", "stitch_list", "flow", "lef_dir")}
+    clean = {name: getattr(arguments, name)
+             for name in ("floorplan", "pdn", "swapped", "placed", "stitch_list", "outline", "flow", "lef_dir")}
+    damages = [entry[:4] for entry in DAMAGES if arguments.outline in entry[4]]
 
     _, baseline, _ = run_check(clean)
     missed = 0
-    for kind, damage, label, make in DAMAGES:
+    for kind, damage, label, make in damages:
         folder = Path(arguments.scratch) / kind
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
@@ -174,7 +220,7 @@ def main():
         else:
             print(f"MISSED {kind}: {damage}: '{label}' is {statuses.get(label, 'absent')}, exit code {code}")
             missed += 1
-    print(f"damage_plan: {'FAIL' if missed else 'PASS'}, {len(DAMAGES) - missed} of {len(DAMAGES)} damages caught")
+    print(f"damage_plan: {'FAIL' if missed else 'PASS'}, {len(damages) - missed} of {len(damages)} damages caught")
     return 1 if missed else 0
 
 

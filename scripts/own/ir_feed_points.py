@@ -54,6 +54,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--pitch", type=float, default=PITCH_UM, help="assumed M8 strap pitch of each rail, um")
     parser.add_argument("--output", help="file for the TOML lines, beside printing them")
+    parser.add_argument("--config", default="signoff/uist_tmc.toml", help="configuration that the lines are for")
     arguments = parser.parse_args()
 
     offsets = {"VDD": 0.0, "VSS": arguments.pitch / 2}
@@ -91,7 +92,7 @@ def main():
         print(f"own-irpoints: FAIL: {error}")
         return 1
 
-    lines = [f"# Written by scripts/own/ir_feed_points.py from {path}; goes under [power] in signoff/uist_tmc.toml",
+    lines = [f"# Written by scripts/own/ir_feed_points.py from {path}; goes under [power] in {arguments.config}",
              f"# Assumed: the SoC's M8 straps every {arguments.pitch:g} um per rail, VDD at y = {offsets['VDD']:g} + "
              f"{arguments.pitch:g}k um and VSS at y = {offsets['VSS']:g} + {arguments.pitch:g}k um above the die's lower edge"]
     for net in NETS:

@@ -138,11 +138,14 @@ def self_test(inputs, folder):
 
 
 def main():
+    global NAME
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", nargs=3, action="append", required=True, metavar=("NAME", "RELEASE_LOG", "REVISION_LOG"),
                         help="a bench input and the logs of its runs on the released and the revised netlist")
     parser.add_argument("--self-test", metavar="FOLDER", help="compare damaged copies of the first revision log written here")
+    parser.add_argument("--name", default=NAME, help="the make target's name, for the verdict lines")
     arguments = parser.parse_args()
+    NAME = arguments.name
     if arguments.self_test:
         return self_test(arguments.input, arguments.self_test)
     return run(arguments.input)

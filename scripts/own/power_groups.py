@@ -2,7 +2,7 @@
 """Power of a sign-off run grouped by cell role: a report of power/instances.tsv, read with the run's routed netlist.
 
 Every row of the table gets one role (flops, clock gates, clock-tree buffers, SRAM macros, hold buffers, repair
-buffers, port buffers, combinational logic, physical cells), and the sections split the roles further by master,
+buffers, port buffers, combinational logic, spare cells, physical cells), and the sections split the roles further by master,
 clock gate, level, hold end, macro and unit. It judges nothing: it exits 1 only on an input that it cannot read,
 a row that it cannot place or a sum that differs from the table's. Usage:
 
@@ -33,14 +33,16 @@ ROLES = [
     ("repair", "Repair buffers and inverters"),
     ("port", "Port buffers"),
     ("comb", "Combinational logic"),
+    ("spare_flop", "Spare flops"),
+    ("spare", "Spare gates and tie cells"),
     ("physical", "Fillers, taps and decaps"),
 ]
 ROLE_NAMES = dict(ROLES)
 # The sign-off power report's groups, as the table's roles add up to them
 SIGNOFF_GROUPS = [
     ("clock_power_mw", "clock", ("clock", "icg")),
-    ("sequential_power_mw", "sequential", ("flop",)),
-    ("combinational_power_mw", "combinational", ("hold", "repair", "port", "comb", "physical")),
+    ("sequential_power_mw", "sequential", ("flop", "spare_flop")),
+    ("combinational_power_mw", "combinational", ("hold", "repair", "port", "comb", "spare", "physical")),
     ("macro_power_mw", "macro", ("sram",)),
 ]
 UNITS = ["u_lane", "u_lut", "u_gain", "u_interp", "u_state", "u_power", "u_index", "u_ingress", "u_egress", "u_ctrl",
@@ -313,6 +315,8 @@ def analyse(run, netlist_path, label, clock_port, stage_gate):
         head = prefix(name)
         if kind in PHYSICAL_FAMILIES:
             role[name] = "physical"
+        elif name.startswith("spare_"):
+            role[name] = "spare_flop" if FLOP_FAMILIES.match(kind) else "spare"
         elif kind == "fakeram":
             role[name] = "sram"
         elif kind == "ICG":

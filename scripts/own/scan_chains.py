@@ -11,6 +11,8 @@ from netlist import Netlist, NetlistError  # noqa: E402
 
 CHAINS = 24
 MAX_LENGTH = 400
+# Spare cells for a metal-only change (flow/spares.tcl) stay off the chains: they are left out by name
+SPARE_PREFIX = "spare_"
 
 
 def main():
@@ -27,6 +29,7 @@ def main():
         print(f"own-chains: FAIL: {error}")
         return 1
     print(f"own-chains: read {arguments.netlist} ({len(design.instances)} instances)")
+    print(f"own-chains: {len(spare_flops(design, cells))} spare flops ({SPARE_PREFIX}*) left out by name")
     chains, errors = trace(design, cells)
     print(f"{'chain':>5} {'flops':>5} {'inverts':>7}  status")
     for index, length, inversion, broken in chains:
@@ -77,9 +80,13 @@ def trace(design, cells):
     if unknown:
         errors.append(f"cells without Liberty: {', '.join(sorted(unknown))}")
 
-    scan_flops = {name for name, (cell, _) in design.instances.items() if cell.startswith("SDFH")}
+    # Spare flops are neither chained nor counted; a chain that reaches one is broken
+    spares = set(spare_flops(design, cells))
+    scan_flops = {name for name, (cell, _) in design.instances.items()
+                  if cell.startswith("SDFH") and name not in spares}
     other_flops = sorted(name for name, (cell, _) in design.instances.items()
-                         if cell in cells and cells[cell]["storage"] and not cell.startswith("SDFH") and not cells[cell]["gating"])
+                         if cell in cells and cells[cell]["storage"] and not cell.startswith("SDFH") and not cells[cell]["gating"]
+                         and name not in spares)
     if other_flops:
         errors.append(f"{len(other_flops)} storage cells are not SDFH: {', '.join(other_flops[:5])}")
     outputs = {find(bit): bit for bit in design.bits("scan_out")} if "scan_out" in design.ports else {}
@@ -103,6 +110,9 @@ def trace(design, cells):
                 if instance in scan_flops and pin == "SI":
                     found.append(("flop", instance, inverted))
                     continue
+                if instance in spares:
+                    found.append(("spare", instance, inverted))
+                    continue
                 kind = buffer_kind(cells[cell])
                 if kind is not None:
                     output_pin = next(name for name, info in cells[cell]["pins"].items() if info["direction"] == "output")
@@ -121,7 +131,7 @@ def trace(design, cells):
             found = follow(net)
             flops = [item for item in found if item[0] == "flop"]
             ports = [item for item in found if item[0] == "port"]
-            if len(flops) == 1 and not ports:
+            if len(flops) == 1 and len(found) == 1:
                 flop = flops[0][1]
                 if flop in chained:
                     broken = f"{flop} is reached twice"
@@ -148,6 +158,13 @@ def trace(design, cells):
     if unchained:
         errors.append(f"{len(unchained)} SDFH flops on no chain: {', '.join(unchained[:5])}")
     return chains, errors
+
+
+def spare_flops(design, cells):
+    """Names of the spare cells (SPARE_PREFIX*) that are SDFH flops or other storage cells, sorted."""
+    return sorted(name for name, (cell, _) in design.instances.items()
+                  if name.startswith(SPARE_PREFIX)
+                  and (cell.startswith("SDFH") or (cell in cells and cells[cell]["storage"] and not cells[cell]["gating"])))
 
 
 def write_table(chains, path):

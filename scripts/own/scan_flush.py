@@ -29,7 +29,10 @@ def main():
     try:
         gate_sim.require([arguments.netlist, *arguments.model])
         design = Netlist(arguments.netlist)
-        chains, errors = scan_chains.trace(design, liberty.default_cells(arguments.cache, arguments.macro_lib))
+        cells = liberty.default_cells(arguments.cache, arguments.macro_lib)
+        print(f"own-flush: {len(scan_chains.spare_flops(design, cells))} spare flops ({scan_chains.SPARE_PREFIX}*) "
+              f"left out by name")
+        chains, errors = scan_chains.trace(design, cells)
         if errors:
             raise NetlistError(f"the chain trace gives no table ({errors[0]}; see own-chains)")
         scan_chains.write_table(chains, table)

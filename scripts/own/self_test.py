@@ -47,7 +47,8 @@ def set_pin(text, instance, pin, net):
 
 
 def first_scan_flop(design):
-    flops = sorted(name for name, (cell, _) in design.instances.items() if cell.startswith("SDFH"))
+    flops = sorted(name for name, (cell, _) in design.instances.items()
+                   if cell.startswith("SDFH") and not name.startswith(scan_chains.SPARE_PREFIX))
     if not flops:
         raise DamageError("the netlist has no SDFH flop")
     return flops[len(flops) // 2]
