@@ -43,6 +43,28 @@ uist_tmc_1229,setup_slack_ns,0.021207
 uist_tmc_1229,synth_cells,28749
 uist_tmc_1229,timed_endpoints,17216
 uist_tmc_1229,wire_length_um,181078
+uist_tmc_compact,bench_cycles,5588
+uist_tmc_compact,bench_latency_cycles,16
+uist_tmc_compact,bench_read_rate_permille_00,0
+uist_tmc_compact,bench_read_rate_permille_01,554
+uist_tmc_compact,bench_read_rate_permille_10,0
+uist_tmc_compact,bench_read_rate_permille_11,0
+uist_tmc_compact,bench_throughput_permille,1000
+uist_tmc_compact,bench_window_end_ns,4657.47
+uist_tmc_compact,bench_window_start_ns,1990.47
+uist_tmc_compact,cell_area_um2,5066.38
+uist_tmc_compact,core_area_um2,11942.9
+uist_tmc_compact,die_area_um2,12934.1
+uist_tmc_compact,excepted_endpoints,0
+uist_tmc_compact,exceptions,2
+uist_tmc_compact,hold_slack_ns,0.011876
+uist_tmc_compact,latency_spread_cycles,0
+uist_tmc_compact,period_ns,0.889
+uist_tmc_compact,power_mw,19.1556
+uist_tmc_compact,setup_slack_ns,0.039704
+uist_tmc_compact,synth_cells,29794
+uist_tmc_compact,timed_endpoints,17268
+uist_tmc_compact,wire_length_um,172656
 uist_tmc_eco1,bench_cycles,5588
 uist_tmc_eco1,bench_latency_cycles,16
 uist_tmc_eco1,bench_read_rate_permille_00,0
