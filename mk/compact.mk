@@ -53,3 +53,12 @@ compact-early: compact-place
 
 compact-plan-check-placed: compact-place
 	$(MAKE) --no-print-directory plan-check BUILD_DIR=$(COMPACT_BUILD) PLAN_OUTLINE=compact
+
+# Picture of the go or no-go placement, with the spare clusters marked
+.PHONY: compact-place-picture
+
+compact-place-picture: compact-place
+	mkdir -p doc/img
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(COMPACT_BUILD)/place/uist_tmc.def doc/img/placed_compact.png --width 900 \
+	    --mark-name '^spare_=spares'
+	test $$(stat -c %s doc/img/placed_compact.png) -lt 300000
