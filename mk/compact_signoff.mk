@@ -1,6 +1,6 @@
 # Compact derivative, sign-off side: feed points, GDS, views, own checks, proofs, reports and the layout picture of
 # its routed database: make compact-signoff|compact-power-sources|compact-gds|compact-views|compact-views-commit|
-# compact-views-check|compact-own|compact-equiv|compact-reports|compact-plan-check|compact-picture
+# compact-views-check|compact-own|compact-equiv|compact-reports|compact-plan-check|compact-picture|compact-stall-cases
 
 COMPACT_LAST_DIR := $(COMPACT_BUILD)/eco
 COMPACT_ROUTED := $(addprefix $(COMPACT_LAST_DIR)/uist_tmc.,odb def v)
@@ -28,6 +28,7 @@ compact-signoff: lp-synth compact-layout
 	$(MAKE) --no-print-directory compact-own
 	$(MAKE) --no-print-directory compact-equiv
 	$(MAKE) --no-print-directory compact-views-check compact-plan-check compact-plan-self-test compact-reports
+	$(MAKE) --no-print-directory compact-stall-cases
 	$(MAKE) --no-print-directory compact-power-groups leakage-report REPORTS_BUILD_DIR=$(COMPACT_BUILD) \
 	    REPORTS_SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR)
 
@@ -138,3 +139,9 @@ compact-picture:
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(COMPACT_LAST_DIR)/uist_tmc.def doc/img/layout_compact.png --width 900 \
 	    --mark-name '^spare_=spares'
 	test $$(stat -c %s doc/img/layout_compact.png) -lt 300000
+
+# The revision's stall cases on the derivative's routed netlist, beside release 1.1's RTL
+.PHONY: compact-stall-cases
+
+compact-stall-cases: lp-design lp-stall-cases-check
+	$(LP_STALL_RUN) --netlist derivative_routed=$(COMPACT_LAST_DIR)/uist_tmc.v --work $(BUILD)/bench_compact/stall
