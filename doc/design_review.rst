@@ -352,3 +352,68 @@ run that produced them.
        ``make lp-copy-check``, ``lp-copy-check-self-test``
      - 18.842 mW at TT on the workload's window (1990.5 to 4657.5 ns);
        42 files equal, and the check fails on one changed case digit
+   * - CD-1
+     - Review of the compact derivative. Rows stop at the SRAM halos, so
+       the row with its halos takes no cells. At the first slot size
+       (12,472 um2) release 1.3's routed cells would fill 74.7% of the free
+       rows against 59.3% in release 1.3.
+     - fatal
+     - The slot is at most 13,000 um2, budgeted by the density of the free
+       rows, with the pin channels counted at 60% of their vertical tracks
+       (5.464 um). A placement and global route at the planned die is the
+       go or no-go step.
+     - ``make compact-place`` (placement report with its global route);
+       ``make compact-plan-check``; run record "Compact derivative:
+       floorplan and layout runs"
+     - 59.28% of the free rows after the scan swap, 63.4% after placement,
+       65.5% after routing; no overflow; channel mouths at most 15.7% of
+       their tracks: go, and the first floorplan met every limit
+   * - CD-2
+     - Review of the compact derivative. 53% starting utilisation of
+       release 1.3's netlist needs a die near 14,460 um2, and the plan check
+       holds the block's outline and fails on any other.
+     - major
+     - The slot is the derivative's own outline target, as the grade's
+       clock was the grade's. The block's outline target (53% starting
+       utilisation of the frozen netlist) stands for releases 1.0 to 1.3
+       and is unchanged there. The plan check holds each level to its own
+       outline table.
+     - ``make plan-check`` and ``lp-plan-check`` (block's table);
+       ``make compact-plan-check``, ``compact-plan-self-test`` (the
+       derivative's table)
+     - releases 1.0 and 1.3 pass as before; the derivative passes 51
+       checks (die 143.856 x 89.910 um, 12,934 um2), and the self-test
+       catches 12 of 12 damages
+   * - CD-3
+     - Review of the compact derivative. The scan reorder's dead-buffer
+       sweep removes every unloaded buffer and inverter outside the clock
+       tree, so the spares' 60 inverters and buffers would vanish.
+     - major
+     - The sweep, the stitch and the scan swap skip ``spare_*`` by name,
+       and a count of spare cells by master fails when any is missing.
+     - ``make compact-spares``, ``compact-spares-self-test``
+     - 20 of 20 clusters whole (240 cells) on the routed layout; the check
+       fails on each of five damaged copies (a spare removed, an input off
+       its tie, an output connected, the flop's clock off the tree, a spare
+       not fixed)
+   * - CD-4
+     - Review of the compact derivative. A spare flop with its clock tied
+       low fails sign-off's ``constrained`` check, and the chain scripts
+       take every scan flop.
+     - major
+     - The spare flop's clock pin joins ``core_clk`` at the floorplan, so
+       the tree hangs it on a leaf; D, SI and SE are tied low. The stitch,
+       reorder, chain check and flush leave ``spare_*`` out by name and
+       print how many.
+     - ``signoff run signoff/uist_tmc_compact.toml`` (``constrained``,
+       ``clocks``); ``make compact-own`` (chains, flush)
+     - SIGNOFF PASS; 20 spare flops on leaves of the ungated tree and left
+       out of 24 whole chains, and the flush passes
+   * - CD-5
+     - Review of the compact derivative. The block's feed points lie partly
+       off a die near 144 x 90 um.
+     - minor
+     - Feed points derived again from the derivative's M7 supply pins at
+       the 20 um M8 pitch, in a file of its own.
+     - ``make compact-power-sources``; sign-off's ``ir`` on the derivative
+     - 52 points a rail; drop 0.75% on VDD and 0.85% on VSS

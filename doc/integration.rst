@@ -32,6 +32,16 @@ a revised netlist (release 1.1's RTL with 26 register clock gates). It draws
 ``make lp-views`` into ``build/uist_tmc_lp/``, and its LEF and Liberty are
 committed under ``views/lp/``.
 
+Release 1.4 adds a compact derivative, ``uist_tmc_compact``, for the SoC's
+smaller slot of at most 13,000 um2: release 1.3's netlist in a die of
+143.856 x 89.910 um (12,934 um2) with the same ports and pin order, and 20
+clusters of spare cells for a later metal-only change. It draws 19.16 mW on
+the workload at TT (run record "Compact derivative: floorplan and layout
+runs"). Its slot, pins, feed points and spare cells are under Power, Compact
+derivative. Its views come from ``make compact-views`` into
+``build/uist_tmc_compact/``, and its LEF and Liberty are committed under
+``views/compact/``.
+
 Speed grades
 ------------
 
@@ -285,6 +295,244 @@ requirement of ``out_ready`` fell from 51.9 to 5.4 ps at FF, and that of
 ``in_tag`` rose from 32.8 to 52.7 ps, which the CFR's side must meet. Setup
 requirements moved by up to 65 ps in both directions and stay within the
 budgets (``make lp-views-check``).
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the compact derivative ``uist_tmc_compact`` for the SoC's
+smaller slot, which allows at most 13,000 um2 at 1.6:1 with west and east
+short. The derivative is release 1.3's synthesized netlist, unchanged, in a
+floorplan of its own with 240 spare cells for a later metal-only change.
+Its function, clock, ports, port budgets and pin edges and orders are
+release 1.3's. Sign-off's ``frozen`` check found 0 changes to ports and pin
+order against release 1.3's routed DEF. The die is 143.856 x 89.910 um
+(12,934 um2), against release 1.3's 151.200 x 94.500 um (14,288 um2). The
+Uist-TMC specification derives it (Floorplan, Compact derivative). Sign-off
+of its configuration gave SIGNOFF PASS with 30 checks: setup +39.7 ps at SS
+and hold +11.9 ps at FF (release 1.3: +37.8 and +10.6 ps), and wire length
+172,656 um (171,617 um). Its views come from ``make compact-views`` into
+``build/uist_tmc_compact/views/``, and its LEF and Liberty are committed
+under ``views/compact/``.
+
+Either release fits only its own slot. Release 1.3's die (14,288 um2) does
+not fit 13,000 um2. The derivative's die is smaller and its pins lie
+elsewhere along its edges, so it is not a drop-in for release 1.3's slot:
+the SoC's wiring to the pins would have to change.
+
+.. list-table:: Pins of the derivative (pin centres, routed DEF; west and east from north to south, north from west to east)
+   :header-rows: 1
+
+   * - Edge
+     - First port
+     - Last port
+     - Span
+     - Pitch
+   * - West, M4 (35 pins)
+     - ``in_ready``, y = 63.324 um
+     - ``in_data[0]``, y = 26.604 um
+     - 36.720 um
+     - 1.08 um
+   * - East, M4 (34 pins)
+     - ``out_valid``, y = 62.796 um
+     - ``out_data[0]``, y = 27.132 um
+     - 35.664 um
+     - 1.08 um
+   * - North, west of the SRAM row, M5 (3 pins)
+     - ``tx_on``, x = 11.148 um
+     - ``scan_en``, x = 15.468 um
+     - 4.320 um
+     - 2.16 um
+   * - North, east of the SRAM row, M5 (48 pins)
+     - ``scan_in[0]``, x = 120.540 um
+     - ``scan_out[23]``, x = 138.588 um
+     - 18.048 um
+     - 0.384 um
+   * - South, M5 (1 pin)
+     - ``core_clk``, x = 71.916 um
+     - the only pin
+     - none
+     - none
+
+The west and east pins are centred on the middle of the edge. Because they
+sit on M4 tracks, neighbours are 1.056 or 1.104 um apart. ``core_clk`` is
+0.012 um west of the middle of the south edge (71.928 um).
+
+The derivative's M7 supply pins are 13 VDD and 13 VSS straps, 0.544 um
+wide, in pairs every 10.8 um. The sign-off IR run assumes the SoC's M8
+straps every 20 um for each rail, as for the block: VDD at y = 20, 40, 60
+and 80 um and VSS at y = 10, 30, 50 and 70 um. It feeds the block at the
+52 VDD and 52 VSS points where those straps cross the M7 pins
+(``signoff/uist_tmc_compact.power.toml``, ``make compact-power-sources``).
+On that grid the block's own static drop is 0.85% at the typical corner on
+the workload (VSS; VDD 0.75%). The SoC's grid above may therefore drop
+2.15% of the 3% per rail.
+
+Each spare cluster lies in one row, 4.374 um long. From west to east it
+holds ``INVx2`` x 2, ``BUFx4f``, ``NAND2xp5`` x 2, ``TIELOx1``,
+``NOR2xp33`` x 2, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5`` and ``SDFHx1``
+(all ``_ASAP7_75t_L``). The cells are named ``spare_cNN_inv0`` to
+``spare_cNN_flop`` and are FIXED. The tie cell's net ``spare_cNN_lo`` ties
+every gate input and the flop's ``D``, ``SI`` and ``SE`` low. The outputs
+are open. The flop's clock hangs on a leaf of the ungated ``core_clk``
+tree, and the flop is off the scan chains. The table gives the lower-left
+corner of each cluster's west end and the leaf net on its flop's ``CLK``.
+The tree builder gave 15 of the 20 spare flops eight leaf buffers of their
+own (``BUFx4f``, ``clkbuf_leaf_37_core_clk`` to ``clkbuf_leaf_44_core_clk``).
+The other five share a leaf with working flops (marked shared).
+
+.. list-table:: Spare clusters (routed DEF)
+   :header-rows: 1
+
+   * - Cluster
+     - x (um)
+     - y (um)
+     - Row
+     - Leaf net of the flop
+   * - ``spare_c00``
+     - 9.990
+     - 10.530
+     - ``ROW_31``
+     - ``clknet_leaf_36_core_clk`` (shared)
+   * - ``spare_c01``
+     - 30.240
+     - 10.530
+     - ``ROW_31``
+     - ``clknet_leaf_37_core_clk``
+   * - ``spare_c02``
+     - 49.842
+     - 10.530
+     - ``ROW_31``
+     - ``clknet_leaf_38_core_clk``
+   * - ``spare_c03``
+     - 69.768
+     - 10.530
+     - ``ROW_31``
+     - ``clknet_leaf_40_core_clk``
+   * - ``spare_c04``
+     - 89.694
+     - 10.530
+     - ``ROW_31``
+     - ``clknet_leaf_40_core_clk``
+   * - ``spare_c05``
+     - 109.620
+     - 10.530
+     - ``ROW_31``
+     - ``clknet_leaf_42_core_clk``
+   * - ``spare_c06``
+     - 129.546
+     - 10.530
+     - ``ROW_31``
+     - ``clknet_leaf_43_core_clk``
+   * - ``spare_c07``
+     - 9.990
+     - 27.810
+     - ``ROW_95``
+     - ``clknet_leaf_35_core_clk`` (shared)
+   * - ``spare_c08``
+     - 30.240
+     - 27.810
+     - ``ROW_95``
+     - ``clknet_leaf_37_core_clk``
+   * - ``spare_c09``
+     - 49.842
+     - 27.810
+     - ``ROW_95``
+     - ``clknet_leaf_38_core_clk``
+   * - ``spare_c10``
+     - 69.768
+     - 27.810
+     - ``ROW_95``
+     - ``clknet_leaf_39_core_clk``
+   * - ``spare_c11``
+     - 89.694
+     - 27.810
+     - ``ROW_95``
+     - ``clknet_leaf_41_core_clk``
+   * - ``spare_c12``
+     - 109.620
+     - 27.810
+     - ``ROW_95``
+     - ``clknet_leaf_42_core_clk``
+   * - ``spare_c13``
+     - 129.546
+     - 27.810
+     - ``ROW_95``
+     - ``clknet_leaf_43_core_clk``
+   * - ``spare_c14``
+     - 9.990
+     - 44.820
+     - ``ROW_158_1``
+     - ``clknet_leaf_26_core_clk`` (shared)
+   * - ``spare_c15``
+     - 133.650
+     - 44.820
+     - ``ROW_158_9``
+     - ``clknet_leaf_44_core_clk``
+   * - ``spare_c16``
+     - 9.990
+     - 61.830
+     - ``ROW_221_1``
+     - ``clknet_leaf_28_core_clk`` (shared)
+   * - ``spare_c17``
+     - 129.546
+     - 61.830
+     - ``ROW_221_9``
+     - ``clknet_leaf_44_core_clk``
+   * - ``spare_c18``
+     - 9.990
+     - 79.110
+     - ``ROW_285_1``
+     - ``clknet_leaf_29_core_clk`` (shared)
+   * - ``spare_c19``
+     - 129.546
+     - 79.110
+     - ``ROW_285_9``
+     - ``clknet_leaf_44_core_clk``
+
+.. list-table:: Release 1.3 and the compact derivative (``uist_tmc_lp`` and ``uist_tmc_compact`` sign-off runs; leakage at SS from ``make leakage-report``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, one block
+     - Release 1.3, eight
+     - Derivative, one block
+     - Derivative, eight
+   * - Total (TT, workload window)
+     - 18.84 mW
+     - 150.7 mW
+     - 19.16 mW
+     - 153.2 mW
+   * - SRAMs (TT)
+     - 2.71 mW
+     - 21.7 mW
+     - 2.71 mW
+     - 21.7 mW
+   * - Leakage at TT
+     - 1.07 mW
+     - 8.6 mW
+     - 1.08 mW
+     - 8.6 mW
+   * - Leakage at SS
+     - 1.38 mW
+     - 11.1 mW
+     - 1.39 mW
+     - 11.1 mW
+   * - Die area
+     - 14,288 um2
+     - 114,307 um2
+     - 12,934 um2
+     - 103,473 um2
+
+The derivative draws 19.156 mW at TT on the workload, against release
+1.3's 18.842 mW and the goal of at most 19.35 mW. Of the difference, the 20
+spare flops draw 0.028 mW and their eight leaf buffers 0.031 mW. The spare
+gates and tie cells draw nothing measurable. Most of the rest is in the
+new layout's flops (+0.122 mW), clock tree and hold buffers
+(``make compact-power-groups``). In
+eight copies the derivative saves the SoC 10,834 um2 of die (9.5%) for
+2.5 mW more. Its macro clock counts and SRAM power equal release 1.3's on
+the workload and the frequent-write input (``make compact-own``), so the
+SRAM budgets and the table-write limit stand for it.
 
 SRAM budgets at each grade
 --------------------------

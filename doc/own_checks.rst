@@ -383,6 +383,148 @@ short checks hold it to release 1.1 where sign-off does not compare the two.
 The other own checks run on the revision's layout as they run on the
 releases (``make lp-own``).
 
+Compact derivative
+------------------
+
+The derivative is release 1.3's netlist in a new floorplan with spare
+cells. Three things change in the own checks. One check is added for the
+spare cells. The plan check holds the derivative's floorplan to an outline
+table of its own. The chain and flush checks leave the spares out.
+``make compact-own`` runs the checks of ``make own`` on the derivative's
+routed layout, with its sign-off run for the reports. It then runs the
+macro clock counts on the workload and the frequent-write input, their
+equality to release 1.3's, and the spare-cell check, each with its
+self-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Target
+     - Check
+     - Self-test
+   * - ``compact-spares``
+     - ``scripts/own/spare_cells.py`` reads the final DEF and netlist with
+       ``--clusters 20``. Every cluster ``spare_c00`` to ``spare_c19`` must
+       be whole: its 12 cells of the plan, each of its master. Every input
+       of the gates and of the flop, ``D``, ``SI`` and ``SE`` included,
+       must be on the cluster's tie net ``spare_cNN_lo``, and that net may
+       reach nothing else. Every output must be open. The flop's ``CLK``
+       must be on a net driven by a ``clkbuf*`` cell of the tree
+       (``--before-tree`` also accepts ``core_clk``, for a DEF before the
+       tree). Every spare must be FIXED, and the DEF and netlist must hold
+       the same spares with the same connections. The check prints the
+       count by master and each cluster's west end and status (240 cells,
+       20 clusters whole). A level without spares is checked with
+       ``--clusters 0``, where any ``spare_*`` cell fails it.
+     - the undamaged DEF must pass, and five damaged copies, each damaged at
+       ``spare_c10``, must each fail with their own error: ``nor1``
+       removed, ``nand0 A`` moved to the tie net of ``spare_c11``, ``inv0
+       Y`` joined to the tie net, the flop's ``CLK`` moved to the tie net,
+       and ``xor0`` PLACED in place of FIXED
+   * - ``compact-macro-clocks-equal``
+     - ``scripts/own/macro_clocks_equal.py`` on the macro clock counts of
+       release 1.3's and the derivative's routed netlists, on the workload
+       and the frequent-write input, as ``lp-macro-clocks-equal`` does
+       for release 1.3 against release 1.1.
+     - as ``lp-macro-clocks-equal``
+
+Plan check of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_plan.py`` holds each level to its own outline table
+(``--outline``, ``PLAN_OUTLINE`` in make). The ``block`` table is release
+1.0's frozen outline, which releases 1.0 to 1.3 keep. The ``compact`` table
+is the derivative's (Uist-TMC specification, Floorplan, Compact derivative).
+``make compact-plan-check`` runs the check on the derivative's folder, with
+the routed DEF for the metal and supply checks.
+``make compact-plan-check-placed`` runs it for CI after placement, and
+``make compact-plan-self-test`` runs the self-test. Figures that a table
+sets to none are not checked for that level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Class
+     - Block
+     - Compact
+   * - outline
+     - Die 151.200 x 94.500 um, core (2.160, 2.160) to (149.040,
+       92.340) um, 334 rows, 2,720 sites
+     - Die 143.856 x 89.910 um (1.6:1, west and east short), core (2.160,
+       2.160) to (141.696, 87.750) um, 317 rows, 2,584 sites
+   * - utilisation or density
+     - Utilisation of the floorplan DEF: 53% within 0.5 points
+     - Free-row density of the scan-swapped DEF
+       (``floorplan/3_scan_swap.def``, given with ``--swapped``): every
+       standard cell, taps, endcaps and spares included, over the rows'
+       area, as ``flow/scan_swap.tcl`` prints it. 59.28% within 0.5
+       points. The utilisation is not checked.
+   * - macros
+     - 8.056 um channels
+     - 5.464 um channels, and the gap between neighbouring pairs at
+       0.280 um
+   * - halos
+     - 4.028 um (x) and 2.160 um (y), mouth blockages 5.400 um deep
+     - 2.732 um (x) and 2.160 um (y), mouth blockages 5.400 um deep
+   * - spares
+     - none (no spare cluster)
+     - 240 ``spare_*`` cells (20 clusters of 12), each FIXED or FIRM and
+       whole on a row, none overlapping the SRAM row with its halos up to
+       the core's north edge. Checked in the floorplan and placed DEFs.
+   * - pins
+     - Edges and orders; ``core_clk`` within ``check_pins.py``'s 5% of
+       the width from the middle of the south edge
+     - Edges and orders; ``core_clk`` within one M5 pitch (0.048 um) of
+       the middle of the south edge
+   * - scan
+     - As in the Plan check section
+     - As for the block. Spare flops are left out by name: 4,170 of 4,170 SDFH flops
+       on a chain, 20 spare flops left out.
+
+The settings, metal and supply checks are the same for both levels. On the
+derivative's layout every check passes, and the routed DEF has 13 VDD and
+13 VSS pin shapes, all on M7. The self-test (``scripts/damage_plan.py
+--outline compact``) makes the damages of its level's table: the block's
+nine, less ``utilisation``, plus four of its own. All 12 are caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Class
+     - Damage
+     - Seen to fail on
+   * - density
+     - Every fourth netlist cell removed from ``3_scan_swap.def``
+     - 44.69% against 59.28%
+   * - pair-gap
+     - ``u_ram_a11`` and ``u_ram_b11`` moved 0.432 um east
+     - pair gaps 0.280, 0.280 and 0.712 um
+   * - spares
+     - ``spare_c00_inv0`` moved onto ``u_ram_a00``
+     - ``spare_c00_inv0`` on no row (the halos check catches it too)
+   * - clock-pin
+     - ``core_clk`` moved two M5 pitches (0.096 um) east
+     - ``core_clk`` at x = 72.012 um, over 0.048 um from the middle
+       (71.928 um)
+
+Spares in the chain and flush checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare cluster's flop is an ``SDFHx1`` with its ``SI`` and ``SE`` tied
+low, and it stays off the scan chains. Every step that makes or checks
+chains therefore leaves ``spare_*`` out by name and prints how many it left
+out. ``flow/scan_swap.tcl`` left out 240 spare cells, and
+``flow/scan_stitch.tcl`` and ``flow/scan_reorder.tcl`` each left out 20
+spare flops. ``own-chains`` and ``own-flush`` print the spare flops they
+leave out. Neither counts a spare flop as a scan flop or as a storage cell
+that is not SDFH. A chain that reaches a spare flop is reported broken. The
+plan check's scan class does the same on the placed DEF. On the
+derivative's routed netlist, ``own-flush`` passes 256 bits through each of
+the 24 chains of 173 or 174 flops.
+
 Assumptions
 -----------
 
@@ -415,7 +557,10 @@ The figures of these checks on release 1.0's layout are in the run record
 "Closure on the frozen outline", on ECO 1's layout in the run record "ECO 1",
 on the 1.2288 GHz grade's in the run records "1.2288 GHz grade, first
 attempt" and "SRAM power at the 1.2288 GHz grade", and on the low-power
-revision's in the run record "Low-power revision: power recovery runs".
-``make signoff`` runs ``make own`` on all four layouts, then the macro clock
-counts and their self-tests on ECO 1's, the grade's and the revision's, the
-grade's Liberty self-test and the revision's three checks above.
+revision's in the run record "Low-power revision: power recovery runs", and
+on the compact derivative's in the run record "Compact derivative: floorplan
+and layout runs". ``make signoff`` runs ``make own`` on all five layouts,
+then the macro clock counts and their self-tests on ECO 1's, the grade's, the
+revision's and the derivative's, the grade's Liberty self-test, the
+revision's three checks above and the derivative's spare-cell check with its
+self-test.

@@ -678,6 +678,105 @@ north edge (origin y = 50.304 um, top at 92.304 um). The first full pass
 kept the pins on tracks by a row count in steps of 8, which gave 52.5%; the
 offset lets the core be sized by single rows.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The outline above, sized for 53% starting utilisation, is the block's
+outline target. It stands for releases 1.0 to 1.3. The compact derivative
+``uist_tmc_compact`` (release 1.4) places release 1.3's synthesized netlist,
+unchanged, in the SoC's smaller slot, and that slot is the derivative's own
+outline target. The die must be at most 13,000 um2, 1.6:1, with west and
+east as the short edges. Within that slot the die is the largest that the
+row and site grid allow, inside the block's 2.16 um core margin. The
+utilisation follows from the die and is not a target. The floorplan script
+reads these numbers from ``flow/compact_plan.tcl`` in place of its own. The
+list at the top of this section still holds for the derivative: data flow,
+the SRAM row against the north edge, the pin edges, and M8 and M9 left to
+the SoC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value and source
+   * - Slot
+     - At most 13,000 um2, 1.6:1, west and east short (the derivative's
+       locked limits, goal ``die_area_um2``)
+   * - Core margin
+     - 2.16 um on every side, as the block
+   * - Die height
+     - 1.6 H\ :sup:`2` <= 13,000 gives H <= 90.14 um, so at most 85.82 um
+       of core. That rounds down to 317 rows of 0.270 um (85.59 um). 318 rows
+       would give a 144.288 x 90.180 um die of 13,012 um2
+   * - Die
+     - 143.856 x 89.910 um (1.600:1), 12,934 um2
+   * - Core
+     - 139.536 x 85.590 um (11,943 um2), 2,584 sites of 0.054 um by 317
+       rows
+   * - Starting utilisation
+     - (4,203.1 + 2,809.0) / 11,942.9 = 58.71% (release 1.3's netlist,
+       floorplan log). This follows from the slot.
+
+The block counts on 40% of the pin channel's vertical tracks. Release 1.3's
+placement, rerun with its 8.056 um channels, uses at most 16.4% of the M5
+tracks and 15.7% of the M3 tracks. Both figures come from the mouth (the
+lowest 10 um) of its busiest channel, 01. Over that channel's whole height
+the figures are 7.9% and 7.8%. The placement report counts supply straps as
+free tracks, so the M5 figure is a lower bound. If the same wires ran in a
+channel 5.464 / 8.056 as wide, they would take about 24% of its M5 tracks
+and 23% of its M3 tracks. The derivative therefore counts on 60%:
+2 x 75 / (0.6 x 48.6) = 5.14 um. The channel is the least width above that
+which keeps the b macro on the 0.432 um placement grid:
+8.360 + 5.464 = 13.824 um, 32 grid steps. The pairs stand 0.280 um apart,
+as in the block. Each SRAM keeps a halo of half a channel (2.732 um) east
+and west and 2.16 um (8 rows) to the south. Below each channel mouth a
+soft placement blockage 5.4 um deep spans the channel and both halos
+(10.928 um). The derivative's own placement uses at most 15.7% of the M5
+tracks (channel 01) and 15.1% of the M3 tracks at the mouths.
+
+The row of eight SRAMs is 4 x (2 x 8.360 + 5.464) + 3 x 0.280 = 89.576 um
+wide, or 95.04 um with its halos. It is centred on the core on the
+placement grid, with origin x = 27.216 um. The origin y is on the M4 track
+grid at 45.744 um, which puts the top at 87.744 um, 0.006 um below the
+core's north edge.
+
+The free rows, outside the SRAM row and its halos, cover 7,732.1 um2. They
+are a strip 41.4 um high below the row (from the core's south edge to the
+halos) and two side columns 22.3 um (west) and 22.2 um (east) wide (from
+the core's edge to the halo). After the scan swap they hold 4,584.0 um2 of
+cells, taps and spares included: a free-row density of 59.28%. The plan
+check holds this density within 0.5 points (Uist-TMC own checks, Compact
+derivative). After placement the rows are 63.4% full.
+
+Pins keep the edges and orders of the Ports table, and sign-off's
+``frozen`` check holds them to release 1.3's. On the new die:
+
+* The 35 west and 34 east pins are on M4, centred on the middle of the
+  edge at a 1.08 um pitch. ``in_ready`` is at y = 63.324 um and
+  ``in_data[0]`` at 26.604 um. ``out_valid`` is at 62.796 um and
+  ``out_data[0]`` at 27.132 um.
+* ``core_clk`` is on M5 at x = 71.916 um, one M5 track (0.012 um) west of
+  the middle of the south edge.
+* ``tx_on``, ``core_rst_n`` and ``scan_en`` are on the north edge at
+  x = 11.148, 13.308 and 15.468 um. They stand 2.16 um apart, centred
+  between the core's west edge and the row's west halo.
+* The 48 scan ports are on the north edge east of the row, from
+  ``scan_in[0]`` at x = 120.540 um to ``scan_out[23]`` at 138.588 um, 0.384 um
+  (eight M5 tracks) apart. They start 1 um east of the row's east halo.
+
+Spare cells for a later metal-only change stand on a 7 x 5 lattice over the
+core. The lattice points are 19.934 um by 17.118 um apart, each at the
+centre of its cell of the lattice. The 15 points that fall inside the SRAM
+row and its halos (the five middle columns of the three upper lines) are
+left out. That leaves 20 clusters, one for about 390 um2 of free rows. Each
+cluster is ten LVT gates, one scan flop and a tie cell, 4.374 um of one row.
+It goes in the row nearest its point, at the first free run of sites at or
+east of the point less half the cluster's length. One cluster
+(``spare_c15``) sits 4.104 um further east, past a tap cell. The clusters'
+contents and places are in the Uist-TMC integration notes, Compact
+derivative.
+
 Power grid
 ----------
 

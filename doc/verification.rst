@@ -338,6 +338,43 @@ signoff`` does not run it. A pass claims that after a reset of 3 cycles
 both RTL designs give the same outputs and SRAM pin values for every input
 sequence in mode func, with each library clock gate standing for an enable.
 
+Compact derivative
+------------------
+
+The compact derivative ``uist_tmc_compact`` (release 1.4) is release 1.3's
+synthesized netlist in a new layout for a smaller slot. It has no RTL,
+bench, model or case change of its own. Its sign-off configuration names
+the low-power revision's design file and synthesis. Sign-off's bench, gate
+simulation, ``equiv`` and ``rtl`` checks therefore run the released bench
+and cases against the revision's RTL and the derivative's routed netlist.
+On the derivative's sign-off run (SIGNOFF PASS, 30 checks) the results were:
+
+* bench: 12 of 12 runs pass;
+* gate simulation: every run on the synthesized and the routed netlist,
+  24 of 24;
+* lines and branches: 100%;
+* mutants: 30 of 30 and 19 of 20, with the same survivor as in releases
+  1.0 to 1.3 (``s1_set`` inverted);
+* ``equiv`` and ``rtl``: pass.
+
+``make compact-equiv`` proves the routed netlist equal to the revision's
+RTL with the two chained proofs of release 1.3 (Low-power revision,
+Equivalence): the RTL against the synthesized netlist, and that against
+the routed one, in mode func with ``scan_en`` at 0. Both are EQUIVALENT
+(606 and 8,946 compare points). The macro clock counts of the derivative's
+routed netlist on the workload and the frequent-write input equal release
+1.3's macro by macro (``make compact-own``). On the workload
+``u_ram_b01`` reads 542 per mille at 1.769 mW. On the frequent-write input
+the shadow macro ``u_ram_a00`` reads 200 per mille.
+``make compact-stall-cases`` runs the revision's four stall cases on the
+derivative's routed netlist beside release 1.1's RTL, and 4 of 4 pass.
+
+The 240 spare cells are not part of the function. Their inputs are tied low
+and their outputs are open. The 20 spare flops are clocked but left out of
+the scan chains, of the chain trace and of the flush by name (Uist-TMC own
+checks, Compact derivative). The flush on the derivative's netlist passes on
+its 24 chains of 173 or 174 flops.
+
 Bench runs
 ----------
 

@@ -97,7 +97,7 @@ SIGNOFF PASS, 30 checks, and every own check passes.
      - 0.64% / 0.62%
      - 0.75% / 0.85% (5.25 / 5.92 mV)
    * - Wire length
-     - 171,620 um
+     - 171,617 um
      - 172,656 um
    * - Standard cells, and the share of the free rows after routing
      - 5,025.4 um2, 59.4%
