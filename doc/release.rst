@@ -1,6 +1,77 @@
 Uist-TMC releases
 =================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a compact derivative of release 1.3, ``uist_tmc_compact``,
+for the SoC's next floorplan, which gives each compensator a slot of at most
+13,000 um2 at 1.6:1 with west and east short. It is release 1.3's
+synthesized netlist, unchanged, in a die of 143.856 x 89.910 um (12,934 um2,
+9.5% below the 14,288 um2 of releases 1.0 to 1.3), with release 1.3's
+function, clock, ports, pin edges and pin orders, and 20 clusters of spare
+cells for a later metal-only change. The slot is the derivative's own
+outline target; the block's outline target (53% starting utilisation of the
+frozen netlist) stands for releases 1.0 to 1.3 and is unchanged there.
+Releases 1.0 to 1.3 are unchanged and still rebuild byte for byte.
+
+The derivative has a floorplan of its own (``flow/compact_plan.tcl``): 317
+rows and 2,584 sites, the pin channels narrowed to 5.464 um from release
+1.3's channel congestion, and the halos and mouth blockages of the block
+derived again (Uist-TMC specification, Floorplan, Compact derivative). The
+spare cells (``flow/spares.tcl``) go in at the floorplan, fixed and marked
+do-not-touch, and the scan swap, stitch, reorder and chain checks leave
+them out by name. Placement, the clock tree, the chains and the repairs are
+release 1.3's. The placement and global route at the planned die were the
+go or no-go step (no overflow, 63.4% of the free rows), and the first
+floorplan met every limit (run record "Compact derivative: floorplan and
+layout runs").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (the compact derivative)
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_compact.toml``: the derivative's locked limits
+       (release 1.3's limits with the die at most 13,000 um2, the power goal
+       and the power run), the derivative's own feed points, release 1.3's
+       design file and synthesis, a ``[frozen]`` table on release 1.3's
+       routed DEF and ``[[rebuilt]]`` for the views below
+   * - Verdict
+     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
+       ``uist_tmc_compact`` (``runs/signoff_excerpt_compact.txt``)
+   * - ``frozen``
+     - ports and pin order of release 1.3 kept
+   * - Die
+     - 143.856 x 89.910 um, 12,934 um2 (goal at most 13,000 um2); 59.28%
+       of the free rows taken after the scan swap, 65.5% after routing
+   * - Power
+     - 19.156 mW at TT on the workload, goal at most 19.35 mW (release 1.3:
+       18.842 mW); leakage at SS 1.389 mW (1.383 mW)
+   * - Timing
+     - setup +39.7 ps at SS (release 1.3: +37.8 ps), hold +11.9 ps at FF
+       (+10.6 ps); clock skew 18.8 ps and mean latency 201.5 ps at SS
+       (23.8 and 192.3 ps)
+   * - IR drop
+     - 0.75% on VDD and 0.85% on VSS at 52 feed points a rail
+   * - Spare cells
+     - 20 clusters, 240 cells: 40 INVx2, 20 BUFx4f, 40 NAND2xp5, 40
+       NOR2xp33, 20 AOI22xp5, 20 OAI22xp5, 20 XOR2xp5, 20 SDFHx1 and 20
+       TIELOx1, placed and listed in the Uist-TMC integration notes
+   * - SRAMs
+     - macro clock counts and SRAM power equal to release 1.3's on the
+       workload and the frequent-write input
+   * - Views
+     - GDS ``build/uist_tmc_compact/eco/uist_tmc.gds``; LEF and Liberty at
+       SS, TT and FF committed under ``views/compact/``; scan netlist, SPEF
+       and the SDC of each mode in ``build/uist_tmc_compact/views/``
+       (``make compact-views``)
+
+``make signoff`` builds release 1.0, ECO 1, the grade, the revision and the
+derivative from a clean checkout, and runs sign-off and the own checks on
+all five layouts.
+
 Release 1.3
 -----------
 

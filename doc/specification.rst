@@ -756,8 +756,8 @@ Pins keep the edges and orders of the Ports table, and sign-off's
   edge at a 1.08 um pitch. ``in_ready`` is at y = 63.324 um and
   ``in_data[0]`` at 26.604 um. ``out_valid`` is at 62.796 um and
   ``out_data[0]`` at 27.132 um.
-* ``core_clk`` is on M5 at x = 71.916 um, one M5 track (0.012 um) west of
-  the middle of the south edge.
+* ``core_clk`` is on M5 at x = 71.916 um, on the M5 track nearest to the
+  middle of the south edge (0.012 um west of it).
 * ``tx_on``, ``core_rst_n`` and ``scan_en`` are on the north edge at
   x = 11.148, 13.308 and 15.468 um. They stand 2.16 um apart, centred
   between the core's west edge and the row's west halo.
