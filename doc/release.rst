@@ -72,6 +72,39 @@ layout runs").
 derivative from a clean checkout, and runs sign-off and the own checks on
 all five layouts.
 
+Release 1.4 is commit ``a84965a``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (61 min 25 s on 8 threads): SIGNOFF PASS for
+  ``uist_tmc`` (30 checks), ``uist_tmc_eco1``, ``uist_tmc_1229``,
+  ``uist_tmc_lp`` and ``uist_tmc_compact`` (31 checks each), each with
+  ``record`` 24 of 24 equal. Every own check passed on all five layouts (8
+  of 8 each); the derivative's macro clock counts equal to release 1.3's,
+  its spare count and their self-tests (6 of 6), ``compact-equiv``
+  EQUIVALENT in both proofs, its plan check and self-test (12 of 12
+  damages), and its stall cases (4 of 4). The DEF and GDS of all five
+  layouts were byte for byte those of the working build, the four released
+  ones also those from before the derivative's work, and the checkout had
+  no changed file afterwards.
+* ``signoff run --release`` of the five configurations side by side, 3
+  cores each: SIGNOFF PASS for ``uist_tmc`` (30 checks, 16 min 24 s),
+  ``uist_tmc_eco1`` (31 checks, 16 min 49 s), ``uist_tmc_1229`` (31 checks,
+  16 min 58 s), ``uist_tmc_lp`` (31 checks, 16 min 34 s) and
+  ``uist_tmc_compact`` (31 checks, 16 min 30 s).
+* CI's test command (``make tools-check`` and ``make test THREADS=8``) in
+  a clean clone of its own: 23 passed in 557 s.
+
+An earlier clean clone of ``ef9d522``, the derivative's code before its
+documents and stall-case target, gave the same five verdicts in
+``make signoff`` (66 min 48 s) with the same DEF and GDS.
+
+Still open in release 1.4, besides the earlier releases' items: sign-off's
+``structure`` check finds no constant output on the spares (they drive no
+port), so the derivative lists no ``[[allow]]`` entry for them and the
+spare count holds them instead; and 15 spare flops hang on 8 leaf buffers
+of their own, 0.031 mW of the derivative's 0.194 mW margin to its power
+goal.
+
 Release 1.3
 -----------
 

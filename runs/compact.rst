@@ -191,3 +191,13 @@ The first sign-off run of the layout failed two checks. ``record`` had no row ye
 wrote. ``structure`` failed an ``[[allow]]`` entry for constant outputs of ``spare_*``: the check reads
 constant outputs at the block's ports, and the spares drive none, so the entry matched no finding. It was
 dropped; the spare count (``make compact-spares``) holds the open outputs and tied inputs instead.
+
+Release runs
+------------
+
+A clean clone of ``ef9d522`` with an empty HOME ran ``make signoff`` in 66 min 48 s: SIGNOFF PASS for all five
+configurations with their records equal, and the same DEF and GDS as the working build. A clean clone of the
+release commit ``a84965a`` ran it in 61 min 25 s with the same verdicts, DEF and GDS, and then
+``signoff run --release`` of the five configurations side by side at 3 cores each, all SIGNOFF PASS in 16 min 24 s
+to 16 min 58 s. CI's test command passed 23 steps in 557 s on the same commit; the derivative's five steps took
+150 s of it.

@@ -88,5 +88,7 @@ The columns read as follows.
    "release-1.3", "make signoff, the four release runs and CI's test command in clean clones, SIGNOFF PASS for 1.0, ECO 1, the grade and the low-power revision", "+37.8 sign-off (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+10.6 (FF) sign-off (revision)", "5 (revision)", "0 sign-off", "5,025, 59.6% (revision)", "5f83183, clean clone", "2026-12-25", "`low-power revision <lp_power.rst>`__"
    "compact-place", "floorplan and placement of the compact derivative with the report's global route, the go or no-go step: go", "+32.5 (placement, ideal clock)", "0", "n/a", "0", "not routed", "63.4% of the free rows (59.28% after the scan swap)", "working tree of 306943b", "2026-12-25", "`compact derivative <compact.rst>`__"
    "compact", "make compact-layout and sign-off with --record, SIGNOFF PASS (19.156 mW, die 12,934 um2)", "+39.7 sign-off, +5.2 margin", "0", "+11.9 (FF) sign-off", "0", "0 sign-off, 0 router", "5,066, 66.4% (65.5% of the free rows)", "306943b, unchanged at ef9d522", "2026-12-25", "`compact derivative <compact.rst>`__"
+   "pre-release-1.4", "make signoff in a clean clone, SIGNOFF PASS for 1.0, ECO 1, the grade, the revision and the derivative, records compared", "+39.7 sign-off (derivative)", "0", "+11.9 (FF) sign-off (derivative)", "0 (derivative)", "0 sign-off", "5,066, 66.4% (derivative)", "ef9d522, clean clone", "2026-12-26", "`compact derivative <compact.rst>`__"
+   "release-1.4", "make signoff, the five release runs and CI's test command in clean clones, SIGNOFF PASS for 1.0, ECO 1, the grade, the revision and the derivative", "+39.7 sign-off (derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+11.9 (FF) sign-off (derivative)", "0 (derivative)", "0 sign-off", "5,066, 66.4% (derivative)", "a84965a, clean clone", "2026-12-26", "`compact derivative <compact.rst>`__"
 
 .. Closure runs go on at the end of the table, one line and one record each.

@@ -49,7 +49,12 @@ derivative's layout, with its SRAM row and its 20 spare clusters marked, is
   with the worst paths:
   [runs/signoff_excerpt_compact.txt](runs/signoff_excerpt_compact.txt); run
   record: [runs/compact.rst](runs/compact.rst)) on the layout of commit
-  `306943b`, and the own checks pass on it.
+  `306943b`, and the own checks pass on it. **Release 1.4 is commit
+  `a84965a`**: in a clean clone with an empty HOME, `make signoff` gave
+  SIGNOFF PASS for all five configurations (61 min 25 s; records compared;
+  the DEF and GDS of releases 1.0, 1.1, the grade, the revision and the
+  derivative byte for byte those of the working build), and
+  `signoff run --release` passed for all five.
 - **Release 1.3** adds the low-power revision `uist_tmc_lp`
   ([doc/release.rst](doc/release.rst)) for the next tape-out: release 1.1's
   RTL with 26 register clock gates (patches in `eco/lp/`, applied by make to
@@ -296,11 +301,12 @@ compact derivative's locked limits are the revision's with the die at most
   of its placed design against its own outline table with its self-test
   (`compact-plan-check-placed`, `compact-plan-self-test`). It ends with a line
   `N passed, N failed`, and each step prints its time. On commit
-  `132d882`, a clean clone with an empty HOME ran `make tools-check` and
-  `make test THREADS=8` in 336 s (18 passed): `function` 52 s, `synth`
-  22 s, `place` 11 s, `early` 64 s, `plan-self-test` 25 s, `equiv` 15 s,
-  `eco1-function` 56 s, `grade-lock-design` 5 s, `lp-function` 65 s, the
-  rest under 10 s each.
+  `a84965a`, a clean clone with an empty HOME ran CI's entry (`make
+  tools-check` and `make test THREADS=8`) in 557 s (23 passed): `function`
+  59 s, `synth` 24 s, `place` 15 s, `early` 75 s, `plan-self-test` 29 s,
+  `equiv` 21 s, `eco1-function` 68 s, `lp-function` 84 s, and for the
+  derivative `compact-place` 35 s, `compact-early` 65 s and
+  `compact-plan-self-test` 40 s; the rest under 10 s each.
 - Everything to GDS, the views and the whole sign-off: `make signoff`.
   Stages, each with a checkpoint under `build/uist_tmc/`: `synth`,
   `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, then `gds`, `views`,
