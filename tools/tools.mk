@@ -30,6 +30,9 @@ PNR_GRADE_HOOKS := tools/pnr_grade_hooks.tcl
 export PNR_GRADE_HOOKS
 # The low-power revision's aim
 PNR_LP_HOOKS := tools/pnr_lp_hooks.tcl
+# ECO 2: layers of the changed nets
+PNR_ECO2_HOOKS := tools/pnr_eco2_hooks.tcl
+export PNR_ECO2_HOOKS
 
 # Global-route summaries of a stage's log: the congestion table (GRT-0096), the tightest area (GRT-9011) and the
 # overflow left after each pass (GRT-9038)
