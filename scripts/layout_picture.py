@@ -34,6 +34,16 @@ CELL_OPACITY = 0.5
 # Fill, decap and tap cells carry no logic and would grey the whole core.
 NO_LOGIC_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 LEGEND_HEIGHT_PX = 34
+# Colours of the --mark-net groups in the order given, and of the spares in use
+NET_MARK_COLOURS = ((255, 215, 0), (0, 230, 120), (255, 255, 255))
+USED_SPARE_COLOUR = (0, 70, 255)
+SPARE_PREFIX = "spare_"
+SPARE_CLUSTER = re.compile(r"(spare_c\d+)_")
+# A marked wire is drawn at least this wide so that a single track shows in the die view
+WIRE_MIN_PX = 1.5
+# The zoomed panel under the legend is between these shares of the width tall and shows the marks with a margin
+ZOOM_HEIGHT_SHARES = (0.3, 0.8)
+ZOOM_MARGIN_UM = 3.0
 
 
 def macro_sizes(lef):
@@ -82,6 +92,83 @@ def read_routes(nets, scale, widths):
                                               max(x, previous[0]) + half, max(y, previous[1]) + half))
             previous = (x, y)
     return boxes
+
+
+def net_statements(nets):
+    """Name without the DEF's escapes, (instance, pin) members, USE and text of every net of the NETS section."""
+    statements = []
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", nets, re.S | re.M):
+        body = match.group(2)
+        head = re.split(r"\s\+\s", body + " ", maxsplit=1)[0]
+        use = re.search(r"\+\s+USE\s+(\w+)", body)
+        members = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        statements.append((match.group(1).replace("\\", ""), members, use.group(1) if use else "", body))
+    return statements
+
+
+def wire_paths(text, scale):
+    """Centre lines of one net's routed wire on every metal layer as (layer, points) in um; a via alone is one point."""
+    paths = []
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    for line in text.splitlines():
+        route = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+)?(\(.*)", line)
+        if not route or "RECT" in route.group(2):
+            continue
+        points = []
+        for x_text, y_text in point.findall(route.group(2)):
+            x = points[-1][0] if x_text == "*" else int(x_text) / scale
+            y = points[-1][1] if y_text == "*" else int(y_text) / scale
+            points.append((x, y))
+        if points:
+            paths.append((route.group(1), points))
+    return paths
+
+
+def wire_boxes(paths, widths, pitch):
+    boxes = []
+    for layer, points in paths:
+        half = max(widths.get(layer, 0.0), WIRE_MIN_PX * pitch) / 2
+        if len(points) == 1:
+            x, y = points[0]
+            boxes.append((x - half, y - half, x + half, y + half))
+        for (xa, ya), (xb, yb) in zip(points, points[1:]):
+            boxes.append((min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half))
+    return boxes
+
+
+def wire_length(paths):
+    return sum(abs(xb - xa) + abs(yb - ya) for _, points in paths for (xa, ya), (xb, yb) in zip(points, points[1:]))
+
+
+def spares_in_use(statements):
+    """spare_* cells with a pin on a net that is neither their cluster's tie net (spare_cNN_lo) nor a clock net."""
+    used = set()
+    for name, members, use, _ in statements:
+        if use == "CLOCK":
+            continue
+        for instance, pin in members:
+            cluster = SPARE_CLUSTER.match(instance)
+            if instance.startswith(SPARE_PREFIX) and not (cluster and name == f"{cluster.group(1)}_lo"):
+                used.add(instance)
+    return used
+
+
+def zoom_window(boxes, die, width):
+    """A window around the boxes, with a margin, widened to the zoomed panel's shape and kept inside the die."""
+    x0 = min(box[0] for box in boxes) - ZOOM_MARGIN_UM
+    y0 = min(box[1] for box in boxes) - ZOOM_MARGIN_UM
+    x1 = max(box[2] for box in boxes) + ZOOM_MARGIN_UM
+    y1 = max(box[3] for box in boxes) + ZOOM_MARGIN_UM
+    share = min(max((y1 - y0) / (x1 - x0), ZOOM_HEIGHT_SHARES[0]), ZOOM_HEIGHT_SHARES[1])
+    pitch = max((x1 - x0) / width, (y1 - y0) / (share * width))
+    span_x, span_y = width * pitch, round(share * width) * pitch
+    window = []
+    for low, high, die_low, die_high, span in ((x0, x1, die[0], die[2], span_x), (y0, y1, die[1], die[3], span_y)):
+        start = (low + high - span) / 2
+        if span <= die_high - die_low:
+            start = min(max(start, die_low), die_high - span)
+        window.append((start, start + span))
+    return window[0][0], window[1][0], window[0][1], window[1][1]
 
 
 def read_def(path):
@@ -146,6 +233,11 @@ class Canvas:
             region.insert(kdb.DBox(x0, y0, x1, y1).to_itype(self.dbu))
         return region.merged()
 
+    def outline(self, box, pixels=1.0):
+        """The frame of a box (x0, y0, x1, y1), this many pixels wide."""
+        inner = kdb.DBox(*box).to_itype(self.dbu)
+        return kdb.Region(inner) - kdb.Region(inner.enlarged(-int(round(pixels * self.pitch / self.dbu))))
+
     def text(self, string, x, y, height):
         generator = kdb.TextGenerator.default_generator()
         glyphs = generator.text(string, self.dbu, height / generator.dheight())
@@ -178,6 +270,57 @@ class Canvas:
         return step
 
 
+def draw_ink(canvas, srams, pins, die):
+    """SRAM outlines and names, port pins and the die's edge."""
+    outline_um = 2 * canvas.pitch
+    marks = kdb.Region()
+    for name, (x0, y0, x1, y1) in srams:
+        box = kdb.DBox(x0, y0, x1, y1).to_itype(canvas.dbu)
+        marks += kdb.Region(box) - kdb.Region(box.enlarged(-int(round(outline_um / canvas.dbu))))
+        label = re.search(r"([ab][01][01])$", name)
+        marks += canvas.text(label.group(1) if label else name, (x0 + x1) / 2, (y0 + y1) / 2, 14 * canvas.pitch)
+    # Pins are drawn larger than they are, so that they show at this scale.
+    pin_um = 1.5 * canvas.pitch
+    for x, y in pins:
+        marks.insert(kdb.DBox(x - pin_um, y - pin_um, x + pin_um, y + pin_um).to_itype(canvas.dbu))
+    die_box = kdb.DBox(*die).to_itype(canvas.dbu)
+    marks += kdb.Region(die_box) - kdb.Region(die_box.enlarged(-int(round(canvas.pitch / canvas.dbu))))
+    canvas.paint(canvas.coverage(marks.merged()), INK)
+
+
+def draw_legend(canvas, entries, row, fit=False):
+    """One legend row under the die, row 0 first, of (label, colour, opacity) or (label, colour, opacity, edged).
+    An entry without a colour is an empty frame, and an edged swatch gets the dark edge of its marks. With fit, a
+    label too long for its slot is drawn smaller."""
+    legend_y0 = canvas.y0 - (row + 1) * LEGEND_HEIGHT_PX * canvas.pitch
+    slot = canvas.width * canvas.pitch / len(entries)
+    swatch = 12 * canvas.pitch
+    centre_y = legend_y0 + LEGEND_HEIGHT_PX * canvas.pitch / 2
+    for index, (label, colour, opacity, *edged) in enumerate(entries):
+        left = canvas.x0 + index * slot + 4 * canvas.pitch
+        box_um = (left, centre_y - swatch / 2, left + swatch, centre_y + swatch / 2)
+        box = kdb.Region(kdb.DBox(*box_um).to_itype(canvas.dbu))
+        height = min(11, 88 / len(entries)) * canvas.pitch
+        text = canvas.text(label, 0, centre_y, height)
+        room = slot - swatch - 12 * canvas.pitch
+        if fit and text.bbox().width() * canvas.dbu > room:
+            text = canvas.text(label, 0, centre_y, height * room / (text.bbox().width() * canvas.dbu))
+        text.move(int(round((left + swatch + 4 * canvas.pitch) / canvas.dbu)) - text.bbox().left, 0)
+        layers = [] if colour is None else [(box, colour, opacity)]
+        if any(edged) or colour is None:
+            layers.append((canvas.outline(box_um), INK, 1.0))
+        for region, ink, alpha in layers + [(text, INK, 1.0)]:
+            share = canvas.coverage(region, y0=legend_y0, rows=LEGEND_HEIGHT_PX)
+            canvas.paint(share, ink, alpha, top=canvas.height + row * LEGEND_HEIGHT_PX)
+
+
+def draw_edged(canvas, boxes, colour):
+    """Boxes in a colour over a one-pixel dark edge, so that they stand out on metal of any colour."""
+    region = canvas.region(boxes)
+    canvas.paint(canvas.coverage(region.sized(int(round(canvas.pitch / canvas.dbu)))), INK)
+    canvas.paint(canvas.coverage(region), colour)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -190,6 +333,14 @@ def main():
     parser.add_argument("--mark-name", action="append", default=[], metavar="PATTERN=LABEL",
                         help="mark the logic cells whose instance name, without the DEF's escapes, matches the "
                              "regular expression")
+    parser.add_argument("--mark-net", action="append", default=[], metavar="PATTERN=LABEL",
+                        help="draw the routed wire of the nets whose name, without the DEF's escapes, matches the "
+                             "regular expression")
+    parser.add_argument("--mark-used-spares", nargs="?", const="used spares", metavar="LABEL",
+                        help=f"draw the {SPARE_PREFIX}* cells that have a pin on a net other than their tie net "
+                             "(spare_cNN_lo) and the clock in a colour of their own, with this label")
+    parser.add_argument("--zoom", metavar="X0,Y0,X1,Y1",
+                        help="window in um of the zoomed panel; by default the marked wire and spares in use")
     args = parser.parse_args()
     master_marks = []
     for entry in args.mark_master:
@@ -206,6 +357,22 @@ def main():
         name_marks.append((re.compile(pattern), label, []))
     if len(master_marks) + len(name_marks) > len(MASTER_MARK_COLOURS):
         sys.exit(f"at most {len(MASTER_MARK_COLOURS)} --mark-master and --mark-name groups")
+    net_marks = []
+    for entry in args.mark_net:
+        pattern, separator, label = entry.rpartition("=")
+        if not separator or not pattern or not label:
+            sys.exit(f"--mark-net takes PATTERN=LABEL, not {entry}")
+        net_marks.append((re.compile(pattern), label, []))
+    if len(net_marks) > len(NET_MARK_COLOURS):
+        sys.exit(f"at most {len(NET_MARK_COLOURS)} --mark-net groups")
+    zoom_box = None
+    if args.zoom:
+        try:
+            zoom_box = tuple(float(value) for value in args.zoom.split(","))
+        except ValueError:
+            zoom_box = ()
+        if len(zoom_box) != 4 or zoom_box[0] >= zoom_box[2] or zoom_box[1] >= zoom_box[3]:
+            sys.exit(f"--zoom takes X0,Y0,X1,Y1 in um with X0 < X1 and Y0 < Y1, not {args.zoom}")
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
@@ -224,10 +391,29 @@ def main():
         sys.exit(f"no WIDTH for {' '.join(missing)} in {lefs[0]}")
     scale, die, components, pins, nets = read_def(args.def_file)
 
+    # Marked nets and spares in use, from the nets' connections
+    used = set()
+    if net_marks or args.mark_used_spares:
+        statements = net_statements(nets)
+        for name, _, _, text in statements:
+            for pattern, label, paths in net_marks:
+                if pattern.search(name):
+                    paths.append(wire_paths(text, scale))
+        for pattern, label, paths in net_marks:
+            if not paths:
+                sys.exit(f"no net name matches {pattern.pattern} in {args.def_file}")
+        if args.mark_used_spares:
+            used = spares_in_use(statements)
+            if not used:
+                sys.exit(f"no {SPARE_PREFIX}* cell in use in {args.def_file}")
+
     # Cell and SRAM boxes
     cells = []
     srams = []
     marked = []
+    named = [[] for _ in master_marks + name_marks]
+    marked_boxes = []
+    used_boxes = []
     for name, master, x, y, orientation in components:
         if master not in sizes:
             sys.exit(f"no LEF size for {master}")
@@ -236,16 +422,23 @@ def main():
             width, height = height, width
         if args.mark and name.startswith(args.mark):
             marked.append((x + width / 2, y + height / 2))
+            marked_boxes.append((x, y, x + width, y + height))
         if master == SRAM_MASTER:
             srams.append((name, (x, y, x + width, y + height)))
         elif not master.startswith(NO_LOGIC_PREFIXES):
             cells.append((x, y, x + width, y + height))
-            for pattern, label, group in master_marks:
+            for (pattern, label, group), boxes in zip(master_marks, named):
                 if pattern.search(master):
                     group.append((x + width / 2, y + height / 2))
-            for pattern, label, group in name_marks:
-                if pattern.search(name.replace("\\", "")):
+                    boxes.append((x, y, x + width, y + height))
+            plain = name.replace("\\", "")
+            if plain in used:
+                used_boxes.append((plain, (x, y, x + width, y + height)))
+                continue
+            for (pattern, label, group), boxes in zip(name_marks, named[len(master_marks):]):
+                if pattern.search(plain):
                     group.append((x + width / 2, y + height / 2))
+                    boxes.append((x, y, x + width, y + height))
     if len(srams) != 8:
         sys.exit(f"{len(srams)} SRAMs found in {args.def_file}, 8 expected")
     if args.mark and not marked:
@@ -254,7 +447,8 @@ def main():
         if not group:
             sys.exit(f"no logic cell name matches {pattern.pattern} in {args.def_file}")
 
-    canvas = Canvas(die, args.width, LEGEND_HEIGHT_PX)
+    extra = bool(net_marks or used or zoom_box)
+    canvas = Canvas(die, args.width, LEGEND_HEIGHT_PX * (2 if extra else 1))
     canvas.paint(canvas.coverage(canvas.region(cells)), CELL_COLOUR, CELL_OPACITY)
 
     # Routed metal, the lowest layer first
@@ -264,21 +458,8 @@ def main():
             share = canvas.coverage(canvas.region(routes[layer])) / METAL_FULL_AREA
             canvas.paint(share, colour, METAL_OPACITY)
 
-    # SRAM outlines and names
-    outline_um = 2 * canvas.pitch
-    marks = kdb.Region()
-    for name, (x0, y0, x1, y1) in srams:
-        box = kdb.DBox(x0, y0, x1, y1).to_itype(canvas.dbu)
-        marks += kdb.Region(box) - kdb.Region(box.enlarged(-int(round(outline_um / canvas.dbu))))
-        label = re.search(r"([ab][01][01])$", name)
-        marks += canvas.text(label.group(1) if label else name, (x0 + x1) / 2, (y0 + y1) / 2, 14 * canvas.pitch)
-    # Pins are drawn larger than they are, so that they show at this scale.
-    pin_um = 1.5 * canvas.pitch
-    for x, y in pins:
-        marks.insert(kdb.DBox(x - pin_um, y - pin_um, x + pin_um, y + pin_um).to_itype(canvas.dbu))
-    die_box = kdb.DBox(*die).to_itype(canvas.dbu)
-    marks += kdb.Region(die_box) - kdb.Region(die_box.enlarged(-int(round(canvas.pitch / canvas.dbu))))
-    canvas.paint(canvas.coverage(marks.merged()), INK)
+    # SRAM outlines and names, pins and the die's edge
+    draw_ink(canvas, srams, pins, die)
 
     # Marked cells, drawn larger than they are
     if marked:
@@ -290,30 +471,78 @@ def main():
         region = canvas.region([(x - mark_um, y - mark_um, x + mark_um, y + mark_um) for x, y in group])
         canvas.paint(canvas.coverage(region), colour)
 
-    # Legend under the die
-    legend_y0 = die[1] - LEGEND_HEIGHT_PX * canvas.pitch
+    # Marked wire, then the spares in use over it
+    for (pattern, label, paths), colour in zip(net_marks, NET_MARK_COLOURS):
+        draw_edged(canvas, wire_boxes([path for net in paths for path in net], widths, canvas.pitch), colour)
+    if used_boxes:
+        mark_um = 2 * canvas.pitch
+        centres = [((x0 + x1) / 2, (y0 + y1) / 2) for _, (x0, y0, x1, y1) in used_boxes]
+        draw_edged(canvas, [(x - mark_um, y - mark_um, x + mark_um, y + mark_um) for x, y in centres], USED_SPARE_COLOUR)
+
+    # Legend under the die, with the marks in a second row when there is one
     entries = [(layer, colour, METAL_OPACITY) for layer, colour in METAL_COLOURS.items()]
     entries += [("cells", CELL_COLOUR, CELL_OPACITY), ("pins, SRAMs", INK, 1.0)]
+    marks = []
     if marked:
-        entries.append((args.mark_label, MARK_COLOUR, 1.0))
+        marks.append((args.mark_label, MARK_COLOUR, 1.0))
     for (pattern, label, group), colour in zip(master_marks + name_marks, MASTER_MARK_COLOURS):
-        entries.append((f"{label} ({len(group)})", colour, 1.0))
-    slot = args.width * canvas.pitch / len(entries)
-    swatch = 12 * canvas.pitch
-    centre_y = legend_y0 + LEGEND_HEIGHT_PX * canvas.pitch / 2
-    for index, (label, colour, opacity) in enumerate(entries):
-        left = die[0] + index * slot + 4 * canvas.pitch
-        box = kdb.Region(kdb.DBox(left, centre_y - swatch / 2, left + swatch, centre_y + swatch / 2).to_itype(canvas.dbu))
-        text = canvas.text(label, 0, centre_y, min(11, 88 / len(entries)) * canvas.pitch)
-        text.move(int(round((left + swatch + 4 * canvas.pitch) / canvas.dbu)) - text.bbox().left, 0)
-        for region, ink, alpha in ((box, colour, opacity), (text, INK, 1.0)):
-            share = canvas.coverage(region, y0=legend_y0, rows=LEGEND_HEIGHT_PX)
-            canvas.paint(share, ink, alpha, top=canvas.height)
+        marks.append((f"{label} ({len(group)})", colour, 1.0))
+    draw_legend(canvas, entries + ([] if extra else marks), 0)
+
+    # Zoomed panel of the marks under the legend, its window framed in the die view
+    summary = ""
+    if extra:
+        wire = [path for _, _, paths in net_marks for net in paths for path in net]
+        if zoom_box is None:
+            shown = wire_boxes(wire, widths, 0.0) + [box for _, box in used_boxes]
+            if not shown:
+                sys.exit(f"the marked nets have no routed wire in {args.def_file}; give --zoom")
+            zoom_box = zoom_window(shown, die, args.width)
+        zoom = Canvas(zoom_box, args.width, 0)
+        inside = [box for box in cells if box[2] > zoom_box[0] and box[0] < zoom_box[2]
+                  and box[3] > zoom_box[1] and box[1] < zoom_box[3]]
+        zoom.paint(zoom.coverage(zoom.region(inside)), CELL_COLOUR, CELL_OPACITY)
+        # The other wire is left out because at this scale its tracks hide the marks and double the picture's size.
+        draw_ink(zoom, srams, pins, die)
+        if marked_boxes:
+            zoom.paint(zoom.coverage(zoom.region(marked_boxes)), MARK_COLOUR)
+        for boxes, colour in zip(named, MASTER_MARK_COLOURS):
+            zoom.paint(zoom.coverage(zoom.region(boxes)), colour)
+        for (pattern, label, paths), colour in zip(net_marks, NET_MARK_COLOURS):
+            draw_edged(zoom, wire_boxes([path for net in paths for path in net], widths, zoom.pitch), colour)
+        if used_boxes:
+            draw_edged(zoom, [box for _, box in used_boxes], USED_SPARE_COLOUR)
+        # Names of the clusters in use, above their row on a clear patch
+        labels = kdb.Region()
+        patches = kdb.Region()
+        for cluster in sorted({SPARE_CLUSTER.match(name).group(1) for name, _ in used_boxes if SPARE_CLUSTER.match(name)}):
+            row = [box for name, box in used_boxes if name.startswith(cluster + "_")]
+            x = (min(box[0] for box in row) + max(box[2] for box in row)) / 2
+            y = max(box[3] for box in row) + 10 * zoom.pitch
+            text = zoom.text(cluster, x, y, 11 * zoom.pitch)
+            labels += text
+            patches.insert(text.bbox().enlarged(int(round(2 * zoom.pitch / zoom.dbu))))
+        zoom.paint(zoom.coverage(patches), BACKGROUND)
+        zoom.paint(zoom.coverage(labels + zoom.outline(zoom_box)), INK)
+        canvas.paint(canvas.coverage(canvas.outline(zoom_box, 1.5)), INK)
+
+        entries = list(marks)
+        if used_boxes:
+            entries.append((f"{args.mark_used_spares} ({len(used_boxes)})", USED_SPARE_COLOUR, 1.0, True))
+        for (pattern, label, paths), colour in zip(net_marks, NET_MARK_COLOURS):
+            length = wire_length([path for net in paths for path in net])
+            nets = f"{len(paths)} net" + ("s" if len(paths) != 1 else "")
+            entries.append((f"{label} ({nets}, {length:.0f} um)", colour, 1.0, True))
+        entries.append(("zoomed below", None, 1.0))
+        draw_legend(canvas, entries, 1, fit=True)
+        canvas.pixels = numpy.concatenate([canvas.pixels, zoom.pixels])
+        summary = (f"; marked nets {sum(len(paths) for _, _, paths in net_marks)}, spares in use {len(used_boxes)}, "
+                   f"zoom x {zoom_box[0]:.1f} to {zoom_box[2]:.1f} um, y {zoom_box[1]:.1f} to {zoom_box[3]:.1f} um")
 
     step = canvas.png(args.png_file)
     counts = ", ".join(f"{layer} {len(boxes)}" for layer, boxes in routes.items())
     print(f"wrote {args.png_file} ({os.path.getsize(args.png_file)} bytes, {args.width} px wide, colour step {step}): "
-          f"cells {len(cells)}, SRAMs {len(srams)}, pins {len(pins)}, wires {counts}")
+          f"cells {len(cells)}, SRAMs {len(srams)}, pins {len(pins)}, wires {counts}{summary}")
 
 
 if __name__ == "__main__":

@@ -11,7 +11,8 @@ from netlist import Netlist, NetlistError  # noqa: E402
 
 CHAINS = 24
 MAX_LENGTH = 400
-# Spare cells for a metal-only change (flow/spares.tcl) stay off the chains: they are left out by name
+# Spare cells for a metal-only change (flow/spares.tcl) are found by name. An unused spare flop has its SI on its
+# cluster's tie net and stays off the chains, and one that a metal-only change puts to use is stitched in and counts.
 SPARE_PREFIX = "spare_"
 
 
@@ -29,7 +30,10 @@ def main():
         print(f"own-chains: FAIL: {error}")
         return 1
     print(f"own-chains: read {arguments.netlist} ({len(design.instances)} instances)")
-    print(f"own-chains: {len(spare_flops(design, cells))} spare flops ({SPARE_PREFIX}*) left out by name")
+    in_use, left_out = spare_flops(design, cells)
+    print(f"own-chains: {len(in_use)} spare flops ({SPARE_PREFIX}*) in use, traced as scan flops"
+          + (f": {', '.join(in_use)}" if in_use else ""))
+    print(f"own-chains: {len(left_out)} unused spare flops (SI on a tie net) left out")
     chains, errors = trace(design, cells)
     print(f"{'chain':>5} {'flops':>5} {'inverts':>7}  status")
     for index, length, inversion, broken in chains:
@@ -49,17 +53,7 @@ def main():
 def trace(design, cells):
     """Each chain as (index, flops, inversion, broken or None), and the errors found."""
     errors = []
-    # Net aliases from assigns
-    parent = {}
-
-    def find(net):
-        while parent.get(net, net) != net:
-            net = parent[net]
-        return net
-
-    for left, right in design.assigns:
-        if not right.startswith("1'b"):
-            parent[find(left)] = find(right)
+    find = net_aliases(design)
 
     # Sinks of every net
     sinks = defaultdict(list)
@@ -80,8 +74,8 @@ def trace(design, cells):
     if unknown:
         errors.append(f"cells without Liberty: {', '.join(sorted(unknown))}")
 
-    # Spare flops are neither chained nor counted; a chain that reaches one is broken
-    spares = set(spare_flops(design, cells))
+    # Unused spare flops are neither chained nor counted; a chain that reaches one is broken
+    spares = set(spare_flops(design, cells)[1])
     scan_flops = {name for name, (cell, _) in design.instances.items()
                   if cell.startswith("SDFH") and name not in spares}
     other_flops = sorted(name for name, (cell, _) in design.instances.items()
@@ -157,14 +151,51 @@ def trace(design, cells):
     unchained = sorted(scan_flops - chained)
     if unchained:
         errors.append(f"{len(unchained)} SDFH flops on no chain: {', '.join(unchained[:5])}")
+
+    # A spare left out with its SI tied but its output in use would be a flop that scan never reaches
+    for spare in sorted(spares):
+        cell, pins = design.instances[spare]
+        outputs = [net for pin, nets in pins.items()
+                   if cells.get(cell, {}).get("pins", {}).get(pin, {}).get("direction") == "output" for net in nets]
+        loads = [f"{instance} {pin}" for net in outputs for instance, pin in sinks.get(find(net), [])]
+        if loads:
+            errors.append(f"{spare} has its SI on a tie net, so it is left out, but drives {', '.join(loads[:5])}")
     return chains, errors
 
 
+def net_aliases(design):
+    """The function that gives a net's representative through the netlist's assigns of one net to another."""
+    parent = {}
+
+    def find(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+
+    for left, right in design.assigns:
+        if not right.startswith("1'b"):
+            parent[find(left)] = find(right)
+    return find
+
+
 def spare_flops(design, cells):
-    """Names of the spare cells (SPARE_PREFIX*) that are SDFH flops or other storage cells, sorted."""
-    return sorted(name for name, (cell, _) in design.instances.items()
-                  if name.startswith(SPARE_PREFIX)
-                  and (cell.startswith("SDFH") or (cell in cells and cells[cell]["storage"] and not cells[cell]["gating"])))
+    """The spare cells (SPARE_PREFIX*) that are SDFH flops or other storage cells, as two sorted lists: those in use,
+    and the unused ones, whose SI is driven by a tie cell or a constant."""
+    find = net_aliases(design)
+    tied = {find(left) for left, right in design.assigns if right.startswith("1'b")}
+    for cell, pins in design.instances.values():
+        if is_tie(cells.get(cell)):
+            tied.update(find(net) for nets in pins.values() for net in nets)
+    in_use, left_out = [], []
+    for name, (cell, pins) in sorted(design.instances.items()):
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        if not (cell.startswith("SDFH") or (cell in cells and cells[cell]["storage"] and not cells[cell]["gating"])):
+            continue
+        scan_input = pins.get("SI", [None])[0]
+        unused = scan_input is not None and (scan_input.startswith("1'b") or find(scan_input) in tied)
+        (left_out if unused else in_use).append(name)
+    return in_use, left_out
 
 
 def write_table(chains, path):
@@ -175,6 +206,13 @@ def write_table(chains, path):
 
 def is_physical(cell):
     return cell.startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def is_tie(cell):
+    """True for a cell without inputs whose every output is a constant (TIELO, TIEHI)."""
+    if cell is None or not cell["pins"]:
+        return False
+    return all(info["direction"] == "output" and info["function"].strip() in ("0", "1") for info in cell["pins"].values())
 
 
 def buffer_kind(cell):

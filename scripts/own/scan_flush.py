@@ -30,8 +30,9 @@ def main():
         gate_sim.require([arguments.netlist, *arguments.model])
         design = Netlist(arguments.netlist)
         cells = liberty.default_cells(arguments.cache, arguments.macro_lib)
-        print(f"own-flush: {len(scan_chains.spare_flops(design, cells))} spare flops ({scan_chains.SPARE_PREFIX}*) "
-              f"left out by name")
+        in_use, left_out = scan_chains.spare_flops(design, cells)
+        print(f"own-flush: {len(in_use)} spare flops ({scan_chains.SPARE_PREFIX}*) in use on the chains, "
+              f"{len(left_out)} unused left out")
         chains, errors = scan_chains.trace(design, cells)
         if errors:
             raise NetlistError(f"the chain trace gives no table ({errors[0]}; see own-chains)")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cells of a final DEF (and netlist): every cluster whole, inputs on the cluster's tie net, outputs open, the
-flop's clock on a leaf of the clock tree, every spare FIXED. --self-test checks damaged copies of the DEF."""
+flop's clock on a leaf of the clock tree, every spare FIXED. --level-uses-spares accepts spares rewired by a metal-only
+change and lists them. --self-test checks damaged copies of the DEF."""
 import argparse
 import contextlib
 import re
@@ -38,6 +39,7 @@ TIE, FLOP, CLOCK_PIN = "tie", "flop", "CLK"
 TREE_PREFIX = "clkbuf"
 CLOCK_PORT = "core_clk"
 PORT = "PIN"
+FLOP_PINS = ("D", "QN", "SI", "SE")
 
 
 class CheckError(Exception):
@@ -181,17 +183,51 @@ def direction(cells, master, pin):
     return cells.get(master, {}).get("pins", {}).get(pin, {}).get("direction")
 
 
-def check_connections(connectivity, found, cells, before_tree):
-    """Errors of the tie nets, open outputs and flop clocks of every cluster found."""
+def tie_outputs(cells):
+    if CLUSTER[TIE] not in cells:
+        raise CheckError(f"{CLUSTER[TIE]} has no Liberty")
+    return [pin for pin, info in cells[CLUSTER[TIE]]["pins"].items() if info["direction"] == "output"]
+
+
+def tie_net_of(connectivity, kinds, cells):
+    """The net that the cluster's tie cell drives, or None."""
+    if TIE not in kinds:
+        return None
+    return next((connectivity.net_of.get((kinds[TIE], pin)) for pin in tie_outputs(cells)), None)
+
+
+def spares_in_use(connectivity, found, cells):
+    """Names of the spares, tie cells aside, with an input off their cluster's tie net or an output connected."""
+    used = set()
+    for number, kinds in found.items():
+        tie_net = tie_net_of(connectivity, kinds, cells)
+        for kind, name in kinds.items():
+            master = connectivity.masters[name]
+            if kind == TIE or master not in cells:
+                continue
+            for pin, info in cells[master]["pins"].items():
+                net = connectivity.net_of.get((name, pin))
+                if kind == FLOP and pin == CLOCK_PIN:
+                    continue
+                if info["direction"] == "input" and (net is None or net != tie_net):
+                    used.add(name)
+                if info["direction"] == "output" and net is not None \
+                        and any(member != (name, pin) for member in connectivity.members[net]):
+                    used.add(name)
+    return used
+
+
+def check_connections(connectivity, found, cells, before_tree, used=frozenset()):
+    """Errors of the tie nets, open outputs and flop clocks of every cluster found. The spares named in used must
+    instead have every input off the tie nets and an output connected."""
     errors = []
     label = connectivity.label
+    tie_nets = {tie_net_of(connectivity, kinds, cells) for kinds in found.values()} - {None} if used else set()
     for number, kinds in sorted(found.items()):
         cluster = f"spare_c{number:02d}"
         tie_net = None
         if TIE in kinds:
-            if CLUSTER[TIE] not in cells:
-                raise CheckError(f"{CLUSTER[TIE]} has no Liberty")
-            outputs = [pin for pin, info in cells[CLUSTER[TIE]]["pins"].items() if info["direction"] == "output"]
+            outputs = tie_outputs(cells)
             tie_net = next((connectivity.net_of.get((kinds[TIE], pin)) for pin in outputs), None)
             if tie_net is None:
                 errors.append(f"{label}: {kinds[TIE]} drives no net")
@@ -202,6 +238,9 @@ def check_connections(connectivity, found, cells, before_tree):
             master = connectivity.masters[name]
             if master not in cells:
                 errors.append(f"{label}: {name}: {master} has no Liberty")
+                continue
+            if name in used:
+                errors += check_used(connectivity, cells, name, kind, tie_nets, before_tree)
                 continue
             for pin, info in cells[master]["pins"].items():
                 net = connectivity.net_of.get((name, pin))
@@ -225,6 +264,43 @@ def check_connections(connectivity, found, cells, before_tree):
     return errors
 
 
+def check_used(connectivity, cells, name, kind, tie_nets, before_tree):
+    """Errors of a spare in use: an input left on a tie net or on no net, every output open, the flop's clock."""
+    errors = []
+    label = connectivity.label
+    connected = False
+    for pin, info in cells[connectivity.masters[name]]["pins"].items():
+        net = connectivity.net_of.get((name, pin))
+        if kind == FLOP and pin == CLOCK_PIN:
+            errors += check_clock(connectivity, cells, name, net, before_tree)
+        elif info["direction"] == "input" and net is None:
+            errors.append(f"{label}: {name} is in use but its {pin} is on no net")
+        elif info["direction"] == "input" and net in tie_nets:
+            errors.append(f"{label}: {name} is in use but its {pin} is still on the tie net {net}")
+        elif info["direction"] == "output" and net is not None:
+            connected |= any(member != (name, pin) for member in connectivity.members[net])
+    if not connected:
+        errors.append(f"{label}: {name} is in use but its output is open")
+    return errors
+
+
+def describe(connectivity, cells, name):
+    """One line for a spare in use: name, master, output net and function of the input nets, or the flop's nets."""
+    master = connectivity.masters[name]
+    short = re.sub(r"_ASAP7_75t_\w+$", "", master)
+    pins = cells[master]["pins"]
+
+    def net(pin):
+        return (connectivity.net_of.get((name, pin)) or "open").replace("\\", "")
+
+    if cells[master]["storage"]:
+        return f"{name} {short} " + " ".join(f"{pin} {net(pin)}" for pin in FLOP_PINS)
+    inputs = sorted(pin for pin, info in pins.items() if info["direction"] == "input")
+    outputs = sorted(pin for pin, info in pins.items() if info["direction"] == "output")
+    function = re.match(r"[A-Z]+\d*", short).group(0)
+    return f"{name} {short} {', '.join(net(pin) for pin in outputs)} = {function}({', '.join(net(pin) for pin in inputs)})"
+
+
 def check_clock(connectivity, cells, name, net, before_tree):
     if net is None:
         return [f"{connectivity.label}: {name} {CLOCK_PIN} is on no net"]
@@ -237,16 +313,36 @@ def check_clock(connectivity, cells, name, net, before_tree):
             + (f" nor on {CLOCK_PORT}" if before_tree else "")]
 
 
-def run(def_path, netlist_path, cache, clusters, before_tree):
+def moved_spares(reference, components, dbu, spares):
+    """Errors of the spares that are absent from the reference DEF or sit elsewhere there."""
+    placed, reference_dbu, _ = read_def(reference)
+    errors = []
+    for name in sorted(spares):
+        if name not in placed:
+            errors.append(f"{name} is not in the reference DEF {reference}")
+            continue
+        _, _, x, y, orient = components[name]
+        _, _, old_x, old_y, old_orient = placed[name]
+        if (x / dbu, y / dbu, orient) != (old_x / reference_dbu, old_y / reference_dbu, old_orient):
+            errors.append(f"{name} at ({x / dbu:.3f}, {y / dbu:.3f}) {orient}, not where it was in {reference} "
+                          f"({old_x / reference_dbu:.3f}, {old_y / reference_dbu:.3f}) {old_orient}")
+    return errors
+
+
+def run(def_path, netlist_path, cache, clusters, before_tree, uses_spares=False, reference=None):
     """Prints the tables, the figures and the verdict line; returns the exit code."""
     try:
         cells = liberty.default_cells(cache)
         components, dbu, connectivity = read_def(def_path)
         spares = {name: values[0] for name, values in components.items() if name.startswith(PREFIX)}
         found, errors = clusters_of(spares, clusters)
-        errors += check_connections(connectivity, found, cells, before_tree)
+        used = spares_in_use(connectivity, found, cells) if uses_spares else set()
+        errors += check_connections(connectivity, found, cells, before_tree, used)
         errors += [f"{name} is {components[name][1]}, not FIXED" for name in sorted(spares)
                    if components[name][1] != "FIXED"]
+        if reference:
+            errors += moved_spares(reference, components, dbu, spares)
+        listing = {name: describe(connectivity, cells, name) for name in used}
         if netlist_path:
             netlist_spares, netlist_connectivity = read_netlist(netlist_path)
             differ = sorted(name for name in set(spares) | set(netlist_spares)
@@ -256,7 +352,18 @@ def run(def_path, netlist_path, cache, clusters, before_tree):
                               + listed(f"{name} {spares.get(name, 'absent')}/{netlist_spares.get(name, 'absent')}"
                                        for name in differ))
             netlist_found, _ = clusters_of(netlist_spares, clusters)
-            errors += check_connections(netlist_connectivity, netlist_found, cells, before_tree)
+            netlist_used = spares_in_use(netlist_connectivity, netlist_found, cells) if uses_spares else set()
+            errors += check_connections(netlist_connectivity, netlist_found, cells, before_tree, netlist_used)
+            if netlist_used != used:
+                errors.append(f"spares in use differ between the DEF and {netlist_path}: "
+                              + listed(sorted(used ^ netlist_used)))
+            netlist_listing = {name: describe(netlist_connectivity, cells, name) for name in netlist_used}
+            rewired = sorted(name for name in used & netlist_used if listing[name] != netlist_listing[name])
+            if rewired:
+                errors.append(f"{len(rewired)} spares in use are wired differently in the DEF and {netlist_path}: "
+                              + listed(rewired))
+            # The netlist's names carry no DEF escapes, so its lines are the ones listed
+            listing = netlist_listing
     except (FileNotFoundError, ValueError, CheckError) as error:
         print(f"{NAME}: FAIL: {error}")
         return 1
@@ -265,10 +372,20 @@ def run(def_path, netlist_path, cache, clusters, before_tree):
 
     counts = Counter(spares.values())
     expected = Counter(CLUSTER.values())
-    print(f"{'master':<22} {'cells':>5} {'expected':>8}")
-    for master in list(dict.fromkeys(CLUSTER.values())) + sorted(set(counts) - set(expected)):
-        print(f"{master:<22} {counts[master]:>5} {expected[master] * clusters:>8}")
-    print(f"{'all':<22} {sum(counts.values()):>5} {len(CLUSTER) * clusters:>8}")
+    masters = list(dict.fromkeys(CLUSTER.values())) + sorted(set(counts) - set(expected))
+    if uses_spares:
+        in_use = Counter(spares[name] for name in used)
+        print(f"{'master':<22} {'cells':>5} {'expected':>8} {'used':>5} {'unused':>6}")
+        for master in masters:
+            print(f"{master:<22} {counts[master]:>5} {expected[master] * clusters:>8} {in_use[master]:>5} "
+                  f"{counts[master] - in_use[master]:>6}")
+        print(f"{'all':<22} {sum(counts.values()):>5} {len(CLUSTER) * clusters:>8} {len(used):>5} "
+              f"{len(spares) - len(used):>6}")
+    else:
+        print(f"{'master':<22} {'cells':>5} {'expected':>8}")
+        for master in masters:
+            print(f"{master:<22} {counts[master]:>5} {expected[master] * clusters:>8}")
+        print(f"{'all':<22} {sum(counts.values()):>5} {len(CLUSTER) * clusters:>8}")
 
     whole = 0
     print(f"{'cluster':<10} {'x_um':>8} {'y_um':>8} {'cells':>5}  status")
@@ -281,9 +398,17 @@ def run(def_path, netlist_path, cache, clusters, before_tree):
         ys = sorted({components[name][3] / dbu for name in names})
         statuses = sorted({components[name][1] for name in names})
         whole += len(names) == len(CLUSTER) and all(spares[name] == CLUSTER[kind] for kind, name in found[number].items())
-        print(f"spare_c{number:02d}  {x:>8.3f} {'/'.join(f'{y:.3f}' for y in ys):>8} {len(names):>5}  {'/'.join(statuses)}")
+        taken = sum(name in used for name in names)
+        print(f"spare_c{number:02d}  {x:>8.3f} {'/'.join(f'{y:.3f}' for y in ys):>8} {len(names):>5}  {'/'.join(statuses)}"
+              + (f", {taken} used" if taken else ""))
+    if uses_spares:
+        print(f"spares in use ({len(used)}):")
+        for name in sorted(listing):
+            print(f"  {listing[name]}")
     print(f"FIGURE own_spare_cells {len(spares)}")
     print(f"FIGURE own_spare_clusters {whole}")
+    if uses_spares:
+        print(f"FIGURE own_spare_used {len(used)}")
     for error in errors:
         print(f"{NAME}: error: {error}")
     inputs = f"{def_path}" + (f" and {netlist_path}" if netlist_path else "")
@@ -292,9 +417,56 @@ def run(def_path, netlist_path, cache, clusters, before_tree):
               f"{whole} of {clusters} clusters whole ({len(spares)} cells) in {inputs}")
         return 1
     clock = f"{TREE_PREFIX}* leaves" + (f" or {CLOCK_PORT}" if before_tree else "")
+    if uses_spares:
+        where = f" where they were in {reference}" if reference else " (positions not compared, no reference DEF)"
+        unused = len(spares) - len(used) - counts[CLUSTER[TIE]]
+        print(f"{NAME}: PASS: {whole} of {clusters} clusters whole ({len(spares)} cells), {len(used)} in use with no "
+              f"input on a tie net, {unused} unused with inputs on their tie nets and outputs open, "
+              f"flop clocks on {clock}, all FIXED{where}, in {inputs}")
+        return 0
     print(f"{NAME}: PASS: {whole} of {clusters} clusters whole ({len(spares)} cells), inputs on their tie nets, "
           f"outputs open, flop clocks on {clock}, all FIXED, in {inputs}")
     return 0
+
+
+# Text edits for the damaged copies
+def once(source, pattern, replacement, what):
+    changed, count = re.subn(pattern, replacement, source, count=1, flags=re.M | re.S)
+    if count != 1:
+        raise CheckError(f"could not {what}")
+    return changed
+
+
+def connect(source, net, member):
+    """Adds ( instance pin ) to a net of a DEF's text."""
+    return once(source, rf"^(\s*-\s+{re.escape(net)})(\s)", rf"\1 ( {member} )\2", f"add ( {member} ) to net {net}")
+
+
+def disconnect(source, member):
+    instance, pin = member.split()
+    return once(source, rf"\(\s*{instance}\s+{pin}\s*\)", "", f"remove ( {member} )")
+
+
+def remove_component(source, name):
+    """A DEF's text without the component and its pins on nets."""
+    dropped = once(source, rf"^\s*-\s+{name}\s[^;]*;\n", "", f"remove the component {name}")
+    dropped = once(dropped, r"^(COMPONENTS\s+)(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) - 1}",
+                   "lower the component count")
+    return re.sub(rf"\(\s*{name}\s+\S+\s*\)", "", dropped)
+
+
+def remove_instance(source, name):
+    return once(source, rf"^[ \t]*\S+\s+{re.escape(name)}\s*\(.*?\);[ \t]*\n", "", f"remove the instance {name}")
+
+
+def set_pin(source, instance, pin, net):
+    """A netlist's text with one pin of one plainly named instance on another net."""
+    head = re.search(rf"^[ \t]*\S+\s+{re.escape(instance)}\s*\(", source, re.M)
+    if not head:
+        raise CheckError(f"no instance {instance} in the netlist")
+    end = source.index(";", head.end())
+    body = once(source[head.end():end], rf"\.{pin}\s*\([^()]*\)", f".{pin}({net})", f"find pin {pin} of {instance}")
+    return source[:head.end()] + body + source[end:]
 
 
 def damaged_copies(text, clusters):
@@ -308,25 +480,9 @@ def damaged_copies(text, clusters):
             raise CheckError(f"no net on {name}_tie L in the DEF")
         return match.group(1)
 
-    def once(source, pattern, replacement, what):
-        changed, count = re.subn(pattern, replacement, source, count=1, flags=re.M | re.S)
-        if count != 1:
-            raise CheckError(f"could not {what}")
-        return changed
-
-    def connect(source, net, member):
-        return once(source, rf"^(\s*-\s+{re.escape(net)})(\s)", rf"\1 ( {member} )\2", f"add ( {member} ) to net {net}")
-
-    def disconnect(source, member):
-        instance, pin = member.split()
-        return once(source, rf"\(\s*{instance}\s+{pin}\s*\)", "", f"remove ( {member} )")
-
     own, theirs = tie_net(cluster), tie_net(neighbour)
     removed = f"{cluster}_nor1"
-    dropped = once(text, rf"^\s*-\s+{removed}\s[^;]*;\n", "", f"remove the component {removed}")
-    dropped = once(dropped, r"^(COMPONENTS\s+)(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) - 1}",
-                   "lower the component count")
-    dropped = re.sub(rf"\(\s*{removed}\s+\S+\s*\)", "", dropped)
+    dropped = remove_component(text, removed)
     moved = connect(disconnect(text, f"{cluster}_nand0 A"), theirs, f"{cluster}_nand0 A")
     output = connect(text, own, f"{cluster}_inv0 Y")
     clock = connect(disconnect(text, f"{cluster}_flop {CLOCK_PIN}"), own, f"{cluster}_flop {CLOCK_PIN}")
@@ -342,36 +498,99 @@ def damaged_copies(text, clusters):
     ]
 
 
-def self_test(def_path, netlist_path, cache, clusters, before_tree, folder):
+def verilog_name(net):
+    return net if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net) else f"\\{net} "
+
+
+def used_damages(text, netlist_text, cache, clusters, reference, def_path):
+    """Copies for a level that uses spares, each with one damage in the DEF and, if given, the netlist: (name, what,
+    DEF text, netlist text or None, the error expected)."""
+    cells = liberty.default_cells(cache)
+    components, dbu, connectivity = read_def(def_path)
+    spares = {name: values[0] for name, values in components.items() if name.startswith(PREFIX)}
+    found, _ = clusters_of(spares, clusters)
+    used = spares_in_use(connectivity, found, cells)
+    gates = sorted(name for name in used if not cells[spares[name]]["storage"])
+    if not gates:
+        raise CheckError("no spare gate is in use, so none can be damaged")
+    gate = gates[0]
+    number = int(SPARE_NAME.fullmatch(gate).group(1))
+    tie_net = tie_net_of(connectivity, found[number], cells)
+    pins = cells[spares[gate]]["pins"]
+    first = sorted(pin for pin, info in pins.items() if info["direction"] == "input")[0]
+    output = next(connectivity.net_of[(gate, pin)] for pin, info in pins.items() if info["direction"] == "output")
+    order = [(clusters // 2 + step) % clusters for step in range(clusters)]
+    unused = next((found[other]["nand0"] for other in order
+                   if "nand0" in found.get(other, {}) and found[other]["nand0"] not in used), None)
+    if tie_net is None or unused is None:
+        raise CheckError(f"no tie net beside {gate} or no unused nand0 to damage")
+
+    def netlist(edit):
+        return None if netlist_text is None else edit(netlist_text)
+
+    damages = [
+        ("removed_used", f"{gate}, in use, removed", remove_component(text, gate),
+         netlist(lambda source: remove_instance(source, gate)), f"{gate.rsplit('_', 1)[0]} lacks {gate.rsplit('_', 1)[1]}"),
+        ("used_input_tied", f"{gate} {first} put back on the tie net {tie_net}",
+         connect(disconnect(text, f"{gate} {first}"), tie_net, f"{gate} {first}"),
+         netlist(lambda source: set_pin(source, gate, first, verilog_name(tie_net.replace("\\", "")))),
+         f"{gate} is in use but its {first} is still on the tie net {tie_net}"),
+        ("unused_input_moved", f"{unused} A moved off the tie net to {output}",
+         connect(disconnect(text, f"{unused} A"), output, f"{unused} A"),
+         netlist(lambda source: set_pin(source, unused, "A", verilog_name(output.replace("\\", "")))),
+         f"{unused} is in use but its B is still on the tie net"),
+    ]
+    if reference:
+        shifted = f"spare_c{order[0]:02d}_inv1"
+        moved = once(text, rf"^(\s*-\s+{shifted}\s+\S+\s+\+\s+FIXED\s+\(\s*)(-?\d+)",
+                     lambda match: f"{match.group(1)}{int(match.group(2)) + dbu}", f"shift {shifted}")
+        damages.append(("moved", f"{shifted} shifted by 1 um", moved, None, f"{shifted} at ("))
+    return damages
+
+
+def self_test(def_path, netlist_path, cache, clusters, before_tree, folder, uses_spares=False, reference=None):
     """The undamaged DEF passes; copies with one spare removed, an input off the tie net, an output connected, the
-    flop's clock off the tree or a spare not FIXED must each fail with their error."""
+    flop's clock off the tree or a spare not FIXED must each fail with their error. For a level that uses spares,
+    the copies have a spare in use removed, a spare in use with an input back on the tie net, an unused spare with an
+    input moved off it, the flop's clock off the tree, a spare not FIXED and, with a reference DEF, a spare moved."""
     folder = Path(folder)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     try:
         if not Path(def_path).is_file():
             raise CheckError(f"missing input: {def_path}")
-        damages = damaged_copies(Path(def_path).read_text(), clusters)
-    except CheckError as error:
+        text = Path(def_path).read_text()
+        damages = [(name, what, damaged, None, expected) for name, what, damaged, expected in damaged_copies(text, clusters)]
+        if uses_spares:
+            netlist_text = Path(netlist_path).read_text() if netlist_path else None
+            damages = used_damages(text, netlist_text, cache, clusters, reference, def_path) \
+                + [damage for damage in damages if damage[0] in ("clock_off_tree", "not_fixed")]
+    except (FileNotFoundError, ValueError, CheckError) as error:
         print(f"{NAME} self-test: FAIL: {error}")
         return 1
 
     log = folder / "undamaged.log"
     with open(log, "w") as stream, contextlib.redirect_stdout(stream):
-        code = run(def_path, netlist_path, cache, clusters, before_tree)
+        code = run(def_path, netlist_path, cache, clusters, before_tree, uses_spares, reference)
     print(f"--- undamaged: {def_path}" + (f" and {netlist_path}" if netlist_path else "") + f" (log {log})")
     print(log.read_text().splitlines()[-1])
     if code != 0:
         print(f"{NAME} self-test: FAIL: the undamaged DEF does not pass")
         return 1
     missed = []
-    for name, what, text, expected in damages:
+    for name, what, text, netlist_text, expected in damages:
         damaged = folder / name / Path(def_path).name
         damaged.parent.mkdir()
         damaged.write_text(text)
+        damaged_netlist = None
+        if netlist_text is not None:
+            damaged_netlist = folder / name / Path(netlist_path).name
+            damaged_netlist.write_text(netlist_text)
+            what += ", in the DEF and the netlist"
         log = folder / name / "check.log"
         with open(log, "w") as stream, contextlib.redirect_stdout(stream):
-            code = run(str(damaged), None, cache, clusters, before_tree)
+            code = run(str(damaged), damaged_netlist and str(damaged_netlist), cache, clusters, before_tree, uses_spares,
+                       reference)
         output = log.read_text()
         caught = code == 1 and expected in output
         print(f"--- {name}: {what} ({damaged})")
@@ -384,7 +603,7 @@ def self_test(def_path, netlist_path, cache, clusters, before_tree, folder):
         print(f"{NAME} self-test: FAIL: {', '.join(missed)} not caught")
         return 1
     print(f"{NAME} self-test: PASS: the undamaged DEF passes and {len(damages)} of {len(damages)} damaged copies fail "
-          f"({', '.join(name for name, _, _, _ in damages)})")
+          f"({', '.join(name for name, *_ in damages)})")
     return 0
 
 
@@ -396,15 +615,23 @@ def main():
     parser.add_argument("--before-tree", action="store_true",
                         help=f"accept the flop's clock on {CLOCK_PORT}, as in the placed DEF before the clock tree")
     parser.add_argument("--cache", default="build/own/liberty")
+    parser.add_argument("--level-uses-spares", action="store_true",
+                        help="accept spares rewired by a metal-only change: each must have no input left on a tie net "
+                             "and is listed with its function; the unused ones are checked as before")
+    parser.add_argument("--reference-def", metavar="DEF",
+                        help="with --level-uses-spares, the DEF before the change, where every spare must sit as now")
     parser.add_argument("--self-test", metavar="FOLDER", help="check damaged copies of the DEF written here")
     arguments = parser.parse_args()
     # A level without spares is checked with --clusters 0: then any spare_* cell fails
     if arguments.clusters < (2 if arguments.self_test else 0):
         parser.error(f"--clusters must be at least {2 if arguments.self_test else 0}")
+    if arguments.reference_def and not arguments.level_uses_spares:
+        parser.error("--reference-def needs --level-uses-spares")
     if arguments.self_test:
         return self_test(arguments.def_file, arguments.netlist, arguments.cache, arguments.clusters, arguments.before_tree,
-                         arguments.self_test)
-    return run(arguments.def_file, arguments.netlist, arguments.cache, arguments.clusters, arguments.before_tree)
+                         arguments.self_test, arguments.level_uses_spares, arguments.reference_def)
+    return run(arguments.def_file, arguments.netlist, arguments.cache, arguments.clusters, arguments.before_tree,
+               arguments.level_uses_spares, arguments.reference_def)
 
 
 if __name__ == "__main__":
