@@ -1,6 +1,21 @@
 Uist-TMC releases
 =================
 
+Release 1.5
+-----------
+
+Release 1.5 is ECO 2 on the compact derivative, ``uist_tmc_compact_eco2``.
+It adds one configuration packet, ``SWAP_SLOT`` at address 0x03, which arms
+a swap of the model sets. The swap then takes place at the first sample that
+opens the next transmit slot. The change is made in metal only with the
+derivative's spare cells, so the derivative's cells, places and fill stay on
+the mask set and only the masks from M1 to M5 change. The patches are in
+``eco/eco2/``, and the sign-off configuration is
+``signoff/uist_tmc_compact_eco2.toml``, with the derivative's locked limits
+and feed points unchanged.
+
+Figures follow the sign-off run of ECO 2.
+
 Release 1.4
 -----------
 
@@ -39,16 +54,20 @@ layout runs").
        design file and synthesis, a ``[frozen]`` table on release 1.3's
        routed DEF and ``[[rebuilt]]`` for the views below
    * - Verdict
-     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
-       ``uist_tmc_compact`` (``runs/signoff_excerpt_compact.txt``)
+     - SIGNOFF PASS, 30 checks, on the layout of commit ``306943b``,
+       recorded in ``runs/signoff.csv`` under ``uist_tmc_compact``
+       (``runs/signoff_excerpt_compact.txt``). The own checks pass on it.
    * - ``frozen``
      - ports and pin order of release 1.3 kept
    * - Die
      - 143.856 x 89.910 um, 12,934 um2 (goal at most 13,000 um2); 59.28%
-       of the free rows taken after the scan swap, 65.5% after routing
+       of the free rows taken after the scan swap, 65.5% after routing.
+       Eight blocks take 103,473 um2 of the SoC against 114,307 um2, which
+       is 10,834 um2 less.
    * - Power
      - 19.156 mW at TT on the workload, goal at most 19.35 mW (release 1.3:
-       18.842 mW); leakage at SS 1.389 mW (1.383 mW)
+       18.842 mW); leakage at SS 1.389 mW (1.383 mW). Eight blocks draw
+       153.2 mW against 150.7 mW.
    * - Timing
      - setup +39.7 ps at SS (release 1.3: +37.8 ps), hold +11.9 ps at FF
        (+10.6 ps); clock skew 18.8 ps and mean latency 201.5 ps at SS
@@ -66,7 +85,8 @@ layout runs").
      - GDS ``build/uist_tmc_compact/eco/uist_tmc.gds``; LEF and Liberty at
        SS, TT and FF committed under ``views/compact/``; scan netlist, SPEF
        and the SDC of each mode in ``build/uist_tmc_compact/views/``
-       (``make compact-views``)
+       (``make compact-views``). The picture ``doc/img/layout_compact.png``
+       marks the SRAM row and the 20 spare clusters.
 
 ``make signoff`` builds release 1.0, ECO 1, the grade, the revision and the
 derivative from a clean checkout, and runs sign-off and the own checks on
@@ -92,18 +112,34 @@ Release 1.4 is commit ``a84965a``. A clean clone of it with an empty HOME
   16 min 58 s), ``uist_tmc_lp`` (31 checks, 16 min 34 s) and
   ``uist_tmc_compact`` (31 checks, 16 min 30 s).
 * CI's test command (``make tools-check`` and ``make test THREADS=8``) in
-  a clean clone of its own: 23 passed in 557 s.
+  a clean clone of its own: 23 passed in 557 s. The longest steps were
+  ``function`` (59 s), ``synth`` (24 s), ``place`` (15 s), ``early``
+  (75 s), ``plan-self-test`` (29 s), ``equiv`` (21 s), ``eco1-function``
+  (68 s) and ``lp-function`` (84 s), and for the derivative
+  ``compact-place`` (35 s), ``compact-early`` (65 s) and
+  ``compact-plan-self-test`` (40 s). Every other step took under 10 s.
 
 An earlier clean clone of ``ef9d522``, the derivative's code before its
 documents and stall-case target, gave the same five verdicts in
 ``make signoff`` (66 min 48 s) with the same DEF and GDS.
 
-Still open in release 1.4, besides the earlier releases' items: sign-off's
-``structure`` check finds no constant output on the spares (they drive no
-port), so the derivative lists no ``[[allow]]`` entry for them and the
-spare count holds them instead; and 15 spare flops hang on 8 leaf buffers
-of their own, 0.031 mW of the derivative's 0.194 mW margin to its power
-goal.
+Still open in release 1.4, besides the earlier releases' items:
+
+* Sign-off's ``structure`` check reads constant outputs at the block's
+  ports, and the spares drive none, so their tied gates are no finding. An
+  ``[[allow]]`` entry for them matched nothing and failed the check. The
+  derivative's configuration therefore lists none, and
+  ``make compact-spares`` holds every spare's tied inputs and open outputs
+  instead.
+* The spare flops hang on the ungated ``core_clk`` tree, whose registers
+  lie along the west edge, so the tree builder gave 15 of them 8 leaf
+  buffers of their own (0.031 mW). With the spare flops' own 0.028 mW this
+  is within the 0.194 mW left under the power goal. The derivative keeps
+  207 SDFHx4 flops against release 1.3's 119, and its hold buffers at SRAM
+  inputs grew from 351 to 499 (run record "Compact derivative: floorplan
+  and layout runs").
+* Every figure comes from the first and only floorplan. Its placement was
+  not repeated at other seeds.
 
 Release 1.3
 -----------
@@ -139,13 +175,15 @@ record "Low-power revision: power recovery runs").
        revision's design file and synthesis, a ``[frozen]`` table on
        release 1.1's routed DEF and ``[[rebuilt]]`` for the views below
    * - Verdict
-     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
-       ``uist_tmc_lp`` (``runs/signoff_excerpt_lp.txt``)
+     - SIGNOFF PASS, 30 checks, on the layout of commit ``cfc7266``,
+       recorded in ``runs/signoff.csv`` under ``uist_tmc_lp``
+       (``runs/signoff_excerpt_lp.txt``). The own checks pass on it.
    * - ``frozen``
      - ports, pins, pin order and outline of release 1.1 kept
    * - Power
      - 18.842 mW at TT on the workload, goal at most 19.35 mW (release 1.1:
-       21.507 mW); leakage at SS 1.383 mW (1.416 mW)
+       21.507 mW); leakage at SS 1.383 mW (1.416 mW). Eight blocks draw
+       150.7 mW against 172.1 mW.
    * - Timing
      - setup +37.8 ps at SS (release 1.1: +68.9 ps), hold +10.6 ps at FF
        (+12.4 ps); clock skew 23.8 ps and mean latency 192.3 ps at SS
@@ -159,7 +197,9 @@ record "Low-power revision: power recovery runs").
        TT and FF committed under ``views/lp/``; scan netlist, SPEF and the
        SDC of each mode in ``build/uist_tmc_lp/views/`` (``make lp-views``).
        The LEF equals release 1.1's in size, pins and obstructions; the
-       Liberty models carry the new tree's arcs.
+       Liberty models carry the new tree's arcs. The picture
+       ``doc/img/layout_lp.png`` marks the 26 new clock gates and the 895
+       registers behind them.
 
 ``make signoff`` builds release 1.0, ECO 1, the grade and the revision from
 a clean checkout, and runs sign-off and the own checks on all four layouts.
@@ -186,10 +226,40 @@ Release 1.3 is commit ``5f83183``. A clean clone of it with an empty HOME
   ``132d882``, which adds notes only: 18 passed in 336 s.
 
 Still open in release 1.3, besides the earlier releases' table-write usage
-limits: the proof of the revision's RTL against release 1.1's with the
-gates as enables reaches EQUIVALENT only when it has the machine to itself
-(705 s after the release), so ``make signoff`` does not run it, and taking
-flops back to the single drive did not pay in any form tried.
+limits:
+
+* A stalled packet that reloads a coefficient, scale or configuration
+  register writes the value it already holds, so dropping ``pipe_en`` from
+  those gates cannot show at the ports. The stall cases catch it only for
+  the table pointer and the records. The proof of the revision's RTL
+  against release 1.1's with the gates taken as enables covers the rest.
+  ``make lp-rtl-equiv`` was EQUIVALENT after 705 s with nothing else
+  running (commit ``b728b97``), but ended without an answer after 1,965 s
+  on a loaded machine, so ``make signoff`` does not run it (Uist-TMC
+  verification plan, Low-power revision). The routed netlist is proved
+  equal to the revision's RTL (``make lp-equiv``, sign-off's ``equiv``).
+* Taking flops back to the single drive, the fifth of the revision's power
+  measures, cost 0.26 to 0.38 mW in each form tried and is not in the flow. The revision
+  still has 119 SDFHx4 and 330 SDFHx2 flops (run record "Low-power
+  revision: power recovery runs").
+
+Notes on release 1.3:
+
+* The revision's stages repair to the margin reading (the layout tool's
+  crosstalk term alone), where release 1.0's repair to the tool's full aim,
+  which reads setup 64 ps below sign-off. This gives back setup that the
+  releases hold. Setup at SS is +37.8 ps against +68.9 ps and hold at FF
+  +10.6 ps against +12.4 ps, both within their limits.
+* Each measured share of the revision comes from one layout per setting at
+  a fixed placement seed. The spread of placement itself was not measured,
+  so a share under about 0.1 mW may lie within it. The records and held
+  words of bank position 01 still load on 554 per mille of the workload's
+  cycles (0.170 mW behind their gate), and the revision's synthesis of
+  ``u_index`` draws 0.197 mW more than release 1.1's.
+* The revision's timing models give ``out_data`` a minimum clock-to-output
+  at FF 9 ps below release 1.1's (127.1 against 135.9 ps), and ``in_tag`` a
+  hold requirement 20 ps above it. The integration notes list both for the
+  SoC.
 
 Release 1.2
 -----------
@@ -222,8 +292,9 @@ the GDS is merged again. The second attempt, a new layout, was not needed
        synthesis as ``files.synth``, a ``[frozen]`` table on release 1.1's
        routed DEF and ``[[rebuilt]]`` for the views below
    * - Verdict
-     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
-       ``uist_tmc_1229`` (``runs/signoff_excerpt_1229.txt``)
+     - SIGNOFF PASS, 30 checks, on the layout of commit ``398b79e``,
+       recorded in ``runs/signoff.csv`` under ``uist_tmc_1229``
+       (``runs/signoff_excerpt_1229.txt``). The own checks pass on it.
    * - ``frozen``
      - logic, placement, clock tree, ports, pins, pin order and outline, and
        every layer from M1 to M9, unchanged; 0 cells added, 0 removed,
@@ -245,7 +316,8 @@ the GDS is merged again. The second attempt, a new layout, was not needed
        TT and FF committed under ``views/1229/``; scan netlist, SPEF and
        the SDC of each mode in ``build/uist_tmc_1229/views/``
        (``make grade-views``). The LEF equals release 1.1's but for its
-       first line and the SLVTN and SLVTP implant obstructions.
+       first line and the SLVTN and SLVTP implant obstructions. The picture
+       ``doc/img/layout_1229.png`` marks the 204 swapped cells.
 
 ``make signoff`` builds release 1.0, ECO 1 and the grade from a clean
 checkout, and runs sign-off and the own checks on all three layouts.
@@ -272,11 +344,21 @@ Release 1.2 is commit ``6c95084``. A clean clone of it with an empty HOME
 
 Still open in release 1.2, besides release 1.1's shadow-set write rate:
 ``SWAP``, ``TBL_Q``, ``SWAP`` groups with two writes between the swaps
-clock the active macro on up to 750 per mille (2.61 mW) at 1.2288 GHz, over
-its 717 per mille and 2.5 mW. They write on 200 to 250 per mille of cycles,
-so the grade's integration notes count every table write to one position
-against its 51 per mille write-rate limit, and the item is listed in
-``signoff/pending`` under a project key.
+clock the active macro on 750 per mille (2.61 mW) at 1.2288 GHz, and in
+turn with one-write groups on 733 per mille (2.55 mW). Both are over the
+grade's 717 per mille and 2.5 mW, and within 760 per mille and 2.5 mW at
+889 ps. They write on 200 to 250 per mille of cycles, so the grade's
+integration notes count every table write to one position, between swaps
+too, against its 51 per mille write-rate limit. Within that limit the
+search's worst is 571 per mille (2.02 mW). The item is listed in
+``signoff/pending`` under a project key, and ``make grade-signoff`` reports
+the 733 per mille case without holding it (run record "SRAM power at the
+1.2288 GHz grade").
+
+The grade's margin reading is +2.1 ps at SS, where sign-off reads
++21.2 ps. Sign-off grounds the couplings, so the margin reading is what
+keeps room for crosstalk. The grade was signed off at 813.8 ps only (run
+record "1.2288 GHz grade, first attempt").
 
 Release 1.1
 -----------
@@ -310,8 +392,9 @@ resizes or removes no cell of release 1.0 (run record ECO 1).
        as ``files.synth``, a ``[frozen]`` table on release 1.0's routed
        database and ``[[rebuilt]]`` for the views below
    * - Verdict
-     - SIGNOFF PASS, 30 checks, recorded in ``runs/signoff.csv`` under
-       ``uist_tmc_eco1`` (``runs/signoff_excerpt_eco1.txt``)
+     - SIGNOFF PASS, 30 checks, on the ECO layout of commit ``cdec793``,
+       recorded in ``runs/signoff.csv`` under ``uist_tmc_eco1``
+       (``runs/signoff_excerpt_eco1.txt``). The own checks pass on it.
    * - ``frozen``
      - ports, pins, pin order, outline, clock tree and placement unchanged;
        43 cells added, 0 removed, 0 resized, 0 moved, 99 nets rerouted
@@ -326,7 +409,9 @@ resizes or removes no cell of release 1.0 (run record ECO 1).
      - GDS ``build/uist_tmc_eco1/eco1/uist_tmc.gds``; LEF and Liberty at
        SS, TT and FF committed under ``views/1.1/``; scan netlist, SPEF and
        the SDC of each mode in ``build/uist_tmc_eco1/views/``
-       (``make eco1-views``)
+       (``make eco1-views``). The picture ``doc/img/layout_eco1.png`` marks
+       the 43 new cells beside the read-on-change records under the SRAM
+       row.
 
 ``make signoff`` builds release 1.0 and then the ECO from a clean
 checkout, and runs sign-off and the own checks on both layouts.
@@ -347,13 +432,44 @@ Release 1.1 is commit ``900a6bc``. A clean clone of it with an empty HOME
 
 Still open in release 1.1: each table write clocks the shadow macro of its
 position, so writes to one position above about 56 per mille of cycles pass
-the 0.3 mW shadow-set limit by their energy alone (200 per mille, 0.735 mW,
-on the frequent-write input). The integration notes give this as a usage
+the 0.3 mW shadow-set limit by their energy alone (review SR-4). The
+frequent-write input, with a write after every fourth sample, clocks it on
+200 per mille (0.735 mW) in releases 1.0 and 1.1 alike. No design change
+removes write energy. The integration notes give the write rate as a usage
 limit of the adaptation, and it stays listed in ``signoff/pending`` under a
-project key.
+project key, which the sign-off command does not read.
+
+Notes on release 1.1:
+
+* With release 1.1's rule, the model's read-rate search finds at most
+  571 per mille on an active macro with writes within 56 per mille of
+  cycles, and 714 per mille (2.29 mW) at any write rate. The latter comes
+  from ``SWAP``, table write, ``SWAP`` groups, whose write clocks the
+  active set. These are search results, and no bound on the read rate is
+  derived (Uist-TMC specification, Read rate).
+* The ECO stage's repair branch did not run, since the ECO left no timing
+  miss. On a scratch copy with the period cut to 815 ps it mended setup
+  (-8.5 to +0.6 ps) with 0 DRC markers, but 6 of its 15 resized cells
+  moved, which sign-off's ``frozen`` placement rejects (run record ECO 1).
+* The timing reading of the layout stages (the tool's aim at sign-off)
+  reads setup at SS 64 ps below sign-off on the release 1.0 layout. The ECO
+  stage times without it and agrees with sign-off within 3.4 ps (run record
+  "Timing reading of the ECO stage"). Release 1.0's stages are unchanged.
+* ``make eco1-equiv`` and ``make grade-equiv`` prove the routed netlists of
+  the ECO and of the grade equal to the patched RTL with the same two
+  proofs as ``make test`` (release 1.0, What was not checked).
 
 Release 1.0
 -----------
+
+The block is one flat module, ``uist_tmc``, whose eight SRAMs stand in one
+row against the north edge as four A/B pairs. The data flows from the west
+edge (input) to the east edge (output), as the picture
+``doc/img/layout.png`` shows. The outline is frozen at 151.200 x 94.500 um
+(1.600:1, 14,288 um2), which is 53.09% starting utilisation of the netlist
+of the RTL freeze (commit ``763d23b``), and holds for releases 1.0 to 1.3.
+``make signoff`` still rebuilds release 1.0's database and signs it off
+before the ECO.
 
 Release 1.0 of ``uist_tmc`` is commit ``5b71c0c``. Its layout is the one
 recorded at commit ``97902db`` (``runs/signoff.csv``,
@@ -451,6 +567,10 @@ Targets and results
      - 24, at most 400 flops
      - 24 of 173 to 174 flops
 
+``HORNER_STAGES`` is at its largest accepted value (2, fifth order), and the
+block places 37,725 cells, below the estimate of about 50,000. The design is
+neither padded nor cut, and the locked ``cells`` limit is unchanged.
+
 Measured asks
 ~~~~~~~~~~~~~
 
@@ -477,14 +597,25 @@ Both benches ran in sign-off's ``bench`` check on the RTL and in its
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-* The SRAMs are black boxes in DRC and LVS, since the platform ships no
-  layout of them. DRC ran on 36 of the die's 160 windows.
-* The SRAM timing and power views are typical only, so paths through the
-  SRAMs and the SRAM power are estimates.
-* Flat timing of eight copies at the SoC was not run.
-* signoff's ``rtl`` check rests 1,233 of 12,896 compare points on random
-  cycles.
-* ``HORNER_STAGES = 1`` is checked by unit simulation only.
+* The SRAMs are black boxes in DRC and LVS at their LEF pins, since the
+  platform ships no layout of ``fakeram7_256x32``. DRC ran on 36 of the
+  die's 160 windows.
+* The SRAM timing and power views are typical only (10% derate), so paths
+  through the SRAMs and the SRAM power are estimates.
+* Flat timing across a hierarchy does not apply, because the block has one
+  level. Flat timing of eight copies at the SoC was not run. The block
+  keeps a 6 ps hold margin for it, and the integration notes give the hold
+  slack left at every port register at FF.
+* signoff's ``rtl`` check rests 1,233 of 12,896 compare points (inside
+  ``u_gain``'s multipliers) on 20,000 random cycles rather than a proof.
+* ``make test`` proves the placed, scan-stitched netlist equal to the RTL
+  in mode func with two chained proofs of the equivalence checker, RTL to
+  the synthesized netlist and that to the placed one, in about 20 s on 4
+  threads. The claim rests on transitivity, and ``scan_out`` is left to the
+  chain and flush checks (Tools, Equivalence). The routed netlist is
+  compared by signoff's ``equiv`` and ``rtl`` checks in ``make signoff``.
+* ``HORNER_STAGES = 1`` is checked by unit simulation only. The bench
+  cases are generated for the built value 2.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -498,5 +629,12 @@ Known limitations
   active macro is 579 per mille (about 1.88 mW). It is listed in
   ``signoff/pending`` under a project key, which the sign-off command does
   not read.
-* One mutant survives (the set bit at S1 inverted), which only renames the
-  sets A and B.
+* The SRAM power limits are met on the bench's workload, which the search
+  over noise and periodic patterns found to be the worst legal input
+  without frequent writes (559 per mille on the busiest position in
+  release 1.0, 554 in release 1.1's workload, against the new search's 571
+  at the same write cap). That is a search, not a proof.
+* One mutant survives (``rtl/uist_tmc.sv:178``, the set bit at S1
+  inverted). It inverts the set at every later stage alike, so it only
+  renames the sets A and B, and no port sequence can show it. It lies
+  within the mutant bars.
