@@ -45,8 +45,8 @@ OUTPUT = {"INV": "Y", "BUF": "Y", "NAND2": "Y", "NOR2": "Y", "XOR2": "Y", "AOI22
 #   slot (SWAP_SLOT in S0) and swap (SWAP in S0): s0_pkt and s0_x[31:24] equal to 0x03 or 0x01
 #   armed next = rst ? 0 : pipe_en ? (armed | slot) & !flip & !swap : armed
 #   last_tx_on next = rst ? 1 : pipe_en & s0_sample ? s0_tx_on : last_tx_on
-# Because pipe_en = adv | rst, pipe_en is 1 whenever rst is, so the reset term of the armed flag can ride on the
-# data side of its hold multiplexer.
+# Because pipe_en = adv | rst, pipe_en is 1 whenever rst is, so each register's reset term can ride on the data
+# side of its hold multiplexer, and pipe_en, which comes late from out_ready, meets only that multiplexer.
 GATES = [
     ("armed_sample", "NOR2", ["armed_n", "SAMPLE_N"]),
     ("armed_sample_n", "INV", ["armed_sample"]),
@@ -69,11 +69,11 @@ GATES = [
     ("armed_next_n", "INV", ["armed_next"]),
     ("pipe_en_n", "INV", ["PIPE_EN"]),
     ("armed_d", "AOI22", ["PIPE_EN", "armed_next_n", "pipe_en_n", "armed_n"]),
-    ("sample_advance", "NOR2", ["pipe_en_n", "SAMPLE_N"]),
-    ("sample_advance_n", "INV", ["sample_advance"]),
-    ("last_hold", "AOI22", ["sample_advance", "TX_ON_N", "sample_advance_n", "last_tx_on_n"]),
-    ("last_hold_n", "INV", ["last_hold"]),
-    ("last_tx_on_d", "NAND2", ["RST_N", "last_hold_n"]),
+    ("sample", "INV", ["SAMPLE_N"]),
+    ("last_next", "AOI22", ["sample", "TX_ON_N", "SAMPLE_N", "last_tx_on_n"]),
+    ("rst", "INV", ["RST_N"]),
+    ("last_next_rst_n", "NOR2", ["rst", "last_next"]),
+    ("last_tx_on_d", "AOI22", ["PIPE_EN", "last_next_rst_n", "pipe_en_n", "last_tx_on_n"]),
     ("active_set_flip_n", "XOR2", ["ACTIVE_SET_N", "flip"]),
     ("s1_set_d", "XOR2", ["S0_SET", "flip"]),
 ]
@@ -190,7 +190,7 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-def existing_nets(design, hold_term):
+def existing_nets(design, hold_term, high_nets):
     """Nets of the routed netlist that the new logic reads, by what they carry."""
     nets = {}
     sample = design.one(r"u_ingress\.s0_sample\$.*")
@@ -214,8 +214,8 @@ def existing_nets(design, hold_term):
     if hold_term == "adv":
         nets["PIPE_EN"] = advance_net(design)
 
-    # !rst: of the nets that the reset register drives through buffers and inverters, the one that reaches S0's
-    # set bit
+    # !rst: of the nets that the reset register drives through buffers and inverters, the one nearest S0 whose wire
+    # keeps off the held layers. A branch onto a net with wire up there could climb to it.
     reset = design.one(r"u_ctrl\.rst\$.*")
     polarity = {design.pin_net(reset, "QN"): False}
     queue = list(polarity)
@@ -228,12 +228,12 @@ def existing_nets(design, hold_term):
                 if out not in polarity:
                     polarity[out] = polarity[net] ^ master.startswith("INV")
                     queue.append(out)
-    active_loads = {net for pin, net in design.cells[design.driver[design.pin_net(active, "D")][0]][1].items()
-                    if not is_output(pin)}
-    candidates = sorted(net for net, high in polarity.items() if not high and net in active_loads)
-    if len(candidates) != 1:
-        raise NetlistError(f"{len(candidates)} reset nets reach the active set bit: {candidates}")
-    nets["RST_N"] = candidates[0]
+    centre = design.position(active)
+    candidates = sorted((min(distance(point, centre) for point in design.net_points(net)), net)
+                        for net, high in polarity.items() if not high and net not in high_nets)
+    if not candidates:
+        raise NetlistError("no !rst net keeps off the held layers")
+    nets["RST_N"] = candidates[0][1]
     return nets
 
 
@@ -421,7 +421,8 @@ def main():
 
     try:
         design = Design(Netlist(args.netlist), read_positions(args.def_file))
-        nets = existing_nets(design, args.hold_term)
+        high_nets = read_high_nets(args.def_file)
+        nets = existing_nets(design, args.hold_term, high_nets)
         s0 = [design.position(design.one(pattern)) for pattern in
               (r"u_ingress\.s0_sample\$.*", r"u_ingress\.s0_tx_on\$.*", r"u_ingress\.s0_pkt\$.*",
                r"u_ingress\.active_set\$.*")]
@@ -462,7 +463,7 @@ def main():
 
     # Spare flops: data, scan
     flops = {d: placement[(d, "FLOP")] for d, q in FLOPS}
-    links, counts = scan_links(design, list(flops.values()), read_high_nets(args.def_file))
+    links, counts = scan_links(design, list(flops.values()), high_nets)
     for d, q in FLOPS:
         spare = flops[d]
         extra, sink, source, chain = links[spare]
