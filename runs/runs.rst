@@ -90,5 +90,9 @@ The columns read as follows.
    "compact", "make compact-layout and sign-off with --record, SIGNOFF PASS (19.156 mW, die 12,934 um2)", "+39.7 sign-off, +5.2 margin", "0", "+11.9 (FF) sign-off", "0", "0 sign-off, 0 router", "5,066, 66.4% (65.5% of the free rows)", "306943b, unchanged at ef9d522", "2026-12-25", "`compact derivative <compact.rst>`__"
    "pre-release-1.4", "make signoff in a clean clone, SIGNOFF PASS for 1.0, ECO 1, the grade, the revision and the derivative, records compared", "+39.7 sign-off (derivative)", "0", "+11.9 (FF) sign-off (derivative)", "0 (derivative)", "0 sign-off", "5,066, 66.4% (derivative)", "ef9d522, clean clone", "2026-12-26", "`compact derivative <compact.rst>`__"
    "release-1.4", "make signoff, the five release runs and CI's test command in clean clones, SIGNOFF PASS for 1.0, ECO 1, the grade, the revision and the derivative", "+39.7 sign-off (derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+11.9 (FF) sign-off (derivative)", "0 (derivative)", "0 sign-off", "5,066, 66.4% (derivative)", "a84965a, clean clone", "2026-12-26", "`compact derivative <compact.rst>`__"
+   "eco2-map1-scratch", "ECO 2 stage, first mapping weighted by wire length alone, scratch: new logic read +27.2 at SS (a NOR2xp33 behind 7.2 fF)", "+27.2 stage (new logic)", "0", "+9.3 (FF) stage", "n/a", "0 router", "5,066, 66.4%, 30 spares used", "uncommitted, before 8547aba", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
+   "eco2-map1", "make eco2-layout and sign-off with --record, SIGNOFF PASS; its SS timing model missed the out_ready budget at ideal edges by 31.5 ps (make eco2-views-check)", "+39.7 sign-off, +50.7 stage (new logic)", "0", "+8.7 (FF) sign-off", "n/a (metal only)", "0 sign-off, 0 router", "5,066, 66.4%, 30 spares used", "8547aba", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
+   "eco2-map2-scratch", "second mapping with !rst from the net at the set bit, scratch: its branch climbed to M7", "+197.4 stage (new logic)", "0", "+11.7 (FF) stage", "n/a", "0 router", "5,066, 66.4%, 30 spares used", "uncommitted, before 8db292b", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
+   "eco2", "make eco2-layout and eco2-signoff with --record, SIGNOFF PASS (19.160 mW; M6, M7, V5, V6 unchanged; 0 cells added, removed, moved or resized)", "+39.7 sign-off, +196.5 stage (new logic)", "0", "+11.9 (FF) sign-off", "n/a (metal only)", "0 sign-off, 0 router", "5,066, 66.4%, 30 spares used", "8db292b", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
 
 .. Closure runs go on at the end of the table, one line and one record each.

@@ -65,6 +65,28 @@ uist_tmc_compact,setup_slack_ns,0.039704
 uist_tmc_compact,synth_cells,29794
 uist_tmc_compact,timed_endpoints,17268
 uist_tmc_compact,wire_length_um,172656
+uist_tmc_compact_eco2,bench_cycles,5588
+uist_tmc_compact_eco2,bench_latency_cycles,16
+uist_tmc_compact_eco2,bench_read_rate_permille_00,0
+uist_tmc_compact_eco2,bench_read_rate_permille_01,554
+uist_tmc_compact_eco2,bench_read_rate_permille_10,0
+uist_tmc_compact_eco2,bench_read_rate_permille_11,0
+uist_tmc_compact_eco2,bench_throughput_permille,1000
+uist_tmc_compact_eco2,bench_window_end_ns,4657.47
+uist_tmc_compact_eco2,bench_window_start_ns,1990.47
+uist_tmc_compact_eco2,cell_area_um2,5066.38
+uist_tmc_compact_eco2,core_area_um2,11942.9
+uist_tmc_compact_eco2,die_area_um2,12934.1
+uist_tmc_compact_eco2,excepted_endpoints,0
+uist_tmc_compact_eco2,exceptions,2
+uist_tmc_compact_eco2,hold_slack_ns,0.011876
+uist_tmc_compact_eco2,latency_spread_cycles,0
+uist_tmc_compact_eco2,period_ns,0.889
+uist_tmc_compact_eco2,power_mw,19.1602
+uist_tmc_compact_eco2,setup_slack_ns,0.039702
+uist_tmc_compact_eco2,synth_cells,30030
+uist_tmc_compact_eco2,timed_endpoints,17276
+uist_tmc_compact_eco2,wire_length_um,173264
 uist_tmc_eco1,bench_cycles,5588
 uist_tmc_eco1,bench_latency_cycles,16
 uist_tmc_eco1,bench_read_rate_permille_00,0
