@@ -417,3 +417,40 @@ run that produced them.
        the 20 um M8 pitch, in a file of its own.
      - ``make compact-power-sources``; sign-off's ``ir`` on the derivative
      - 52 points a rail; drop 0.75% on VDD and 0.85% on VSS
+   * - E2-1
+     - Review of ECO 2. After ``SWAP_SLOT`` the firmware cannot tell which
+       set its next writes reach: a write that enters before the opening
+       sample lands in the new set, one behind it in the old set, so a slot
+       can run on parts of two models, and a fallback ``SWAP`` after an
+       unseen flip flips back.
+     - major
+     - The interface and the integration notes give the rule and its
+       bound: after ``SWAP_SLOT``, no model-set write and no ``SWAP`` until
+       one TDD frame plus the delay from the packet inserter to S0 has
+       passed, or ``SWAP_SLOT`` only inside a receive gap at least that
+       delay before ``tx_on`` rises.
+     - bench cases of the edges in ``make eco2-bench`` and sign-off's
+       ``bench`` on ECO 2's copy: ``C1_RE`` directly behind ``SWAP_SLOT``,
+       ``C1_IM`` directly behind the opening sample, each also stalled
+     - both edges pass in the ``slot`` case, unstalled and under two stall
+       seeds (sign-off ``bench`` 15 of 15 items, ``gatesim`` 24 of 24 on
+       the synthesized and routed netlists, ``make eco2-gate-cases``); the
+       case generator fails unless each wrong flip rule changes an output
+   * - E2-2
+     - Review of ECO 2. Deciding the opening sample as it enters S0 puts a
+       spare XOR on ``in_data[21]`` to ``u_ingress.active_set``, the
+       derivative's worst functional path at TT and FF, and spares cannot
+       be upsized.
+     - minor
+     - The opening sample is decided while it sits in S0, from registered
+       fields. ``s1_set`` takes ``s0_set ^ flip``, ``s0_set`` takes
+       ``active_set ^ flip``, and ``active_set ^ flip`` feeds the set bit's
+       next-state logic. No input-port path gains a gate.
+     - sign-off's ``slack`` on ECO 2's layout; the ECO stage's reports of
+       the worst path through the new logic and from ``in_data`` to the set
+       bit (``make eco2-layout``)
+     - setup +39.7 ps at SS, as the derivative; worst path through the new
+       logic +196.5 ps at SS (``out_ready`` through ``pipe_en`` to the armed
+       flag); ``in_data[21]`` to ``active_set`` +208.2 ps at TT and
+       +271.8 ps at FF in sign-off (release 1.4: +207.9 and +271.4 ps), and
+       +90.4 ps at SS in the stage's reading (+89.6 ps)

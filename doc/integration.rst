@@ -42,6 +42,16 @@ derivative. Its views come from ``make compact-views`` into
 ``build/uist_tmc_compact/``, and its LEF and Liberty are committed under
 ``views/compact/``.
 
+Release 1.5 is ECO 2 on the compact derivative, ``uist_tmc_compact_eco2``:
+the packet ``SWAP_SLOT``, which swaps the model sets at the start of the next
+transmit slot, made in metal only on 30 of the derivative's spare cells. Its
+cells, places, fill, pins and the masks from M6 up are the derivative's, and
+it draws 19.16 mW on the workload at TT (run record "ECO 2: metal-only
+change on the compact derivative"). The packet, the firmware rule that goes
+with it and the masks are under Power, ECO 2. Its views come from
+``make eco2-views`` into ``build/uist_tmc_compact_eco2/``, and its LEF and
+Liberty are committed under ``views/compact_eco2/``.
+
 Speed grades
 ------------
 
@@ -533,6 +543,118 @@ eight copies the derivative saves the SoC 10,834 um2 of die (9.5%) for
 2.5 mW more. Its macro clock counts and SRAM power equal release 1.3's on
 the workload and the frequent-write input (``make compact-own``), so the
 SRAM budgets and the table-write limit stand for it.
+
+ECO 2: swap at the next transmit slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is ECO 2 on the compact derivative (``uist_tmc_compact_eco2``).
+It adds the packet ``SWAP_SLOT`` so that a new model can take effect at the
+start of a transmit slot, which the packet inserter beside the CFR cannot
+arrange by itself because ``tx_on`` reaches the block straight from the
+timing unit. The change is made in metal only: the derivative's cells,
+their places and the fill are kept, and the new logic stands on 30 of its
+240 spare cells. Pins, pin order, outline, supply pins and the LEF's size
+and obstructions are the derivative's, so ECO 2 drops into the
+derivative's slot. ECO 2's copy of the Uist-TMC specification gives the
+packet (Configuration packets, Slot swap), and its copy of the interface
+the firmware's side (Slot swap).
+
+``SWAP_SLOT`` is a packet at address 0x03 whose data is ignored. Earlier
+releases treat 0x03 as an unknown address and do nothing. The packet arms a
+pending swap. The sets then flip at the first sample that opens a transmit
+slot, which is a sample whose ``tx_on`` level is 1 while the sample before
+it had 0. That sample and every later beat use the new set. Bubbles,
+packets and stalls between the two samples do not matter. ``SWAP`` works
+as before and the latency stays 16 cycles.
+
+.. list-table:: Where requests meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``SWAP`` while armed
+     - flips at once, as ``SWAP`` always does, and disarms
+   * - ``SWAP_SLOT`` while armed
+     - no change
+   * - Reset while armed
+     - disarms
+   * - ``SWAP_SLOT`` behind a sample with ``tx_on`` 0 and directly ahead of
+       one with ``tx_on`` 1
+     - flips at that sample
+   * - First sample after a reset
+     - opens no slot, because there is no sample before it
+   * - Table or scale write while armed
+     - goes to the set that is shadow when the packet enters, as every
+       write does
+
+The firmware cannot see when the flip happens (review E2-1). A model-set
+write sent after ``SWAP_SLOT`` lands in the new set if it enters before the
+opening sample and in the old set after it, so a slot could run on parts of
+two models. The firmware must therefore keep to this rule: after
+``SWAP_SLOT``, send no model-set write and no ``SWAP`` until the flip has
+surely happened, which is one TDD frame of the radio's pattern plus the
+delay from the packet inserter to S0. Otherwise it sends ``SWAP_SLOT`` only
+inside a receive gap, at least that delay before ``tx_on`` rises. The usual
+sequence is to load the shadow set, send ``SWAP_SLOT`` and wait one frame
+before the next load. Two bench cases hold the edges of the rule: a
+``C1_RE`` write directly behind ``SWAP_SLOT`` goes live with the new set,
+and a ``C1_IM`` write directly behind the opening sample lands in the set
+that has just become shadow.
+
+ECO 2 changes only the masks from M1 to M5 with the vias V1 to V4 between
+them. Sign-off's ``frozen`` check found 0 changes on M6, M7, V5 and V6, in
+the base layers, clock tree, pins and outline, with 0 cells added, removed,
+moved or resized and 54 nets rerouted (30 of them new). The run record
+"ECO 2: metal-only change on the compact derivative" lists the spares and
+the nets. Sign-off of ECO 2 reads setup +39.7 ps at SS and hold +11.9 ps at
+FF, as the derivative, and 19.160 mW at TT on the workload against the
+derivative's 19.156 mW. Its views come from
+``make eco2-views`` into ``build/uist_tmc_compact_eco2/views/``, and its LEF
+and Liberty are committed under ``views/compact_eco2/``. The LEF lists the
+same pins, size and obstructions as the derivative's, with the supply pins
+written first.
+
+The new logic uses four clusters next to the input stage: ``spare_c00``,
+``spare_c07``, ``spare_c08`` and ``spare_c14``. The two new registers stand
+on ``spare_c07_flop`` (the armed flag) and ``spare_c00_flop`` (the
+``tx_on`` level of the last sample). Each joined the scan chain whose
+neighbouring flops lie nearest, so chains 2 and 3 now hold 175 flops. The
+spares left for a later change are below. The 16 clusters that ECO 2 does
+not touch are whole.
+
+.. list-table:: Spare cells after ECO 2 (``make eco2-spares``)
+   :header-rows: 1
+
+   * - Master
+     - Used by ECO 2
+     - Left
+   * - ``INVx2``
+     - 7
+     - 33
+   * - ``BUFx4f``
+     - 0
+     - 20
+   * - ``NAND2xp5``
+     - 7
+     - 33
+   * - ``NOR2xp33``
+     - 8
+     - 32
+   * - ``AOI22xp5``
+     - 4
+     - 16
+   * - ``OAI22xp5``
+     - 0
+     - 20
+   * - ``XOR2xp5``
+     - 2
+     - 18
+   * - ``SDFHx1``
+     - 2
+     - 18
+   * - ``TIELOx1``
+     - 0
+     - 20
 
 SRAM budgets at each grade
 --------------------------

@@ -525,6 +525,68 @@ plan check's scan class does the same on the placed DEF. On the
 derivative's routed netlist, ``own-flush`` passes 256 bits through each of
 the 24 chains of 173 or 174 flops.
 
+ECO 2
+-----
+
+ECO 2 rewires 30 spare cells of the derivative into new logic, in metal
+only. ``make eco2-own`` runs the checks of ``make own`` on its routed layout
+with its sign-off run for the reports, and the four-state reset run on the
+patched RTL. It then runs the macro clock counts, their equality to the
+derivative's, and the spare check in the form below, each with its
+self-test. ``make eco2-mutants`` and ``make eco2-gate-cases`` test the new
+logic itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Target
+     - Check
+     - Self-test
+   * - ``eco2-spares``
+     - ``scripts/own/spare_cells.py --level-uses-spares`` counts every spare
+       by master (240 cells in 20 clusters) and fails if one is missing or
+       has another master. A spare is used if an input is off its tie net
+       or its output is connected. An unused spare is checked as
+       ``compact-spares`` does. A used one must have no input left on a tie
+       net and its output connected. With ``--reference-def`` every spare
+       must be FIXED where it was in the derivative's DEF. The check lists
+       each used spare by name, master, output net and function, and counts
+       used and unused by master.
+     - six damaged copies of the DEF and netlist must each fail: a used
+       spare removed, a used spare's input put back on its tie net, an
+       unused spare's input moved off it, a flop's clock moved off the tree,
+       a spare PLACED in place of FIXED, and a spare moved
+   * - ``eco2-macro-clocks-equal``
+     - the macro clock counts of the derivative's and ECO 2's routed
+       netlists on the workload and the frequent-write input must be equal
+     - as ``lp-macro-clocks-equal``
+   * - ``eco2-mutants``
+     - ``scripts/own/slot_mutants.py`` makes 15 mutants of the new lines of
+       ``tmc_ingress.sv`` and ``uist_tmc.sv`` in ECO 2's copy, such as the
+       flip term tied to 0, ``last_tx_on`` reset to 0, the hold term on
+       ``pipe_en`` dropped, ``SWAP_SLOT`` decoded at 0x02 and ``s1_set``
+       without the flip. Each must fail a run of ECO 2's bench.
+     - a mutant that changes nothing must survive and fail the check
+   * - ``eco2-gate-cases``
+     - ``tests/eco2/gate_cases.py`` runs the cases ``slot``,
+       ``slot_reset`` and ``slot_traffic`` on a netlist with the kit's cell
+       models, unstalled and stalled, and traces the ``s0_set`` register's
+       output through logic: only ``s1_set``'s ``D`` may read it, besides
+       the scan chain.
+     - three damaged netlists must each fail, among them one with
+       ``s1_set``'s ``D`` moved off the flip
+
+Used spares in the chain and flush checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop whose ``SI`` is driven by anything but a tie cell is in use.
+``own-chains`` and ``own-flush`` trace it as a scan flop and print its name,
+and they still leave the unused ones out. On ECO 2's routed netlist they
+trace ``spare_c07_flop`` in chain 2 and ``spare_c00_flop`` in chain 3, each
+of which then holds 175 flops, and leave 18 unused spare flops out. An
+unused spare flop that drives anything fails the check.
+
 Assumptions
 -----------
 
@@ -557,10 +619,12 @@ The figures of these checks on release 1.0's layout are in the run record
 "Closure on the frozen outline", on ECO 1's layout in the run record "ECO 1",
 on the 1.2288 GHz grade's in the run records "1.2288 GHz grade, first
 attempt" and "SRAM power at the 1.2288 GHz grade", and on the low-power
-revision's in the run record "Low-power revision: power recovery runs", and
-on the compact derivative's in the run record "Compact derivative: floorplan
-and layout runs". ``make signoff`` runs ``make own`` on all five layouts,
-then the macro clock counts and their self-tests on ECO 1's, the grade's, the
-revision's and the derivative's, the grade's Liberty self-test, the
-revision's three checks above and the derivative's spare-cell check with its
-self-test.
+revision's in the run record "Low-power revision: power recovery runs", on
+the compact derivative's in the run record "Compact derivative: floorplan
+and layout runs", and on ECO 2's in the run record "ECO 2: metal-only change
+on the compact derivative". ``make signoff`` runs ``make own`` on all six
+layouts, then the macro clock counts and their self-tests on ECO 1's, the
+grade's, the revision's, the derivative's and ECO 2's, the grade's Liberty
+self-test, the revision's three checks above, the derivative's spare-cell
+check and ECO 2's form of it with their self-tests, and ECO 2's gate-level
+cases. ``make test`` runs ``eco2-mutants``.

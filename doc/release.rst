@@ -12,9 +12,82 @@ derivative's spare cells, so the derivative's cells, places and fill stay on
 the mask set and only the masks from M1 to M5 change. The patches are in
 ``eco/eco2/``, and the sign-off configuration is
 ``signoff/uist_tmc_compact_eco2.toml``, with the derivative's locked limits
-and feed points unchanged.
+and feed points unchanged. Releases 1.0 to 1.4 are unchanged and still
+rebuild byte for byte.
 
-Figures follow the sign-off run of ECO 2.
+The new logic decides the opening sample while it sits in S0, from
+registered fields, so no input-port path gains a gate (review E2-2). It
+stands on 28 spare gates and 2 spare flops of the four clusters nearest S0,
+and the two flops joined the scan chains 2 and 3, which now hold 175 flops.
+The ECO stage (``make eco2-layout``) routes only the changed nets, with
+every other net held as special wiring, and splices their wire into the
+derivative's DEF. The firmware must keep to one rule after ``SWAP_SLOT``
+(review E2-1): no model-set write and no ``SWAP`` for one TDD frame plus
+the delay from the packet inserter to S0. The first mapping missed the
+``out_ready`` budget in its timing model, and the second met every limit
+(run record "ECO 2: metal-only change on the compact derivative").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (ECO 2 on the compact derivative)
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_compact_eco2.toml``: the derivative's locked
+       limits and feed points, ECO 2's design file and synthesis of the
+       patched RTL, a ``[frozen]`` table on the derivative's routed DEF
+       (ports, pins, pin order, outline, base layers, clock tree; layers M6,
+       M7, V5 and V6) and ``[[rebuilt]]`` for the views below
+   * - Verdict
+     - SIGNOFF PASS, 30 checks, on the layout of commit ``8db292b``,
+       recorded in ``runs/signoff.csv`` under ``uist_tmc_compact_eco2``
+       (``runs/signoff_excerpt_compact_eco2.txt``). The own checks pass on
+       it.
+   * - ``frozen``
+     - 0 cells added, removed, moved or resized; 54 nets rerouted (30 new);
+       0 changes to the base layers, clock tree, ports, pins, pin order,
+       outline, M6, M7, V5 and V6
+   * - Masks
+     - M1 to M5 and V1 to V4
+   * - Spares used
+     - 30 of 240 in ``spare_c00``, ``spare_c07``, ``spare_c08`` and
+       ``spare_c14``: 7 INVx2, 7 NAND2xp5, 8 NOR2xp33, 4 AOI22xp5, 2
+       XOR2xp5 and 2 SDFHx1. The 210 left are listed in the integration
+       notes.
+   * - Power
+     - 19.160 mW at TT on the workload, goal at most 19.35 mW (release 1.4:
+       19.156 mW)
+   * - Timing
+     - setup +39.7 ps at SS and hold +11.9 ps at FF, as release 1.4; worst
+       path through the new logic +196.5 ps at SS in the ECO stage's
+       reading
+   * - IR drop, wire
+     - 0.85% on the worst rail, as release 1.4; 173,264 um of wire
+       (+609 um)
+   * - Function
+     - bench 15 of 15 items and ``gatesim`` 24 of 24 in sign-off, coverage
+       100%, the new logic's mutants 15 of 15 caught (``make eco2-mutants``)
+   * - Views
+     - GDS ``build/uist_tmc_compact_eco2/eco2/uist_tmc.gds``; LEF and
+       Liberty at SS, TT and FF committed under ``views/compact_eco2/``;
+       scan netlist, SPEF and the SDC of each mode in
+       ``build/uist_tmc_compact_eco2/views/`` (``make eco2-views``). The
+       picture ``doc/img/layout_compact_eco2.png`` marks the used spares and
+       the new nets.
+
+``make signoff`` builds release 1.0, ECO 1, the grade, the revision, the
+derivative and ECO 2 from a clean checkout, and runs sign-off and the own
+checks on all six layouts.
+
+Still open in release 1.5, besides the earlier releases' items:
+
+* The bound of the firmware rule depends on the SoC's delay from the packet
+  inserter to S0, which the block cannot know.
+* The random stalls of the bench are the only runs that catch a mutant
+  without the ``pipe_en`` hold term.
+* ECO 2's design file pairs six of the released bench runs (``swap,tdd``,
+  ``config,edges``, ``reset,inflight``) to stay within sign-off's 12 runs;
+  ``make eco2-bench`` also runs each of them alone.
 
 Release 1.4
 -----------

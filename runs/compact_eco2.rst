@@ -166,8 +166,8 @@ Sign-off and own checks
 -----------------------
 
 ``signoff run signoff/uist_tmc_compact_eco2.toml --record``: SIGNOFF PASS, 30 checks. ``equiv`` and ``rtl``
-matched the two new registers on their spare flops without renaming, and ``gatesim`` ran every run of ECO 2's
-design file on the routed netlist (24 of 24 items). ``make eco2-own``: hold reserve (+11.9 ps), SLVT share
+matched the two new registers on their spare flops without renaming, and ``gatesim`` ran the bench on the
+synthesized and the routed netlist (24 of 24 items). ``make eco2-own``: hold reserve (+11.9 ps), SLVT share
 (0.00%), chains (two at 175), flush, shift quiet, feed points and the four-state reset run of the patched RTL
 pass; the macro clock counts and SRAM power equal the derivative's on the workload and the frequent-write input;
 the spare count passes in its form for a level that uses spares, with its self-test. ``make eco2-equiv``
