@@ -79,6 +79,30 @@ the delay from the packet inserter to S0. The first mapping missed the
 derivative and ECO 2 from a clean checkout, and runs sign-off and the own
 checks on all six layouts.
 
+Release 1.5 is commit ``3542f15``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (81 min 9 s on 8 threads): SIGNOFF PASS for
+  ``uist_tmc`` (30 checks), ``uist_tmc_eco1``, ``uist_tmc_1229``,
+  ``uist_tmc_lp``, ``uist_tmc_compact`` and ``uist_tmc_compact_eco2`` (31
+  checks each), each with ``record`` 24 of 24 equal. Every own check passed
+  on all six layouts; ECO 2's macro clock counts equal to the derivative's,
+  its spare count and their self-tests, ``eco2-equiv`` EQUIVALENT in both
+  proofs, its views and plan checks, and its gate-level cases (3 of 3). The
+  DEF and GDS of all six layouts were byte for byte those of the working
+  build, the five released ones also those from before ECO 2's work, and
+  the checkout had no changed file afterwards.
+* ``signoff run --release`` of the six configurations side by side, 2 cores
+  each: SIGNOFF PASS for ``uist_tmc`` (30 checks, 23 min 0 s),
+  ``uist_tmc_eco1`` (31 checks, 22 min 49 s), ``uist_tmc_1229`` (31 checks,
+  23 min 0 s), ``uist_tmc_lp`` (31 checks, 22 min 46 s),
+  ``uist_tmc_compact`` (31 checks, 23 min 4 s) and ``uist_tmc_compact_eco2``
+  (31 checks, 22 min 55 s).
+* CI's test command (``make tools-check`` and ``make test THREADS=8``) in
+  a clean clone of its own, beside the ``make signoff`` above: 27 passed in
+  679 s. ECO 2's steps took ``eco2-model-test`` 2 s, ``eco2-cases-check``
+  7 s, ``eco2-function`` 87 s and ``eco2-mutants`` 9 s.
+
 Still open in release 1.5, besides the earlier releases' items:
 
 * The bound of the firmware rule depends on the SoC's delay from the packet

@@ -94,5 +94,6 @@ The columns read as follows.
    "eco2-map1", "make eco2-layout and sign-off with --record, SIGNOFF PASS; its SS timing model missed the out_ready budget at ideal edges by 31.5 ps (make eco2-views-check)", "+39.7 sign-off, +50.7 stage (new logic)", "0", "+8.7 (FF) sign-off", "n/a (metal only)", "0 sign-off, 0 router", "5,066, 66.4%, 30 spares used", "8547aba", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
    "eco2-map2-scratch", "second mapping with !rst from the net at the set bit, scratch: its branch climbed to M7", "+197.4 stage (new logic)", "0", "+11.7 (FF) stage", "n/a", "0 router", "5,066, 66.4%, 30 spares used", "uncommitted, before 8db292b", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
    "eco2", "make eco2-layout and eco2-signoff with --record, SIGNOFF PASS (19.160 mW; M6, M7, V5, V6 unchanged; 0 cells added, removed, moved or resized)", "+39.7 sign-off, +196.5 stage (new logic)", "0", "+11.9 (FF) sign-off", "n/a (metal only)", "0 sign-off, 0 router", "5,066, 66.4%, 30 spares used", "8db292b", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
+   "release-1.5", "make signoff, the six release runs and CI's test command in clean clones, SIGNOFF PASS for 1.0, ECO 1, the grade, the revision, the derivative and ECO 2", "+39.7 sign-off (ECO 2, derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+11.9 (FF) sign-off (ECO 2)", "n/a (metal only)", "0 sign-off", "5,066, 66.4% (ECO 2)", "3542f15, clean clone", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
 
 .. Closure runs go on at the end of the table, one line and one record each.

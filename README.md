@@ -15,7 +15,7 @@ radio SoC, and it comes in the levels below.
 | `uist_tmc_1229` | 1.2 | 1.1's layout at 1.2288 GHz (813.8 ps) with 204 cells swapped to SLVT | `6c95084` |
 | `uist_tmc_lp` | 1.3 | 1.1's RTL with 26 register clock gates, laid out anew in 1.1's outline and pins | `5f83183` |
 | `uist_tmc_compact` | 1.4 | 1.3's netlist in the SoC's smaller slot, with 20 clusters of spare cells | `a84965a` |
-| `uist_tmc_compact_eco2` | 1.5 | ECO 2 on 1.4, metal only on the spares: packet `SWAP_SLOT` (0x03) | not released |
+| `uist_tmc_compact_eco2` | 1.5 | ECO 2 on 1.4, metal only on the spares: packet `SWAP_SLOT` (0x03) | `3542f15` |
 
 ![Routed layout of ECO 2 on the compact derivative, with the spares it uses and its new nets marked and zoomed below](doc/img/layout_compact_eco2.png)
 
@@ -64,11 +64,13 @@ the level's name record the run:
 
 ## Status
 
-The latest release is 1.5, ECO 2 on the compact derivative. Its figures come
-from the layout of commit `8db292b`, and ECO 2's configuration gives SIGNOFF
-PASS there. The release commit and its clean-clone runs are in the
-[release notes](doc/release.rst), which tell each release's runs. Release
-1.4 is commit `a84965a`, recorded at commit `967c98e`.
+The latest release is 1.5, ECO 2 on the compact derivative, commit
+`3542f15`, with the figures of its layout of commit `8db292b`. A clean clone
+of it gave SIGNOFF PASS for all six configurations in `make signoff`
+(records compared, same DEF and GDS) and in `signoff run --release`, and
+CI's test command passed 27 steps in 679 s. The
+[release notes](doc/release.rst) tell each release's runs. Release 1.4 is
+commit `a84965a`.
 
 Closed: every target of the hand-off sheet on all six layouts, the power goal
 of the revision, the derivative and ECO 2, the die of the derivative and
