@@ -13,11 +13,13 @@ EQUIV_WALL_S ?= 300
 
 EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 EQUIV_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# SRAM master of the level
+EQUIV_SRAM ?= fakeram7_256x32
 # Threshold flavours whose Liberty the proofs read; a speed grade with SLVT cells names all three
 EQUIV_FLAVOURS ?= LVT RVT
 EQUIV_LIBS := $(foreach vt,$(EQUIV_FLAVOURS),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(EQUIV_NLDM)/asap7sc7p5t_$(group))) \
-    $(EQUIV_NLDM)/fakeram7_256x32.lib
+    $(EQUIV_NLDM)/$(EQUIV_SRAM).lib
 equiv_comma := ,
 equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)

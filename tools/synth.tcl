@@ -5,6 +5,9 @@ set signoff_helper [lindex $argv 2]
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
+# A derivative names its SRAM master and its SDC prefix in the environment
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram7_256x32"}]
+set sdc_prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "uist_tmc"}]
 set reports $out_dir/reports
 file mkdir $reports
 
@@ -14,7 +17,7 @@ set_thread_count $threads
 # Slow corner (SS, 0.63 V, 100 C), LVT as the base flavour. SLVT is not offered here: gatesyn mixes every
 # flavour it reads with no cap and spends SLVT on area as well as on time, while the specification caps SLVT
 # at 25% of cells, so SLVT is left to the layout's repair by slack. The RVT buffer library is read only for the port driver BUFx2_ASAP7_75t_R and is
-# barred below. The fakeram7_256x32 Liberty (ns and pF) comes last, since the first file sets the units.
+# barred below. The SRAM Liberty (ns and pF) comes last, since the first file sets the units.
 read_liberty [list \
     $nldm/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
     $nldm/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -22,13 +25,13 @@ read_liberty [list \
     $nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     $nldm/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
     $nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-    $nldm/fakeram7_256x32.lib]
+    $nldm/$sram_master.lib]
 
 # Wires of the kit for the layout estimate
 read_lef [list \
     $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/fakeram7_256x32.lef]
+    $platform/lef/$sram_master.lef]
 flow_source $platform/setRC.tcl
 
 # Cell choice
@@ -52,14 +55,14 @@ read_rtl -top uist_tmc $rtl_files
 # Constraints
 # The SDC runs confined and this interpreter follows no links, so make resolves signoff's sdc.tcl and the
 # SDC is granted its folder; ::signoff_helper tells the SDC where it is.
-read_sdc -read_dir [file dirname $signoff_helper] [file join [file dirname [info script]] .. constraints uist_tmc_func.sdc]
+read_sdc -read_dir [file dirname $signoff_helper] [file join [file dirname [info script]] .. constraints ${sdc_prefix}_func.sdc]
 
 # Build
 synthesize -effort high -stages $out_dir/stages
 
 # Netlist and the constraints it was built with
 write_netlist -flat -paths $out_dir/uist_tmc.v
-foreach file {uist_tmc_func.sdc uist_tmc_shift.sdc common.tcl} {
+foreach file [list ${sdc_prefix}_func.sdc ${sdc_prefix}_shift.sdc common.tcl] {
     file copy -force [file join [file dirname [info script]] .. constraints $file] $out_dir/$file
 }
 
@@ -78,7 +81,7 @@ foreach cell $cells {
     set master [get_property $cell ref_name]
     if {[regexp {_ASAP7_75t_(L|SL|R)$} $master -> flavour]} {
         dict incr flavours $flavour
-    } elseif {$master eq "fakeram7_256x32"} {
+    } elseif {$master eq $sram_master} {
         dict incr flavours macro
     } else {
         dict incr flavours other
@@ -103,7 +106,7 @@ proc group_report {file title args} {
         close $report
     }
 }
-set macros [get_cells -filter "ref_name == fakeram7_256x32" *]
+set macros [get_cells -filter "ref_name == $sram_master" *]
 set gates [get_cells -filter "ref_name =~ ICG*" *]
 group_report $reports/paths_all.txt "worst paths of the design"
 set enables [get_pins -of_objects $gates -filter "direction == input"]
