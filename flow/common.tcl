@@ -18,7 +18,8 @@ if {![info exists ::env(PNR_HOOKS)] || ![file exists $::env(PNR_HOOKS)]} {
 source $::env(PNR_HOOKS)
 
 # Cells and masters
-set sram_master fakeram7_256x32
+# A derivative on another SRAM names its master in the environment
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram7_256x32"}]
 set tap_master TAPCELL_ASAP7_75t_R
 # Placement and repair never pick these: tiny drives congest, SDFL is the
 # falling-edge scan flop, DFFHQx4 has no scan twin and plain flops must not

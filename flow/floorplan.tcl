@@ -86,9 +86,9 @@ set sram_step [expr {$placement_grid * ceil($sram_width / $placement_grid - 1e-6
 set channel [expr {$placement_grid * ceil(($sram_width + $channel_raw) / $placement_grid - 1e-6) - $sram_width}]
 set pair_gap [expr {$sram_step - $sram_width}]
 # Rows stop half a channel from every SRAM side, which clears the channels
-# of rows, and 8 rows below the SRAM row.
+# of rows, and 8 rows below the SRAM row unless the plan says otherwise.
 set halo_x [expr {$channel / 2.0}]
-set halo_y 2.160
+set halo_y [expr {[info exists sram_halo_south] ? $sram_halo_south : 2.160}]
 puts [format "FLOORPLAN sram_signal_pins %d channel_um %.3f pair_gap_um %.3f halo_x_um %.3f halo_y_um %.3f" \
     $signal_pins $channel $pair_gap $halo_x $halo_y]
 
@@ -107,6 +107,10 @@ proc sram_by_position {srams bank position} {
 set pair_width [expr {2 * $sram_width + $channel}]
 set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
 set row_x0 [expr {$placement_grid * round((($core_x0 + $core_x1) / 2.0 - $row_width / 2.0) / $placement_grid)}]
+# A plan may hold the row's east end where an earlier level had it, so that the row grows west only
+if {[info exists row_x1_held]} {
+    set row_x0 [expr {$placement_grid * round(($row_x1_held - $row_width) / $placement_grid)}]
+}
 # The SRAMs' M4 pins sit on multiples of 0.048 um from the macro's origin,
 # so the origin goes onto the M4 track grid, up to one pitch below the
 # core's north edge (0.036 um here).
@@ -192,6 +196,9 @@ place_edge_pins core_clk south M5 [expr {$die_width / 2.0}] 0
 set north_west_pins {tx_on core_rst_n scan_en}
 set control_pitch 2.160
 set west_span_middle [expr {($core_x0 + $row_x0 - $halo_x) / 2.0}]
+if {[info exists west_span_middle_held]} {
+    set west_span_middle $west_span_middle_held
+}
 place_edge_pins $north_west_pins north M5 \
     [expr {$west_span_middle - $control_pitch * ([llength $north_west_pins] - 1) / 2.0}] $control_pitch
 
@@ -202,6 +209,9 @@ for {set chain 0} {$chain < 24} {incr chain} {
     lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set east_span_x0 [expr {$row_x1 + $halo_x + 1.0}]
+if {[info exists east_span_x0_held]} {
+    set east_span_x0 $east_span_x0_held
+}
 set east_span_x1 [expr {$core_x1 - 1.0}]
 set scan_pitch [expr {0.048 * floor(($east_span_x1 - $east_span_x0) / ([llength $scan_pins] - 1) / 0.048)}]
 if {$scan_pitch < 0.096} {
@@ -209,6 +219,13 @@ if {$scan_pitch < 0.096} {
         [expr {$east_span_x1 - $east_span_x0}] [llength $scan_pins]]
 }
 place_edge_pins $scan_pins north M5 $east_span_x0 $scan_pitch
+
+# Pins that a plan adds on the north edge, each at its x
+if {[info exists north_extra_pins]} {
+    foreach {name along} $north_extra_pins {
+        place_edge_pins [list $name] north M5 [expr $along] 0
+    }
+}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

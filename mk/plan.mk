@@ -9,9 +9,12 @@ PLAN_ROUTED_DEF ?=
 # Each level is held to its own outline table: the block's (releases 1.0 to 1.3) or the compact derivative's,
 # whose free-row density is read after the scan swap
 PLAN_OUTLINE ?= block
+# A derivative that keeps an earlier level's pins names that level's routed DEF
+PLAN_REFERENCE_PINS ?=
 PLAN_INPUTS = --floorplan $(BUILD_DIR)/floorplan/1_floorplan.def --pdn $(BUILD_DIR)/floorplan/2_pdn.def \
     --placed $(BUILD_DIR)/place/uist_tmc.def --stitch-list $(BUILD_DIR)/place/reports/scan_chains.txt --flow $(PLAN_FLOW) \
-    $(if $(filter-out block,$(PLAN_OUTLINE)),--outline $(PLAN_OUTLINE) --swapped $(BUILD_DIR)/floorplan/3_scan_swap.def)
+    $(if $(filter-out block,$(PLAN_OUTLINE)),--outline $(PLAN_OUTLINE) --swapped $(BUILD_DIR)/floorplan/3_scan_swap.def) \
+    $(if $(PLAN_REFERENCE_PINS),--reference-pins $(PLAN_REFERENCE_PINS))
 
 .PHONY: plan-check plan-self-test
 

@@ -16,8 +16,9 @@ FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR := $(BUILD_DIR)/place
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 KIT_FILES := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-    $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/setRC.tcl
-CONSTRAINTS := constraints/common.tcl constraints/uist_tmc_func.sdc
+    $(ASAP7)/lef/$(or $(SRAM_MASTER),fakeram7_256x32).lef $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/setRC.tcl
+# A derivative's folder may name constraints of its own
+CONSTRAINTS ?= constraints/common.tcl constraints/uist_tmc_func.sdc
 # A revision's settings of every stage: the hook file of its timing and power aim (REVISION_HOOKS), a floorplan
 # of its own (FLOORPLAN_PLAN, which flow/floorplan.tcl sources), and measures that a run for the record leaves
 # out (LP_SKIP)

@@ -80,13 +80,14 @@ def edge_of(location, die_box):
     return min(distances, key=distances.get)
 
 
-def check(def_path, lef_path, clock_tolerance=None):
-    """Errors and pin count; with clock_tolerance (um), core_clk must also lie that close to the middle of the south edge."""
+def check(def_path, lef_path, clock_tolerance=None, north_east_ports=()):
+    """Errors and pin count; with clock_tolerance (um), core_clk must also lie that close to the middle of the south edge.
+    A derivative's north_east_ports lie on the north edge between the SRAM row and the scan ports."""
     die_box, pins, srams = read_def(def_path)
     width, height = sram_width(lef_path)
     errors = []
 
-    expected_ports = set(SCAN_PORTS) | {"core_clk"}
+    expected_ports = set(SCAN_PORTS) | {"core_clk"} | set(north_east_ports)
     for _, names in ORDERED:
         expected_ports |= set(names)
     for name in sorted(expected_ports - set(pins)):
@@ -124,6 +125,15 @@ def check(def_path, lef_path, clock_tolerance=None):
                 errors.append(f"{name} is on the {edge_of(pins[name], die_box)} edge, not the north edge")
             elif not pins[name][0] > row_x1:
                 errors.append(f"{name} lies at x {pins[name][0]:.3f} um, over or west of the SRAM row (ends at {row_x1:.3f} um)")
+        scan_x0 = min((pins[name][0] for name in SCAN_PORTS if name in pins), default=die_box[2])
+        for name in north_east_ports:
+            if name not in pins:
+                continue
+            if edge_of(pins[name], die_box) != "north":
+                errors.append(f"{name} is on the {edge_of(pins[name], die_box)} edge, not the north edge")
+            elif not row_x1 < pins[name][0] < scan_x0:
+                errors.append(f"{name} lies at x {pins[name][0]:.3f} um, not between the SRAM row (ends at {row_x1:.3f} um) "
+                              f"and the scan ports (from {scan_x0:.3f} um)")
 
     if "core_clk" in pins:
         x0, _, x1, _ = die_box

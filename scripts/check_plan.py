@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks the floorplan and placed DEFs of a level of uist_tmc and the flow's layer settings against the level's frozen
-plan: release 1.0's block outline (also the low-power revision's) or the compact derivative's (--outline)."""
+plan: release 1.0's block outline (also the low-power revision's), the compact derivative's or the parity derivative's
+(--outline)."""
 
 import argparse
 import os
@@ -16,11 +17,14 @@ import check_pins  # noqa: E402
 # 53% starting utilisation of the netlist (1_floorplan.def, taps left out). The compact derivative (flow/compact_plan.tcl)
 # is checked for the density of its free rows at the start instead (3_scan_swap.def: every standard cell, taps and
 # spares too, over the rows' area, as flow/scan_swap.tcl prints it), for core_clk within one M5 pitch of the middle of
-# the south edge, for the gap between pairs, and for its spare cells (flow/spares.tcl). A figure set to None is not
-# checked for that level.
+# the south edge, for the gap between pairs, and for its spare cells (flow/spares.tcl). The parity derivative
+# (flow/parity_plan.tcl) has the compact outline on 256x34 SRAMs, keeps every pin of release 1.4 where it was
+# (--reference-pins) and adds table_error on the north edge. A figure set to None is not checked for that level.
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
 SRAM_MASTER = "fakeram7_256x32"
+# Free-row density of the parity derivative at the start, as its first go placement measured it
+PARITY_DENSITY = 61.08
 OUTLINES = {
     "block": {
         "die": (151.200, 94.500),
@@ -44,6 +48,8 @@ OUTLINES = {
         # core_clk within this many um of the middle of the south edge; None keeps check_pins' 5% of the width
         "clock_tolerance": None,
         "spare_clusters": 0,
+        "sram_master": "fakeram7_256x32",
+        "new_pins": None,
     },
     "compact": {
         "die": (143.856, 89.910),
@@ -65,6 +71,32 @@ OUTLINES = {
         "mouth_depth": 5.400,
         "clock_tolerance": 0.048,
         "spare_clusters": 20,
+        "sram_master": "fakeram7_256x32",
+        "new_pins": None,
+    },
+    "parity": {
+        "die": (143.856, 89.910),
+        "aspect": 1.6,
+        "core": (2.160, 2.160, 141.696, 87.750),
+        "rows": 317,
+        "sites": 2584,
+        "utilisation": None,
+        "density": PARITY_DENSITY,
+        "tolerance": 0.5,
+        "sram_order": ["a00", "b00", "a01", "b01", "a10", "b10", "a11", "b11"],
+        "sram_orientation": {"a": "FN", "b": "N"},
+        "m4_pitch": 0.048,
+        "placement_grid": 0.432,
+        "channel": 5.758,
+        "pair_gap": 0.142,
+        "halo_x": 2.879,
+        "halo_y": 1.080,
+        "mouth_depth": 5.400,
+        "clock_tolerance": 0.048,
+        "spare_clusters": 20,
+        "sram_master": "fakeram7_256x34",
+        # Ports beyond release 1.4's, each on the north edge east of the SRAM row and west of the scan ports
+        "new_pins": ["table_error"],
     },
 }
 
@@ -361,11 +393,45 @@ def check_halos(design, plan, mouths):
 
 
 def check_pin_plan(design, lef_folder, plan):
-    errors, count = check_pins.check(str(design.path), str(Path(lef_folder) / MACRO_LEF), plan["clock_tolerance"])
+    errors, count = check_pins.check(str(design.path), str(Path(lef_folder) / MACRO_LEF), plan["clock_tolerance"],
+                                     plan["new_pins"] or [])
     figure = f"{count} pins on their edges and in order"
     if plan["clock_tolerance"] is not None:
         figure += f", core_clk within {plan['clock_tolerance']:.3f} um of the middle of the south edge"
     result(not errors, f"pins ({design.name})", "; ".join(errors[:3]) if errors else figure)
+
+
+def pin_places(design):
+    """Every signal pin's place, orientation and layer, as the DEF gives them."""
+    places = {}
+    for statement in design.statements("PINS"):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+\S+", statement)
+        if not match:
+            raise ValueError(f"unparsed pin in {design.name}: {statement[:80]}")
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", statement):
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", statement)
+        if not place:
+            raise ValueError(f"pin {match.group(1)} of {design.name} is not placed")
+        places[match.group(1).replace("\\", "")] = (place.groups(), tuple(layers))
+    return places
+
+
+def check_held_pins(design, reference, plan):
+    """Every pin of the reference level lies where it lay there, on the same layer; the level's new pins are the only others."""
+    held, found = pin_places(reference), pin_places(design)
+    moved = [name for name in sorted(held) if name in found and found[name] != held[name]]
+    missing = sorted(set(held) - set(found))
+    added = sorted(set(found) - set(held))
+    ok = not moved and not missing and added == sorted(plan["new_pins"])
+    figure = (f"{len(held) - len(moved) - len(missing)} of {len(held)} pins of {reference.name} in place; "
+              f"new {listed(added) or 'none'}, {listed(plan['new_pins'])} required")
+    if moved:
+        figure += f"; moved {listed(moved)}"
+    if missing:
+        figure += f"; missing {listed(missing)}"
+    result(ok, f"pins held ({design.name})", figure)
 
 
 def check_spares(design, plan):
@@ -578,7 +644,9 @@ def main():
     parser.add_argument("--swapped", help="3_scan_swap.def, for the free-row density at the start of a level whose "
                         "outline table holds one (compact); not read for the block")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="block",
-                        help="the level's outline table: block (release 1.0 and the low-power revision) or compact")
+                        help="the level's outline table: block (release 1.0 and the low-power revision), compact or parity")
+    parser.add_argument("--reference-pins", help="routed DEF of the level whose pins a derivative keeps (release 1.4's "
+                        "for the parity derivative)")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     default_lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef") if "FLOW_HOME" in os.environ else None
     parser.add_argument("--lef-dir", default=default_lef)
@@ -599,6 +667,10 @@ def main():
         raise ValueError("no --swapped DEF (3_scan_swap.def) given for the density check")
 
     plan = OUTLINES[arguments.outline]
+    # The SRAM master is the level's; the reference level of held pins has its own
+    global SRAM_MASTER, MACRO_LEF
+    SRAM_MASTER = check_pins.SRAM_MASTER = plan["sram_master"]
+    MACRO_LEF = f"{SRAM_MASTER}.lef"
     floorplan, pdn, placed, routed = arguments.floorplan, arguments.pdn, arguments.placed, arguments.routed
     swapped = arguments.swapped
     steps = [
@@ -626,6 +698,16 @@ def main():
         ("scan", placed, lambda: check_scan(load(placed), arguments.stitch_list, plan)),
         ("settings", arguments.flow, lambda: check_settings(arguments.flow)),
     ]
+    if plan["new_pins"]:
+        reference = arguments.reference_pins
+
+        def held_pins(path):
+            if not reference:
+                raise ValueError("no --reference-pins DEF given for the held pins")
+            check_held_pins(load(path), load(reference), plan)
+
+        for path in filter(None, (floorplan, placed, routed)):
+            steps.append(("pins held", path, lambda path=path: held_pins(path)))
     for path in filter(None, (floorplan, pdn, placed, routed)):
         steps.append(("metal", path, lambda path=path: check_high_metal(load(path))))
     for path in filter(None, (pdn, placed, routed)):

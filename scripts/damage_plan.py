@@ -62,7 +62,7 @@ def drop_swapped_cells(inputs, folder):
 
 def spare_on_sram(inputs, folder):
     text = Path(inputs["floorplan"]).read_text()
-    sram = re.search(r"u_ram_a00 fakeram7_256x32 \+ \S+ \(\s*(\d+)\s+(\d+)\s*\)", text)
+    sram = re.search(r"u_ram_a00 fakeram7_256x3[24] \+ \S+ \(\s*(\d+)\s+(\d+)\s*\)", text)
     if not sram:
         raise DamageError("no u_ram_a00")
     inputs["floorplan"] = edit(inputs["floorplan"], folder, r"(- spare_c00_inv0 \S+ \+ FIXED )\(\s*\d+\s+\d+\s*\)",
@@ -70,14 +70,14 @@ def spare_on_sram(inputs, folder):
 
 
 def flip_sram(inputs, folder):
-    inputs["floorplan"] = edit(inputs["floorplan"], folder, r"(u_ram_a00 fakeram7_256x32 \+ (?:FIXED|FIRM) \(\s*\d+\s+\d+\s*\)) FN ;",
+    inputs["floorplan"] = edit(inputs["floorplan"], folder, r"(u_ram_a00 fakeram7_256x3[24] \+ (?:FIXED|FIRM) \(\s*\d+\s+\d+\s*\)) FN ;",
                                r"\1 N ;", "flip u_ram_a00")
 
 
 def widen_pair_gap(inputs, folder):
     text = Path(inputs["floorplan"]).read_text()
     for name in ("u_ram_a11", "u_ram_b11"):
-        text, count = re.subn(rf"({name} fakeram7_256x32 \+ (?:FIXED|FIRM) \(\s*)(\d+)", lambda match: match.group(1) +
+        text, count = re.subn(rf"({name} fakeram7_256x3[24] \+ (?:FIXED|FIRM) \(\s*)(\d+)", lambda match: match.group(1) +
                               str(int(match.group(2)) + 432), text, count=1)
         if count != 1:
             raise DamageError(f"could not move {name}")
@@ -88,7 +88,7 @@ def widen_pair_gap(inputs, folder):
 
 def row_in_halo(inputs, folder):
     text = Path(inputs["floorplan"]).read_text()
-    sram = re.search(r"u_ram_a00 fakeram7_256x32 \+ \S+ \(\s*(\d+)\s+(\d+)\s*\)", text)
+    sram = re.search(r"u_ram_a00 fakeram7_256x3[24] \+ \S+ \(\s*(\d+)\s+(\d+)\s*\)", text)
     last_row = list(re.finditer(r"^ROW .*\n", text, re.M))
     if not sram or not last_row:
         raise DamageError("no u_ram_a00 or no rows")
@@ -144,30 +144,38 @@ def pin_on_m8(inputs, folder):
                             "move in_valid to M8")
 
 
+def move_held_pin(inputs, folder):
+    inputs["placed"] = edit(inputs["placed"], folder, r"(- scan_en \+ NET scan_en [^;]*?\+ (?:FIXED|PLACED) \(\s*)(\d+)",
+                            lambda match: match.group(1) + str(int(match.group(2)) + 96), "move scan_en 0.096 um east")
+
+
 def supply_off_m7(inputs, folder):
     inputs["pdn"] = edit(inputs["pdn"], folder, r"(- VDD \+ NET VDD [^;]*?\+ LAYER )M7", r"\1M6", "move a VDD shape to M6")
 
 
 # Class, damage, the check that must turn from PASS to FAIL, the damage; the levels (outline tables) it is made for
-ALL = ("block", "compact")
+ALL = ("block", "compact", "parity")
+SLOT = ("compact", "parity")
 DAMAGES = [
     ("outline", "die resized to 152.064 x 95.040 um", "outline die (floorplan/1_floorplan.def)", resize_die, ALL),
     ("utilisation", "every fourth netlist cell removed", "utilisation (floorplan/1_floorplan.def)", drop_cells, ("block",)),
     ("density", "every fourth netlist cell removed from 3_scan_swap.def", "density (floorplan/3_scan_swap.def)",
-     drop_swapped_cells, ("compact",)),
+     drop_swapped_cells, SLOT),
     ("macros", "u_ram_a00 flipped from FN to N", "macros orientation (floorplan/1_floorplan.def)", flip_sram, ALL),
     ("pair-gap", "u_ram_a11 and u_ram_b11 moved 0.432 um east", "macros pairs (floorplan/1_floorplan.def)", widen_pair_gap,
-     ("compact",)),
+     SLOT),
     ("halos", "a row of 100 sites two rows below u_ram_a00", "halos rows (floorplan/1_floorplan.def)", row_in_halo, ALL),
     ("spares", "spare_c00_inv0 moved onto u_ram_a00", "spares in free rows (floorplan/1_floorplan.def)", spare_on_sram,
-     ("compact",)),
+     SLOT),
     ("pins", "in_data[5] and in_data[6] swapped", "pins (place/uist_tmc.def)", swap_bus_pins, ALL),
     ("clock-pin", "core_clk moved two M5 pitches (0.096 um) east", "pins (place/uist_tmc.def)", clock_off_middle,
-     ("compact",)),
+     SLOT),
     ("scan", "SI pins of the second and third flop of chain 0 exchanged",
      "scan flops on one chain (place/uist_tmc.def)", exchange_scan_inputs, ALL),
     ("settings", "place.tcl routes signals on M2-M8", "settings (flow/place.tcl)", route_on_m8, ALL),
     ("metal", "in_valid pin moved from M4 to M8", "metal above M7 (place/uist_tmc.def)", pin_on_m8, ALL),
+    ("held-pins", "scan_en moved two M5 pitches (0.096 um) east", "pins held (place/uist_tmc.def)", move_held_pin,
+     ("parity",)),
     ("supply", "one VDD pin shape moved from M7 to M6", "supply pins on M7 (floorplan/2_pdn.def)", supply_off_m7, ALL),
 ]
 
@@ -186,14 +194,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     for name in ("floorplan", "pdn", "placed", "stitch-list"):
         parser.add_argument(f"--{name}", required=True)
-    parser.add_argument("--swapped", help="3_scan_swap.def, for the density check of the compact outline")
+    parser.add_argument("--swapped", help="3_scan_swap.def, for the density check of the compact and parity outlines")
+    parser.add_argument("--reference-pins", help="routed DEF of the level whose pins the parity derivative keeps")
     parser.add_argument("--outline", choices=ALL, default="block", help="the level's outline table in check_plan.py")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef-dir")
     parser.add_argument("--scratch", required=True, help="folder for the damaged copies")
     arguments = parser.parse_args()
     clean = {name: getattr(arguments, name)
-             for name in ("floorplan", "pdn", "swapped", "placed", "stitch_list", "outline", "flow", "lef_dir")}
+             for name in ("floorplan", "pdn", "swapped", "placed", "stitch_list", "outline", "reference_pins", "flow", "lef_dir")}
     damages = [entry[:4] for entry in DAMAGES if arguments.outline in entry[4]]
 
     _, baseline, _ = run_check(clean)
