@@ -19,7 +19,9 @@ TEST_STEPS ?= lock model-test cases-check function synth place early plan-check 
     eco1-model-test eco1-cases-check eco1-function eco1-clear-mutants grade-lock-design \
     lp-copy-check lp-model-test lp-function \
     compact-lock-design compact-place compact-early compact-plan-check-placed compact-plan-self-test \
-    eco2-model-test eco2-cases-check eco2-function eco2-mutants
+    eco2-model-test eco2-cases-check eco2-function eco2-mutants \
+    parity-model-test parity-cases-check parity-function parity-mutants parity-place parity-early \
+    parity-plan-check-placed parity-plan-self-test parity-equiv-placed
 
 test:
 	$(PYTHON) scripts/test_suite.py $(TEST_STEPS)
@@ -32,10 +34,12 @@ help:
 	@echo "make signoff    every stage to GDS and the views, then the whole signoff run and the project's own checks,"
 	@echo "                for release 1.0, then ECO 1 on its routed database, then the 1.2288 GHz grade on ECO 1's,"
 	@echo "                then the low-power revision's new layout, then the compact derivative's layout in the smaller slot,"
-	@echo "                then ECO 2 in metal only on the derivative's spare cells"
+	@echo "                then ECO 2 in metal only on the derivative's spare cells, then the parity derivative's new layout"
+	@echo "                on 256x34 SRAMs in the derivative's slot"
 
 # Every stage to GDS, the whole signoff run, then the project's own checks; release 1.0 first, then ECO 1, then
-# the 1.2288 GHz grade, then the low-power revision, then the compact derivative, then ECO 2 on the derivative
+# the 1.2288 GHz grade, then the low-power revision, then the compact derivative, then ECO 2 on the derivative, then
+# the parity derivative
 SIGNOFF_CORES ?= 8
 # --record after a change that moves the figures, --release for the release bars
 SIGNOFF_ARGS ?=
@@ -50,6 +54,7 @@ signoff: eco gds views
 	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory parity-signoff
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log

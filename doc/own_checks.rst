@@ -587,6 +587,75 @@ trace ``spare_c07_flop`` in chain 2 and ``spare_c00_flop`` in chain 3, each
 of which then holds 175 flops, and leave 18 unused spare flops out. An
 unused spare flop that drives anything fails the check.
 
+Parity derivative
+-----------------
+
+The parity derivative is a new layout on eight ``fakeram7_256x34`` macros
+with one new output, ``table_error``. ``make parity-own`` runs the checks of
+``make own`` and their self-tests on its routed layout with its sign-off run,
+the patched copy's RTL and its 256x34 model. The make variables
+``OWN_SRAM_MASTER`` (default ``fakeram7_256x32``) and
+``OWN_CONTROL_OUTPUTS`` (default empty) carry what differs, so the released
+levels run as before. It then runs the macro clock counts, their equality
+to the compact derivative's, and the spare count of the derivative's 20
+clusters, each with its self-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Target
+     - Check
+     - Self-test
+   * - ``own-xreset`` with ``table_error``
+     - every output named in ``OWN_CONTROL_OUTPUTS`` must be known and 0 in
+       every checked cycle after reset, as the bench's control outputs are.
+       An output of the top that is neither checked by the testbench, a
+       scan output nor named this way fails the run, so a new port cannot
+       go unchecked.
+     - ``own-self-test-xreset-control``: a copy of the RTL without ``rst``
+       in ``table_error``'s clear must fail (unknown from 4.450 ns)
+   * - ``own-shift-quiet`` on 34-bit words
+     - the words of the macros are compared over all 34 bits before and
+       after the shift, and the preload check compares the 32 data bits
+     - as before, with ``--sram-master``
+   * - ``own-srampower``
+     - as for the block
+     - the damaged copy now changes the active set's ``00`` macro
+       (``--active-set``), so the self-test damages a macro that the check
+       reads on every level
+   * - ``parity-macro-clocks-equal``
+     - the macro clock counts of release 1.4's and the derivative's routed
+       netlists on the workload and the frequent-write input must be equal,
+       with no fault injected
+     - as ``lp-macro-clocks-equal``
+   * - ``parity-spares``
+     - ``compact-spares`` on the derivative's layout: 240 spare cells in 20
+       clusters, none in use
+     - as ``compact-spares-self-test``
+   * - ``parity-mutants``
+     - ``scripts/own/parity_mutants.py`` makes 22 mutants of the lines that
+       the parity patch adds to ``tmc_lut.sv`` and ``uist_tmc.sv``, such as
+       one half's check dropped, the check run on every beat, the held words
+       stored without their parity bits and the clear decoded at 0x22.
+       Each must fail a run of the derivative's bench.
+     - a mutant that changes nothing must survive and fail the check
+   * - ``parity-gate-cases``
+     - ``tests/parity/gate_cases.py`` checks the names of the eight macros
+       and runs the cases ``parity``, ``parity_swap`` and ``parity_reset``
+       on a netlist with the kit's cell models, with every bit flip of the
+       cases injected into the netlist's macros
+     - three damaged netlists must each fail: the ``s9_perr`` and the
+       ``table_error`` register's ``D`` pins moved, and a macro renamed
+
+The plan check holds the derivative to its own outline table (256x34
+macros, 5.758 um channels, 0.142 um pair gaps) and compares every pin with
+release 1.4's DEF: each of release 1.4's pins must lie where it lay there,
+on the same layer, and ``table_error`` must be the only new one, on the
+north edge between the SRAM row and the scan ports. Its self-test adds a
+damage for this level, ``scan_en`` moved two M5 pitches east, which must
+fail the held-pin check.
+
 Assumptions
 -----------
 
@@ -621,10 +690,13 @@ on the 1.2288 GHz grade's in the run records "1.2288 GHz grade, first
 attempt" and "SRAM power at the 1.2288 GHz grade", and on the low-power
 revision's in the run record "Low-power revision: power recovery runs", on
 the compact derivative's in the run record "Compact derivative: floorplan
-and layout runs", and on ECO 2's in the run record "ECO 2: metal-only change
-on the compact derivative". ``make signoff`` runs ``make own`` on all six
-layouts, then the macro clock counts and their self-tests on ECO 1's, the
-grade's, the revision's, the derivative's and ECO 2's, the grade's Liberty
-self-test, the revision's three checks above, the derivative's spare-cell
-check and ECO 2's form of it with their self-tests, and ECO 2's gate-level
-cases. ``make test`` runs ``eco2-mutants``.
+and layout runs", on ECO 2's in the run record "ECO 2: metal-only change
+on the compact derivative", and on the parity derivative's in the run record
+"Parity derivative: floorplan and layout runs". ``make signoff`` runs
+``make own`` on all seven layouts, then the macro clock counts and their self-tests on ECO 1's, the
+grade's, the revision's, the derivative's, ECO 2's and the parity
+derivative's, the grade's Liberty self-test, the revision's three checks
+above, the spare-cell checks of the derivative, ECO 2 and the parity
+derivative with their self-tests, the parity derivative's own checks with
+their self-tests, and the gate-level cases of ECO 2 and the parity
+derivative. ``make test`` runs ``eco2-mutants`` and ``parity-mutants``.

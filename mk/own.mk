@@ -7,18 +7,23 @@ OWN_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
 # The workload case loads its tables into set B and swaps once, so set B is
 # active in the power window
 OWN_ACTIVE_SET ?= b
-OWN_MODELS ?= tb/fakeram7_256x32.sv tb/models/ICGx2_ASAP7_75t_L.sv
-# Word array of the fakeram7_256x32 model, read by name to compare the tables before and after shift
+# Master of the eight table macros. A derivative on another macro names it here, with its model's path.
+OWN_SRAM_MASTER ?= fakeram7_256x32
+OWN_MODELS ?= tb/$(OWN_SRAM_MASTER).sv tb/models/ICGx2_ASAP7_75t_L.sv
+# Word array of the SRAM model, read by name to compare the tables before and after shift
 OWN_RAM_ARRAY ?= memory
 OWN_SEED ?= 1
 # Design description whose RTL the four-state reset run simulates
 OWN_DESIGN ?= design.json
-OWN_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+# Outputs beyond the block's ports, which the four-state reset run holds known and low
+OWN_CONTROL_OUTPUTS ?=
+OWN_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(OWN_SRAM_MASTER).lib
 OWN_SCRIPTS := scripts/own
 OWN_MODEL_ARGS = $(foreach model,$(OWN_MODELS),--model $(model))
 OWN_LIB_ARGS = $(foreach lib,$(OWN_MACRO_LIBS),--macro-lib $(lib))
+OWN_CONTROL_ARGS = $(foreach output,$(OWN_CONTROL_OUTPUTS),--control-output $(output))
 OWN_STEPS := own-slvt own-srampower own-hold-reserve own-chains own-flush own-shift-quiet own-irpoints own-xreset
-OWN_SELF_TESTS := $(patsubst own-%,own-self-test-%,$(OWN_STEPS))
+OWN_SELF_TESTS := $(patsubst own-%,own-self-test-%,$(OWN_STEPS)) $(if $(OWN_CONTROL_OUTPUTS),own-self-test-xreset-control)
 
 .PHONY: own own-self-test $(OWN_STEPS) $(OWN_SELF_TESTS)
 
@@ -44,13 +49,14 @@ own-flush:
 
 own-shift-quiet:
 	$(PYTHON) $(OWN_SCRIPTS)/shift_quiet.py $(OWN_NETLIST) $(OWN_MODEL_ARGS) --ram-array $(OWN_RAM_ARRAY) \
-		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/shift_quiet --seed $(OWN_SEED)
+		--sram-master $(OWN_SRAM_MASTER) --cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/shift_quiet --seed $(OWN_SEED)
 
 own-irpoints:
 	$(PYTHON) $(OWN_SCRIPTS)/ir_feed_points.py $(OWN_DEF) --output $(OWN_BUILD)/power_sources.toml
 
 own-xreset:
-	$(PYTHON) $(OWN_SCRIPTS)/xreset.py --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) --work $(OWN_BUILD)/xreset --seed $(OWN_SEED)
+	$(PYTHON) $(OWN_SCRIPTS)/xreset.py --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) $(OWN_CONTROL_ARGS) --work $(OWN_BUILD)/xreset \
+		--seed $(OWN_SEED)
 
 # Each check must fail on a damaged copy of its own input
 own-self-test:
@@ -58,5 +64,6 @@ own-self-test:
 
 $(OWN_SELF_TESTS): own-self-test-%:
 	$(PYTHON) $(OWN_SCRIPTS)/self_test.py $* --netlist $(OWN_NETLIST) --def-file $(OWN_DEF) --report-folder $(OWN_SIGNOFF) \
-		--config $(CONFIG) --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) --ram-array $(OWN_RAM_ARRAY) \
+		--config $(CONFIG) --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) $(OWN_CONTROL_ARGS) \
+		--ram-array $(OWN_RAM_ARRAY) --sram-master $(OWN_SRAM_MASTER) --active-set $(OWN_ACTIVE_SET) \
 		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/self_test

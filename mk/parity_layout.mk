@@ -103,3 +103,12 @@ parity-check-report:
 parity-equiv-placed: parity-place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PARITY_BUILD)/place/uist_tmc.v EQUIV_SYNTH_DIR=$(PARITY_SYNTH_DIR) \
 	    EQUIV_DIR=$(PARITY_BUILD)/equiv_placed EQUIV_DESIGN=$(PARITY_DESIGN) EQUIV_FLAVOURS=LVT EQUIV_SRAM=$(PARITY_SRAM)
+
+# Picture of the go or no-go placement, with the spare clusters marked
+.PHONY: parity-place-picture
+
+parity-place-picture: parity-place
+	mkdir -p doc/img
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(PARITY_BUILD)/place/uist_tmc.def doc/img/placed_parity.png --width 900 \
+	    --sram-master $(PARITY_SRAM) --mark-name '^spare_=spares'
+	test $$(stat -c %s doc/img/placed_parity.png) -lt 300000

@@ -10,27 +10,32 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_ASAP7 := $(FLOW_HOME)/platforms/asap7
 VIEWS_CORNERS := ss ff tt
 VIEWS_MODES := func shift
+# Master of the eight table macros, which the layout tool takes from SRAM_MASTER. A derivative's folder may set it
+# after this file is read, so the names below that use it are expanded late.
+VIEWS_SRAM = $(or $(SRAM_MASTER),fakeram7_256x32)
 VIEWS_BUILT := uist_tmc.lef uist_tmc.v $(foreach corner,$(VIEWS_CORNERS),uist_tmc_$(corner).lib uist_tmc_$(corner).spef) \
     $(foreach mode,$(VIEWS_MODES),uist_tmc_$(mode).sdc)
 VIEWS_RELEASE := uist_tmc.lef $(foreach corner,$(VIEWS_CORNERS),uist_tmc_$(corner).lib)
-VIEWS_KIT := $(foreach corner,SS FF TT,$(foreach flavour,LVT RVT SLVT, \
+VIEWS_KIT = $(foreach corner,SS FF TT,$(foreach flavour,LVT RVT SLVT, \
     $(foreach group,AO_$(flavour)_$(corner)_nldm_211120.lib.gz INVBUF_$(flavour)_$(corner)_nldm_220122.lib.gz \
         OA_$(flavour)_$(corner)_nldm_211120.lib.gz SEQ_$(flavour)_$(corner)_nldm_220123.lib SIMPLE_$(flavour)_$(corner)_nldm_211120.lib.gz, \
         $(VIEWS_ASAP7)/lib/NLDM/asap7sc7p5t_$(group)))) \
-    $(VIEWS_ASAP7)/lib/NLDM/fakeram7_256x32.lib $(VIEWS_ASAP7)/rcx_patterns.rules
+    $(VIEWS_ASAP7)/lib/NLDM/$(VIEWS_SRAM).lib $(VIEWS_ASAP7)/rcx_patterns.rules
 VIEWS_SIGNOFF_HELPER := $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
-# A speed grade gives its own func SDC and limits
+# A speed grade gives its own func SDC and limits, a derivative with a new port the SDC of both modes
 VIEWS_FUNC_SDC ?= constraints/uist_tmc_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/uist_tmc_shift.sdc
 VIEWS_LIMITS ?= signoff/uist_tmc.limits.toml
-VIEWS_CONSTRAINTS := constraints/common.tcl $(VIEWS_FUNC_SDC) constraints/uist_tmc_shift.sdc $(VIEWS_SIGNOFF_HELPER)
-VIEWS_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC_FILE=$(VIEWS_FUNC_SDC) THREADS=1
+VIEWS_CONSTRAINTS := constraints/common.tcl $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_SIGNOFF_HELPER)
+VIEWS_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC_FILE=$(VIEWS_FUNC_SDC) SHIFT_SDC_FILE=$(VIEWS_SHIFT_SDC) \
+    SRAM_MASTER=$(VIEWS_SRAM) THREADS=1
 
 GDS_TECH := $(VIEWS_ASAP7)/KLayout/asap7.lyt
-GDS_LEFS := $(VIEWS_ASAP7)/lef/asap7_tech_1x_201209.lef \
-    $(foreach flavour,L R SL,$(VIEWS_ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(VIEWS_ASAP7)/lef/fakeram7_256x32.lef
+GDS_LEFS = $(VIEWS_ASAP7)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L R SL,$(VIEWS_ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(VIEWS_ASAP7)/lef/$(VIEWS_SRAM).lef
 GDS_CELLS := $(foreach flavour,L R SL,$(VIEWS_ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 # The platform ships no layout of the SRAM. It stays an empty cell, which sign-off reads as a black box.
-GDS_EMPTY := fakeram7_256x32
+GDS_EMPTY = $(VIEWS_SRAM)
 GDS_KLAYOUT_VERSION = $(shell $(GDS_PYTHON) -c 'import importlib.metadata as m; print("klayout", m.version("klayout"))')
 
 # $(call views_sessions,VIEWS): one session a view, side by side at one thread each; the end of a failed log is shown

@@ -11,7 +11,6 @@ import zlib
 import klayout.db as kdb
 import numpy
 
-SRAM_MASTER = "fakeram7_256x32"
 BACKGROUND = (255, 255, 255)
 CELL_COLOUR = (200, 200, 200)
 INK = (20, 20, 20)
@@ -104,6 +103,50 @@ def net_statements(nets):
         members = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         statements.append((match.group(1).replace("\\", ""), members, use.group(1) if use else "", body))
     return statements
+
+
+# Output pins of the kit's cells and of the SRAM; every other pin of a cell is an input
+OUTPUT_PINS = re.compile(r"^(Y|Q|QN|SN|CON|GCLK|H|L|rd_out\[\d+\])$")
+# The fan-in of a marked pin stops at registers, clock gates and tie cells, and at whatever is not a kit cell
+CONE_STOPS = ("SDF", "DFF", "ICG", "TIE")
+
+
+def exclusive_cone(statements, masters, ends):
+    """Logic cells that exist only to feed the pins ends, (instance, pin) pairs: the fan-in of those pins back to
+    registers, macros, tie cells and ports, less every cell whose output also reaches anything else."""
+    drivers = {}
+    loads = {}
+    inputs = {}
+    for _, members, use, _ in statements:
+        if use in ("POWER", "GROUND", "CLOCK"):
+            continue
+        driver = [member for member in members if member[0] != "PIN" and OUTPUT_PINS.match(member[1])]
+        others = [member for member in members if member not in driver]
+        for instance, pin in others:
+            if driver:
+                drivers[(instance, pin)] = driver[0][0]
+        for instance, _ in driver:
+            loads[instance] = others
+        for instance, pin in others:
+            inputs.setdefault(instance, []).append((instance, pin))
+    cone = set()
+    queue = [end for end in ends if end in drivers]
+    while queue:
+        driver = drivers.get(queue.pop())
+        master = masters.get(driver, "")
+        if driver in cone or master.startswith(CONE_STOPS) or not re.search(r"_ASAP7_75t_(L|R|SL)$", master):
+            continue
+        cone.add(driver)
+        queue.extend(inputs.get(driver, []))
+    ends = set(ends)
+    changed = True
+    while changed:
+        changed = False
+        for cell in sorted(cone):
+            if any(load not in ends and load[0] not in cone for load in loads.get(cell, [])):
+                cone.discard(cell)
+                changed = True
+    return cone
 
 
 def wire_paths(text, scale):
@@ -326,6 +369,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--sram-master", default="fakeram7_256x32", help="master of the eight table macros")
     parser.add_argument("--mark", help="start of the names of cells to draw as large marks, such as an ECO's")
     parser.add_argument("--mark-label", default="marked cells")
     parser.add_argument("--mark-master", action="append", default=[], metavar="PATTERN=LABEL",
@@ -336,6 +380,9 @@ def main():
     parser.add_argument("--mark-net", action="append", default=[], metavar="PATTERN=LABEL",
                         help="draw the routed wire of the nets whose name, without the DEF's escapes, matches the "
                              "regular expression")
+    parser.add_argument("--mark-cone", action="append", default=[], metavar="PATTERN/PIN=LABEL",
+                        help="mark the logic cells that only feed the pin PIN of the instances whose name, without the "
+                             "DEF's escapes, matches PATTERN: their fan-in back to registers, macros and ports")
     parser.add_argument("--mark-used-spares", nargs="?", const="used spares", metavar="LABEL",
                         help=f"draw the {SPARE_PREFIX}* cells that have a pin on a net other than their tie net "
                              "(spare_cNN_lo) and the clock in a colour of their own, with this label")
@@ -355,7 +402,14 @@ def main():
         if not separator or not pattern or not label:
             sys.exit(f"--mark-name takes PATTERN=LABEL, not {entry}")
         name_marks.append((re.compile(pattern), label, []))
-    if len(master_marks) + len(name_marks) > len(MASTER_MARK_COLOURS):
+    cone_marks = []
+    for entry in args.mark_cone:
+        target, separator, label = entry.rpartition("=")
+        pattern, slash, pin = target.rpartition("/")
+        if not separator or not slash or not pattern or not pin or not label:
+            sys.exit(f"--mark-cone takes PATTERN/PIN=LABEL, not {entry}")
+        cone_marks.append((re.compile(pattern), pin, label))
+    if len(master_marks) + len(name_marks) + len(cone_marks) > len(MASTER_MARK_COLOURS):
         sys.exit(f"at most {len(MASTER_MARK_COLOURS)} --mark-master and --mark-name groups")
     net_marks = []
     for entry in args.mark_net:
@@ -377,7 +431,7 @@ def main():
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
-    lefs += [os.path.join(lef_dir, f"{SRAM_MASTER}.lef")]
+    lefs += [os.path.join(lef_dir, f"{args.sram_master}.lef")]
     for lef in lefs:
         if not os.path.isfile(lef):
             sys.exit(f"missing LEF {lef}")
@@ -390,6 +444,19 @@ def main():
     if missing:
         sys.exit(f"no WIDTH for {' '.join(missing)} in {lefs[0]}")
     scale, die, components, pins, nets = read_def(args.def_file)
+
+    # Cells of the marked fan-in cones, each a name group of its own
+    if cone_marks:
+        statements = net_statements(nets)
+        masters = {name.replace("\\", ""): master for name, master, _, _, _ in components}
+        for pattern, pin, label in cone_marks:
+            ends = [(name, pin) for name in masters if pattern.search(name)]
+            if not ends:
+                sys.exit(f"no instance name matches {pattern.pattern} in {args.def_file}")
+            cone = exclusive_cone(statements, masters, ends)
+            if not cone:
+                sys.exit(f"no logic cell feeds only {pattern.pattern}/{pin} in {args.def_file}")
+            name_marks.append((re.compile("^(" + "|".join(re.escape(name) for name in sorted(cone)) + ")$"), label, []))
 
     # Marked nets and spares in use, from the nets' connections
     used = set()
@@ -423,7 +490,7 @@ def main():
         if args.mark and name.startswith(args.mark):
             marked.append((x + width / 2, y + height / 2))
             marked_boxes.append((x, y, x + width, y + height))
-        if master == SRAM_MASTER:
+        if master == args.sram_master:
             srams.append((name, (x, y, x + width, y + height)))
         elif not master.startswith(NO_LOGIC_PREFIXES):
             cells.append((x, y, x + width, y + height))
@@ -448,7 +515,9 @@ def main():
             sys.exit(f"no logic cell name matches {pattern.pattern} in {args.def_file}")
 
     extra = bool(net_marks or used or zoom_box)
-    canvas = Canvas(die, args.width, LEGEND_HEIGHT_PX * (2 if extra else 1))
+    # More than two groups of marks take a legend row of their own
+    mark_row = not extra and (bool(args.mark) + len(master_marks) + len(name_marks)) > 2
+    canvas = Canvas(die, args.width, LEGEND_HEIGHT_PX * (2 if extra or mark_row else 1))
     canvas.paint(canvas.coverage(canvas.region(cells)), CELL_COLOUR, CELL_OPACITY)
 
     # Routed metal, the lowest layer first
@@ -487,7 +556,9 @@ def main():
         marks.append((args.mark_label, MARK_COLOUR, 1.0))
     for (pattern, label, group), colour in zip(master_marks + name_marks, MASTER_MARK_COLOURS):
         marks.append((f"{label} ({len(group)})", colour, 1.0))
-    draw_legend(canvas, entries + ([] if extra else marks), 0)
+    draw_legend(canvas, entries + ([] if extra or mark_row else marks), 0)
+    if mark_row:
+        draw_legend(canvas, marks, 1, fit=True)
 
     # Zoomed panel of the marks under the legend, its window framed in the die view
     summary = ""

@@ -33,3 +33,21 @@ reason = "scan chains are stitched after the first global placement"
 # No [frozen] table: the frozen check reads its start DEF with this level's SRAM, and release 1.4's DEF names
 # fakeram7_256x32. Release 1.4's pins, their order and the outline are held instead by the plan check
 # (make parity-plan-check), which compares every pin with release 1.4's routed DEF and allows only table_error as new.
+
+# Views of the derivative: the copies under views/parity/ (make parity-views-commit) equal those rebuilt from this
+# layout
+[[rebuilt]]
+committed = "views/parity/uist_tmc.lef"
+built = "build/uist_tmc_parity/views/uist_tmc.lef"
+
+[[rebuilt]]
+committed = "views/parity/uist_tmc_ss.lib"
+built = "build/uist_tmc_parity/views/uist_tmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/parity/uist_tmc_ff.lib"
+built = "build/uist_tmc_parity/views/uist_tmc_ff.lib"
+
+[[rebuilt]]
+committed = "views/parity/uist_tmc_tt.lib"
+built = "build/uist_tmc_parity/views/uist_tmc_tt.lib"

@@ -114,16 +114,16 @@ def read_model_figures(path):
     return {ram: int(figures[ram]) for ram in RAMS}
 
 
-def netlist_paths(netlist):
+def netlist_paths(netlist, master):
     rams = {}
     for name, (cell, _) in Netlist(netlist).instances.items():
-        if cell == "fakeram7_256x32":
+        if cell == master:
             match = RAM_NAME.search(name)
             if not match:
-                raise NetlistError(f"fakeram7_256x32 instance {name} is not named u_lut.u_ram_<set><row><column>")
+                raise NetlistError(f"{master} instance {name} is not named u_lut.u_ram_<set><row><column>")
             rams[match[1]] = name
     if sorted(rams) != list(RAMS):
-        raise NetlistError(f"{len(rams)} of the eight fakeram7_256x32 instances u_lut.u_ram_a00 to u_ram_b11 found")
+        raise NetlistError(f"{len(rams)} of the eight {master} instances u_lut.u_ram_a00 to u_ram_b11 found")
     return {ram: (name, gate_sim.escaped(name)) for ram, name in rams.items()}
 
 
@@ -232,6 +232,7 @@ def main():
     parser.add_argument("--active-report-only", action="store_true",
                         help="report the active macros' rate and power without holding them, for an input outside the usage limits")
     parser.add_argument("--model", action="append", default=[], help="macro or clock-gate model file")
+    parser.add_argument("--sram-master", default="fakeram7_256x32", help="master of the eight table macros in the netlist")
     parser.add_argument("--cache", default="build/own_eco1/liberty")
     parser.add_argument("--work", default="build/own_eco1/macro_clocks")
     parser.add_argument("--seed", type=int, default=1)
@@ -253,7 +254,7 @@ def main():
         if arguments.rtl:
             paths = {ram: (f"u_lut.u_ram_{ram}", f"u_lut.u_ram_{ram}") for ram in RAMS}
         else:
-            paths = netlist_paths(arguments.netlist)
+            paths = netlist_paths(arguments.netlist, arguments.sram_master)
         work.mkdir(parents=True, exist_ok=True)
         returncode, output, seconds = simulate(arguments, design, paths, work)
         start_ps, end_ps, edges = read_log(returncode, output)

@@ -103,6 +103,10 @@ def family(cell):
     return FAMILY.match(name)[1] if FAMILY.match(name) else name
 
 
+def sram_title(masters):
+    return f"6. SRAM macros ({', '.join(masters) or 'none'})"
+
+
 def prefix(name):
     """The naming prefix of an instance: its first hierarchy component, cut at its first digit."""
     head = re.split(r"[.\[]", name, maxsplit=1)[0]
@@ -533,7 +537,9 @@ def analyse(run, netlist_path, label, clock_port, stage_gate):
     sections["gates"]["order"] = GATE_KINDS
 
     # 6. SRAM macros
-    srams = section("srams", "6. SRAM macros (fakeram7_256x32)")
+    masters = sorted({master(row[0]) for name, row in rows.items() if role[name] == "sram"})
+    srams = section("srams", sram_title(masters))
+    sections["srams"]["masters"] = masters
     for name, row in rows.items():
         if role[name] == "sram":
             srams[name].add(row)
@@ -683,7 +689,10 @@ def render_compare(before, after):
         keys, folded = shown(merged, ordered(merged))
         out.append("")
         chains = section["columns"] == "chains"
-        out.append(section["title"])
+        title = section["title"]
+        if key == "srams" and section["masters"] != other_section["masters"]:
+            title = sram_title([f"{', '.join(section['masters'])} -> {', '.join(other_section['masters'])}"])
+        out.append(title)
         out.append(head + (f"   {'chains':>6} {'chains':>6} {'delta':>6}" if chains else ""))
         entries = [(name, [name]) for name in keys] + folded + [("sum", list(merged["rows"]))]
         for name, members in entries:

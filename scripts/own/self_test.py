@@ -54,10 +54,10 @@ def first_scan_flop(design):
     return flops[len(flops) // 2]
 
 
-def ram_clock_gate(design, cells):
+def ram_clock_gate(design, cells, sram_master):
     """The clock gate whose output reaches the clk pin of u_ram_a00, through buffers and inverters."""
     ram = next((name for name, (cell, _) in design.instances.items()
-                if cell == "fakeram7_256x32" and re.search(r"u_ram_a00$", name)), None)
+                if cell == sram_master and re.search(r"u_ram_a00$", name)), None)
     if ram is None:
         raise DamageError("no u_lut/u_ram_a00 in the netlist")
     drivers = {}
@@ -80,7 +80,7 @@ def ram_clock_gate(design, cells):
     raise DamageError(f"no clock gate found behind the clk pin of {ram}")
 
 
-def damaged_netlist(kind, source, folder, cache, macro_libs):
+def damaged_netlist(kind, source, folder, cache, macro_libs, sram_master):
     design = Netlist(source)
     text = Path(source).read_text()
     if kind == "slvt":
@@ -93,7 +93,7 @@ def damaged_netlist(kind, source, folder, cache, macro_libs):
         text = set_pin(text, first_scan_flop(design), "SE", "1'b0")
     elif kind == "shift-quiet":
         cells = liberty.default_cells(cache, macro_libs)
-        text = set_pin(text, ram_clock_gate(design, cells), "SE", "scan_en")
+        text = set_pin(text, ram_clock_gate(design, cells, sram_master), "SE", "scan_en")
     path = folder / Path(source).name
     path.write_text(text)
     return path
@@ -102,7 +102,7 @@ def damaged_netlist(kind, source, folder, cache, macro_libs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("check", choices=["slvt", "chains", "flush", "shift-quiet", "srampower", "irpoints", "xreset",
-                                            "hold-reserve"])
+                                            "xreset-control", "hold-reserve"])
     parser.add_argument("--netlist")
     parser.add_argument("--def-file")
     parser.add_argument("--report-folder")
@@ -111,6 +111,9 @@ def main():
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--macro-lib", action="append", default=[])
     parser.add_argument("--ram-array", default="memory")
+    parser.add_argument("--sram-master", default="fakeram7_256x32")
+    parser.add_argument("--active-set", default="a", choices=["a", "b"], help="the set that the sign-off run's workload leaves active")
+    parser.add_argument("--control-output", action="append", default=[], help="passed to the four-state reset check")
     parser.add_argument("--cache", default="build/own/liberty")
     parser.add_argument("--work", default="build/own/self_test")
     arguments = parser.parse_args()
@@ -121,11 +124,13 @@ def main():
     folder.mkdir(parents=True)
     models = [argument for model in arguments.model for argument in ("--model", model)]
     libs = [argument for lib in arguments.macro_lib for argument in ("--macro-lib", lib)]
+    controls = [argument for name in arguments.control_output for argument in ("--control-output", name)]
     python = sys.executable
     try:
         if kind in ("slvt", "chains", "flush", "shift-quiet"):
             gate_sim.require([arguments.netlist])
-            netlist = str(damaged_netlist(kind, arguments.netlist, folder, arguments.cache, arguments.macro_lib))
+            netlist = str(damaged_netlist(kind, arguments.netlist, folder, arguments.cache, arguments.macro_lib,
+                                          arguments.sram_master))
             damage = {"slvt": "every LVT and RVT cell swapped to SLVT",
                       "chains": "one SDFH SI pin tied low", "flush": "one SDFH SE pin tied low",
                       "shift-quiet": "the test pin of u_ram_a00's clock gate on scan_en"}[kind]
@@ -141,7 +146,7 @@ def main():
             expected = "FLUSH FAIL"
         elif kind == "shift-quiet":
             command = [python, HERE / "shift_quiet.py", netlist, *models, "--ram-array", arguments.ram_array,
-                       "--cache", arguments.cache, "--work", folder / "run"]
+                       "--sram-master", arguments.sram_master, "--cache", arguments.cache, "--work", folder / "run"]
             expected = "QUIET FAIL"
         elif kind == "srampower":
             source = Path(arguments.report_folder)
@@ -149,17 +154,18 @@ def main():
             (folder / "power").mkdir()
             shutil.copy(source / "report.json", folder / "report.json")
             lines = (source / "power" / "instances.tsv").read_text().splitlines()
+            ram = f"u_ram_{arguments.active_set}00"
             for number, line in enumerate(lines):
                 fields = line.split("\t")
-                if re.search(r"u_lut[./]u_ram_a00$", fields[0]):
+                if re.search(rf"u_lut[./]{ram}$", fields[0]):
                     fields[5] = "0.003"
                     lines[number] = "\t".join(fields)
                     break
             else:
-                raise DamageError("no u_lut/u_ram_a00 row in instances.tsv")
+                raise DamageError(f"no u_lut/{ram} row in instances.tsv")
             (folder / "power" / "instances.tsv").write_text("\n".join(lines) + "\n")
-            damage = "u_ram_a00 set to 3 mW"
-            command = [python, HERE / "sram_power.py", folder, "--active-set", "a", "--config", arguments.config]
+            damage = f"{ram} set to 3 mW"
+            command = [python, HERE / "sram_power.py", folder, "--active-set", arguments.active_set, "--config", arguments.config]
             expected = "own-srampower: FAIL: 7 of 8"
         elif kind == "hold-reserve":
             source = Path(arguments.report_folder) / "report.json"
@@ -185,23 +191,38 @@ def main():
             damage = "the VSS pin shapes moved from M7 to M6"
             command = [python, HERE / "ir_feed_points.py", path]
             expected = "no M7 pin shape of VSS"
-        elif kind == "xreset":
+        elif kind in ("xreset", "xreset-control"):
             gate_sim.require([arguments.design])
             design = json.loads(Path(arguments.design).read_text())
+            if kind == "xreset-control" and not arguments.control_output:
+                raise DamageError("no --control-output to damage")
             copied = []
+            damaged = False
             for name in design["files"]:
                 target = folder / "rtl" / Path(name).name
                 target.parent.mkdir(exist_ok=True)
                 text = Path(name).read_text()
-                if Path(name).name == "tmc_egress.sv":
+                if kind == "xreset" and Path(name).name == "tmc_egress.sv":
                     text = replace_once(text, r"if \(rst\) begin\s*out_valid <= 1'b0;\s*end else begin\s*(out_valid <= s15_valid;)\s*end",
                                         r"\1", "remove the reset of out_valid in tmc_egress")
+                    damaged = True
+                elif kind == "xreset-control":
+                    # The clear packet's term stays, and the register comes out of reset unknown
+                    output = re.escape(arguments.control_output[0])
+                    text, count = re.subn(rf"if \(rst \|\| ([^()]+)\) begin(\s*{output} <= )", r"if (\1) begin\2", text, count=1)
+                    if count:
+                        damage = f"the reset of {arguments.control_output[0]} removed from {Path(name).name}"
+                        damaged = True
                 target.write_text(text)
                 copied.append(str(target))
+            if not damaged:
+                raise DamageError("no tmc_egress.sv in the design" if kind == "xreset" else
+                                  f"no reset term of {arguments.control_output[0]} in the form if (rst || ...) found")
             design["files"] = copied
             (folder / "design.json").write_text(json.dumps(design))
-            damage = "the reset of out_valid removed from tmc_egress"
-            command = [python, HERE / "xreset.py", "--design", folder / "design.json", *models, "--work", folder / "run"]
+            if kind == "xreset":
+                damage = "the reset of out_valid removed from tmc_egress"
+            command = [python, HERE / "xreset.py", "--design", folder / "design.json", *models, *controls, "--work", folder / "run"]
             expected = "XRESET FAIL"
     except (FileNotFoundError, DamageError, KeyError, ValueError) as error:
         print(f"own-self-test {kind}: FAIL: {error}")

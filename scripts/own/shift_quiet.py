@@ -11,23 +11,32 @@ from netlist import Netlist, NetlistError  # noqa: E402
 
 TESTBENCH = Path(__file__).resolve().parent / "shift_quiet_tb.sv"
 RAM_NAME = re.compile(r"u_lut[./]u_ram_([ab])([01])([01])$")
+MASTER_SIZE = re.compile(r"fakeram7_256x(\d+)")
+# Table data bits of a word. Any bits above them are check bits.
+DATA_BITS = 32
 
 
-def ram_include(design, array):
-    """ram_word, ram_we, ram_ce and the clk edge monitors, indexed set * 4 + row parity * 2 + column parity."""
+def ram_include(design, array, master):
+    """ram_word, ram_data, ram_we, ram_ce and the clk edge monitors, indexed set * 4 + row parity * 2 + column parity."""
+    size = MASTER_SIZE.fullmatch(master)
+    if not size or int(size[1]) < DATA_BITS:
+        raise NetlistError(f"{master} is not a fakeram7_256xN master of at least {DATA_BITS} bits")
     rams = {}
     for name, (cell, _) in design.instances.items():
-        if cell == "fakeram7_256x32":
+        if cell == master:
             match = RAM_NAME.search(name)
             if not match:
-                raise NetlistError(f"fakeram7_256x32 instance {name} is not named u_lut/u_ram_<set><row><column>")
+                raise NetlistError(f"{master} instance {name} is not named u_lut/u_ram_<set><row><column>")
             rams["ab".index(match[1]) * 4 + int(match[2]) * 2 + int(match[3])] = name
     if sorted(rams) != list(range(8)):
-        raise NetlistError(f"{len(rams)} of the eight fakeram7_256x32 instances u_lut/u_ram_a00 to u_ram_b11 found")
+        raise NetlistError(f"{len(rams)} of the eight {master} instances u_lut/u_ram_a00 to u_ram_b11 found")
     paths = {index: f"dut.{gate_sim.escaped(name)}" for index, name in rams.items()}
-    lines = ["// Written by scripts/own/shift_quiet.py from the netlist; not committed"]
-    for field, kind, member in (("word", "logic [31:0]", f"{array}[entry]"), ("we", "logic", "we_in"), ("ce", "logic", "ce_in")):
-        arguments = "int ram, int entry" if field == "word" else "int ram"
+    lines = ["// Written by scripts/own/shift_quiet.py from the netlist; not committed",
+             f"localparam int RAM_BITS = {size[1]};"]
+    for field, kind, member in (("word", "logic [RAM_BITS-1:0]", f"{array}[entry]"),
+                                ("data", f"logic [{DATA_BITS - 1}:0]", f"{array}[entry][{DATA_BITS - 1}:0]"),
+                                ("we", "logic", "we_in"), ("ce", "logic", "ce_in")):
+        arguments = "int ram, int entry" if field in ("word", "data") else "int ram"
         lines.append(f"function automatic {kind} ram_{field}({arguments});")
         lines.append("  case (ram)")
         lines += [f"    {index}: return {paths[index]}.{member};" for index in range(8)]
@@ -42,7 +51,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--model", action="append", default=[])
-    parser.add_argument("--ram-array", default="memory", help="name of the word array in the fakeram7_256x32 model")
+    parser.add_argument("--ram-array", default="memory", help="name of the word array in the SRAM model")
+    parser.add_argument("--sram-master", default="fakeram7_256x32", help="master of the eight table macros")
     parser.add_argument("--cache", default="build/own/liberty")
     parser.add_argument("--work", default="build/own/shift_quiet")
     parser.add_argument("--seed", type=int, default=1)
@@ -52,7 +62,7 @@ def main():
     try:
         gate_sim.require([arguments.netlist, *arguments.model])
         design = Netlist(arguments.netlist)
-        include, rams = ram_include(design, arguments.ram_array)
+        include, rams = ram_include(design, arguments.ram_array, arguments.sram_master)
         work = Path(arguments.work)
         work.mkdir(parents=True, exist_ok=True)
         (work / "own_rams.svh").write_text(include)

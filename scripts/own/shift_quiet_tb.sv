@@ -47,12 +47,13 @@ module shift_quiet_tb;
   logic shifting = 1'b0;
   int unsigned clock_edges [RAMS];
   int unsigned pin_faults [RAMS];
-  logic [31:0] snapshot [RAMS][WORDS];
   int unsigned failures = 0;
   int unsigned changed;
 
-  // Macro pins and words by hierarchical name
+  // Macro pins and words by hierarchical name, and the word width
   `include "own_rams.svh"
+
+  logic [RAM_BITS-1:0] snapshot [RAMS][WORDS];
 
   function automatic logic [7:0] preload_entry(int position);
     return 8'h21 + 8'(position * 37);
@@ -95,9 +96,9 @@ module shift_quiet_tb;
 
     // The preload must have reached the tables, or the comparison below proves nothing
     for (int ram = 0; ram < RAMS; ram++) begin
-      if (ram_word(ram, preload_entry(ram % 4)) !== preload_word(ram / 4, ram % 4)) begin
+      if (ram_data(ram, preload_entry(ram % 4)) !== preload_word(ram / 4, ram % 4)) begin
         $display("preload: RAM %0d entry %0d holds %h, not %h", ram, preload_entry(ram % 4),
-                 ram_word(ram, preload_entry(ram % 4)), preload_word(ram / 4, ram % 4));
+                 ram_data(ram, preload_entry(ram % 4)), preload_word(ram / 4, ram % 4));
         failures++;
       end
     end

@@ -79,6 +79,9 @@ module xreset_tb;
     end
   end
 
+  // Control outputs beyond these ports, read by hierarchical name
+  `include "xreset_outputs.svh"
+
   // Random sink readiness
   always @(negedge core_clk) if (checking) out_ready <= ($urandom % 4) != 0;
 
@@ -138,7 +141,8 @@ module xreset_tb;
 
     $display("checked %0d cycles and %0d output samples: in_ready unknown in %0d, out_valid in %0d, out_data in %0d",
              checked_cycles, output_samples, unknown_ready, unknown_valid, unknown_data);
-    if (unknown_ready + unknown_valid + unknown_data != 0 || output_samples == 0) begin
+    control_report();
+    if (unknown_ready + unknown_valid + unknown_data + control_faults() != 0 || output_samples == 0) begin
       $display("XRESET FAIL");
       $error("unknown outputs after reset");
     end else begin
