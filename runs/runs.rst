@@ -96,4 +96,11 @@ The columns read as follows.
    "eco2", "make eco2-layout and eco2-signoff with --record, SIGNOFF PASS (19.160 mW; M6, M7, V5, V6 unchanged; 0 cells added, removed, moved or resized)", "+39.7 sign-off, +196.5 stage (new logic)", "0", "+11.9 (FF) sign-off", "n/a (metal only)", "0 sign-off, 0 router", "5,066, 66.4%, 30 spares used", "8db292b", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
    "release-1.5", "make signoff, the six release runs and CI's test command in clean clones, SIGNOFF PASS for 1.0, ECO 1, the grade, the revision, the derivative and ECO 2", "+39.7 sign-off (ECO 2, derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+11.9 (FF) sign-off (ECO 2)", "n/a (metal only)", "0 sign-off", "5,066, 66.4% (ECO 2)", "3542f15, clean clone", "2026-12-26", "`ECO 2 <compact_eco2.rst>`__"
 
+   "parity-1", "floorplan, placement (the go or no-go step: go, 61.97% of the free rows at the start) and layout of the parity derivative with release 1.4's floorplan; full sign-off, power missed (19.582)", "+52.3 sign-off, +26.7 placement", "0", "+13.0 (FF) sign-off", "0", "0 sign-off, 0 router", "5,180, 69.2% of the free rows", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
+   "parity-2", "scratch layout, row centred, power and slack runs (19.686)", "+47.6 sign-off", "0", "+11.2 (FF) sign-off", "0", "0 router", "not recorded", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
+   "parity-3", "scratch layout, rows stop 4 rows below the SRAM row, power and slack runs (19.425)", "+50.3 sign-off", "0", "+11.1 (FF) sign-off", "0", "0 router", "61.08% of the free rows at the start", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
+   "parity-4", "scratch layout, macro origins on the M5 pitch with 0.046 um pair gaps: routing failed", "n/a", "0", "n/a", "0", "3 router (M4 spacing between macros)", "60.40% of the free rows at the start", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
+   "parity-5", "scratch layout, as parity-4 with 0.142 um pair gaps, power and slack runs (19.463)", "+40.8 sign-off", "0", "+11.9 (FF) sign-off", "0", "0 router", "60.49% of the free rows at the start", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
+   "parity-6", "scratch layout, as parity-3 with a placement target of 0.70, power and slack runs (19.578)", "+41.0 sign-off", "0", "+10.1 (FF) sign-off", "0", "0 router", "61.08% of the free rows at the start", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
+   "parity", "make parity-layout and parity-signoff with --record, SIGNOFF OPEN on the power goal alone (19.425 mW, pending)", "+50.3 sign-off, +24.7 stage", "0", "+11.1 (FF) sign-off", "0", "0 sign-off, 0 router", "5,118, 67.4% of the free rows", "d619ee2", "2026-12-26", "`parity derivative <parity.rst>`__"
 .. Closure runs go on at the end of the table, one line and one record each.

@@ -131,3 +131,25 @@ uist_tmc_lp,setup_slack_ns,0.037821
 uist_tmc_lp,synth_cells,29794
 uist_tmc_lp,timed_endpoints,17268
 uist_tmc_lp,wire_length_um,171617
+uist_tmc_parity,bench_cycles,5588
+uist_tmc_parity,bench_latency_cycles,16
+uist_tmc_parity,bench_read_rate_permille_00,0
+uist_tmc_parity,bench_read_rate_permille_01,554
+uist_tmc_parity,bench_read_rate_permille_10,0
+uist_tmc_parity,bench_read_rate_permille_11,0
+uist_tmc_parity,bench_throughput_permille,1000
+uist_tmc_parity,bench_window_end_ns,4657.47
+uist_tmc_parity,bench_window_start_ns,1990.47
+uist_tmc_parity,cell_area_um2,5118.37
+uist_tmc_parity,core_area_um2,11942.9
+uist_tmc_parity,die_area_um2,12934.1
+uist_tmc_parity,excepted_endpoints,0
+uist_tmc_parity,exceptions,2
+uist_tmc_parity,hold_slack_ns,0.011103
+uist_tmc_parity,latency_spread_cycles,0
+uist_tmc_parity,period_ns,0.889
+uist_tmc_parity,power_mw,19.425
+uist_tmc_parity,setup_slack_ns,0.050262
+uist_tmc_parity,synth_cells,30161
+uist_tmc_parity,timed_endpoints,17418
+uist_tmc_parity,wire_length_um,175123
