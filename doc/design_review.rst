@@ -454,3 +454,50 @@ run that produced them.
        flag); ``in_data[21]`` to ``active_set`` +208.2 ps at TT and
        +271.8 ps at FF in sign-off (release 1.4: +207.9 and +271.4 ps), and
        +90.4 ps at SS in the stage's reading (+89.6 ps)
+   * - PD-1
+     - Review of the parity derivative. A word pushed into the held words
+       after a ``SWAP`` would take the error bit of the beat's set, which
+       read the other set's macro: a bad held word would pass unflagged,
+       and a good one could be flagged.
+     - major
+     - The held words carry their two parity bits (34 bits), and each
+       position's check runs in S8 on the word that it gives the beat,
+       after the set and held-word selects.
+     - the ``parity_swap`` case in ``make parity-bench`` and sign-off's
+       ``bench`` on the derivative's copy: a sample flagged on A's entry,
+       ``SWAP``, ``SWAP``, ``TBL_ERR_CLR``, an A sample that pushes the bad
+       word into the held words and one that hits it; again with the flip
+       in B's word; each also stalled (seeds 5 and 6); the mutants
+       ``check_before_held_select`` and ``held_parity_from_other_macro``
+       (``make parity-mutants``)
+     - both sequences pass unstalled and stalled (sign-off ``bench`` 15 of
+       15 items on ``d619ee2``); both mutants are killed (22 of 22); the
+       routed netlist passes the case with its 29 bit flips
+       (``make parity-gate-cases``, 3 of 3)
+   * - PD-2
+     - Review of the parity derivative. A repair started while a
+       ``SWAP_SLOT`` is armed lands on both sides of the flip: the new set
+       goes live with parts of two models, and the repair's ``SWAP`` can
+       make the bad set active again.
+     - major
+     - The integration notes put the repair under ECO 2's rule: while a
+       ``SWAP_SLOT`` may be pending it waits out the rule's bound, then
+       reloads the model that is active after the flip. The flagged samples
+       get unity gain meanwhile.
+     - the ``parity_swap`` case: an error while ``SWAP_SLOT`` is armed,
+       through the flip, with the flagged samples and ``table_error``
+       checked every cycle against the model, unstalled and stalled
+     - passes in sign-off's ``bench`` and on the routed netlist, as PD-1
+   * - PD-3
+     - Review of the parity derivative (minor, the plan's figure). The
+       starting density of the free rows, from release 1.4's pre-layout
+       estimate, would be about 65%, not 61%.
+     - minor
+     - The go placement is judged against 65% at the start as the upper
+       end, and the run record gives the density at the start and routed.
+     - the go placement and the final layout (``make parity-place``,
+       ``parity-layout``, ``parity-plan-check``)
+     - 61.97% at the start on the first floorplan (go); 61.08% at the
+       start and 67.4% routed on the final one, whose rows stop 4 rows
+       below the SRAM row (run record "Parity derivative: floorplan and
+       layout runs")

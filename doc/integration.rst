@@ -52,6 +52,18 @@ with it and the masks are under Power, ECO 2. Its views come from
 ``make eco2-views`` into ``build/uist_tmc_compact_eco2/``, and its LEF and
 Liberty are committed under ``views/compact_eco2/``.
 
+Release 1.6 adds a parity derivative, ``uist_tmc_parity``, for a radio
+product that needs its gain tables protected against soft errors: release
+1.5's function with an even-parity bit on each half of every table word, on
+eight ``fakeram7_256x34`` macros, in the compact derivative's slot and pins
+with one new output, ``table_error``, and one new packet, ``TBL_ERR_CLR``.
+It draws 19.43 mW on the workload at TT, over the goal of 19.35 mW, so it is
+not signed off (run record "Parity derivative: floorplan and layout runs").
+The port, the packet, the firmware's repair and the check's limits are under
+Power, Parity derivative. Its views come from ``make parity-views`` into
+``build/uist_tmc_parity/``, and its LEF and Liberty are committed under
+``views/parity/``.
+
 Speed grades
 ------------
 
@@ -655,6 +667,152 @@ not touch are whole.
    * - ``TIELOx1``
      - 0
      - 20
+
+Parity derivative
+~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds the parity derivative ``uist_tmc_parity`` for a radio
+product that needs its gain tables protected against soft errors. A flipped
+bit in an active table word puts a wrong gain on every sample that reads
+it, and in this chain that gain drives the power amplifier. The derivative
+is release 1.5's function with an even-parity bit on each 16-bit half of
+every table word, stored on eight ``fakeram7_256x34`` macros, and one new
+output that reports a failed check. It is a new netlist and a new layout
+in the compact derivative's slot, not an ECO. The outline and the pin of
+every port of releases 1.4 and 1.5 stay where they were, so the derivative
+drops into the compact slot, and the SoC only adds the wire to
+``table_error``. With no parity error every output equals release 1.5's,
+bit for bit, and the latency stays 16 cycles. The derivative's copy of the
+Uist-TMC specification gives the function (Memories, Table parity) and the
+floorplan (Floorplan, Parity derivative), and its copy of the interface the
+outcomes where the flag meets a swap, a write or a reset (Table error,
+Requests that meet). Its views come from ``make parity-views`` into
+``build/uist_tmc_parity/views/``, and its LEF and Liberty are committed
+under ``views/parity/``.
+
+.. list-table:: New port and packet
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Name
+     - Kind
+     - Timing
+     - Use
+   * - ``table_error``
+     - output on the north edge, in its east part, west of the scan ports
+     - register output, 444.5 ps in func (half the period, as the other
+       north ports) and 4 ns in shift
+     - set by the first sample that uses a word failing its check, and held
+       until ``TBL_ERR_CLR`` or a reset
+   * - ``TBL_ERR_CLR``
+     - packet at address 0x23, data ignored
+     - acts as the packet leaves S9, in stream order
+     - clears ``table_error``. Earlier releases treat 0x23 as an unknown
+       address and do nothing.
+
+Each sample with ``LUT_EN`` set checks the four words that it uses, and a
+sample that uses a bad word gets unity gain, as with ``LUT_EN`` at 0, while
+its polynomial is applied as usual. ``table_error`` rises 6 advancing cycles
+before the first such sample reaches ``out_data``. The clear acts in
+stream order: flagged samples ahead of the packet set the flag before it
+is cleared, and those behind it set it again.
+
+Every pin of release 1.4 stays at its place and on its layer, which the
+plan check compares with release 1.4's routed DEF, so the pin table of the
+compact derivative above holds for the derivative as it stands.
+``table_error`` is the only new pin:
+
+.. list-table:: New pin of the parity derivative (pin centre, routed DEF)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pin
+     - Edge, layer
+     - Place
+   * - ``table_error``
+     - north, M5
+     - x = 120.204 um, between the SRAM row's east halo (ends at
+       119.809 um) and ``scan_in[0]`` (120.540 um)
+
+The die, the M7 supply pins and the grid are release 1.4's, so the feed
+points of the compact derivative above (``signoff/uist_tmc_compact.power.toml``)
+serve the parity derivative too, and its sign-off read 0.84% of drop on the
+worst rail with them. The SRAM row is 5.32 um wider than release 1.4's and
+grows west from release 1.4's east end. The rows stop 4 rows below it
+instead of 8.
+
+Repair after a table error
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block does not say which word failed, and the tables cannot be read
+back, so the firmware repairs a whole set. With the model M active and
+``table_error`` set, it:
+
+#. loads M into the shadow set in full, its coefficients and scales as
+   well as its table (``TBL_PTR``, then ``TBL_I`` and ``TBL_Q`` for each of
+   the 1,024 words, 2,049 packets or about 1.82 us at one packet a cycle),
+   because the ``SWAP`` flips all of them,
+#. sends ``SWAP``, so that the samples behind it use the fresh copy,
+#. sends ``TBL_ERR_CLR``,
+#. loads M into the new shadow set in full, which rewrites the bad word
+   with fresh parity bits.
+
+Until the ``SWAP`` the samples that use the bad word get unity gain. The
+flagged samples ahead of the ``SWAP`` set the flag before the clear, so a
+``table_error`` that rises after the clear means that the fresh set has a
+bad word too, and the sequence is run again.
+
+The repair must keep ECO 2's rule. While a ``SWAP_SLOT`` may be pending,
+that is, less than one TDD frame plus the delay from the packet inserter to
+S0 after it was sent, the loads and the ``SWAP`` of a repair could land on
+both sides of the flip (review PD-2). For example, with model M1 active in
+set A, model M2 loaded into set B and ``SWAP_SLOT`` armed, a bad word of A
+is flagged. A repair started at once would load M1 into B, and if the slot
+opened halfway through the load, B would go live with M1's first words and
+M2's others, while the rest of the load landed in A. The repair's ``SWAP``
+would then make A active again, with the bad word still in it unless the
+load had rewritten it after the flip, and M2 would be lost. The firmware
+therefore waits out the rule's bound first and then repairs the model that
+is active after the flip, here M2: M2 into A, ``SWAP``, ``TBL_ERR_CLR``, M2
+into B. The flagged samples get unity gain meanwhile, and if the bad word
+was in the set that the flip made shadow, the flags stop at the flip.
+
+Limits of the check
+^^^^^^^^^^^^^^^^^^^
+
+* Parity finds any odd number of flipped bits in one half and misses an
+  even number. For example, the unity gain word (I = 0x4000, Q = 0) with
+  bits 14 and 13 of I flipped reads I = 0x2000, a gain of 0.5 (6 dB low),
+  and passes unflagged.
+* Only the table words are checked, in the macros and in the held word
+  registers. A flip in a read-on-change record, a coefficient, a scale or
+  a filter state is not found.
+* A flipped bit in the shadow set is found only when a swap has made that
+  set active and a sample reads the word. A flip in a stored word shows
+  from the next read of that entry.
+* Words that were never written hold what the SRAMs powered up with and
+  can pass the check by chance. The firmware must load both sets in full
+  before it sets ``LUT_EN``.
+* A reset clears ``table_error`` but keeps the tables, parity bits
+  included, so a bad word flags again once ``LUT_EN`` is set. A reset is
+  not a repair.
+
+Scan and the macro
+^^^^^^^^^^^^^^^^^^
+
+The ``table_error`` register is on a scan chain, so the port toggles with
+the shifted data while ``scan_en`` is 1 and means nothing after a shift
+until the reset that starts functional use. The SoC masks it from the
+start of a shift until the third cycle after ``core_rst_n`` was first
+sampled low, from which the reset holds it at 0.
+
+The ``fakeram7_256x34`` is 8.93 x 42.0 um with 79 signal pins. It has the
+timing and power views of the ``fakeram7_256x32``, and the kit ships no
+layout of it either, so it stays an empty cell in the GDS. The SRAM row is
+wider than release 1.4's and sits in the same die (the specification
+derives it). The parity check changes no SRAM enable, so the SRAM budgets
+and the table-write limit of the compact derivative hold for it as they
+stand.
 
 SRAM budgets at each grade
 --------------------------

@@ -1,6 +1,94 @@
 Uist-TMC releases
 =================
 
+Release 1.6
+-----------
+
+Release 1.6 adds a parity derivative, ``uist_tmc_parity``, for a radio
+product that needs its gain tables protected against soft errors. It is
+release 1.5's function with an even-parity bit on each 16-bit half of every
+table word, on eight ``fakeram7_256x34`` macros, as a new netlist and a new
+layout in the compact derivative's slot. A sample that uses a word failing
+its check gets unity gain, and the new output ``table_error`` reports it
+until a reset or the new packet ``TBL_ERR_CLR`` (0x23) clears it. With no
+parity error every output is release 1.5's, bit for bit. The patches are in
+``eco/parity/``, the sign-off configuration is
+``signoff/uist_tmc_parity.toml`` with its locked limits, and releases 1.0 to
+1.5 are unchanged and still rebuild byte for byte.
+
+The check runs in S8 on the word that each position gives the beat, after
+the set and held-word selects, so the held words carry their parity bits
+(review PD-1) and the S9 words, which start the worst path, gain no load.
+The repair sequence waits out ECO 2's rule while a ``SWAP_SLOT`` may be
+pending (review PD-2). The layout keeps release 1.4's die, spare lattice and
+the pin of every port, with ``table_error`` the only new pin, and its rows
+stop 4 rows below the SRAM row instead of 8. It meets every target of the
+hand-off sheet but the power goal: the best of six layouts draws 19.425 mW
+on the workload against at most 19.35 mW, so the derivative is not signed
+off (run record "Parity derivative: floorplan and layout runs").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 (parity derivative)
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_parity.toml``: the derivative's locked limits
+       (the compact derivative's with a budget for ``table_error``), the
+       compact derivative's feed points, the patched copy's design file and
+       synthesis, ``[[macro]]`` for ``fakeram7_256x34`` with the project's
+       model, and ``[[rebuilt]]`` for the views below; no ``[frozen]``
+       table, since the check cannot read release 1.4's DEF with the new
+       macro, and the plan check holds release 1.4's pins instead
+   * - Verdict
+     - SIGNOFF OPEN, 28 checks passed and ``goals`` open on ``power_mw``
+       alone (``signoff/pending``), on the layout of commit ``d619ee2``,
+       recorded in ``runs/signoff.csv`` under ``uist_tmc_parity``
+       (``runs/signoff_excerpt_parity.txt``). The own checks pass on it.
+   * - Power
+     - 19.425 mW at TT on the workload, goal at most 19.35 mW: missed by
+       0.075 mW (release 1.4: 19.156 mW)
+   * - Timing
+     - setup +50.3 ps at SS and hold +11.1 ps at FF; the path through the
+       parity check +163.7 ps at SS and +25.8 ps of hold at FF;
+       ``table_error`` +225.4 ps against its 444.5 ps budget
+   * - Die, rows, IR, wire
+     - 12,934 um2 (release 1.4's outline); 61.08% of the free rows at the
+       start, 67.4% routed; 0.84% IR drop on the worst rail; 175,123 um of
+       wire
+   * - Cells
+     - 35,509 placed and 30,161 synthesized (release 1.4: 35,258 and
+       29,794); 24 chains of 175 to 176 flops; 20 spare clusters, none in use
+   * - Function
+     - bench 15 of 15 items in sign-off (12 runs, three of them the new
+       cases unstalled and under two stall seeds), coverage 100%, sign-off's
+       mutants 30 of 30 and 20 of 20, the parity logic's own mutants 22 of
+       22, the new cases on the routed netlist 3 of 3 with 29 bit flips each
+   * - Views
+     - GDS ``build/uist_tmc_parity/eco/uist_tmc.gds``; LEF and Liberty at
+       SS, TT and FF committed under ``views/parity/``; scan netlist, SPEF
+       and the SDC of each mode in ``build/uist_tmc_parity/views/``
+       (``make parity-views``). The picture ``doc/img/layout_parity.png``
+       marks the spare clusters, the parity registers and the check's gates.
+
+``make signoff`` builds release 1.0, ECO 1, the grade, the revision, the
+derivative, ECO 2 and the parity derivative from a clean checkout, and runs
+sign-off and the own checks on all seven layouts.
+
+Still open in release 1.6, besides the earlier releases' items:
+
+* The power goal of the parity derivative (above). Each of the six layouts
+  moved power by about as much as the miss, and the closure after the clock
+  tree, not the parity logic, takes most of the difference to release 1.4.
+* ``signoff run --release`` cannot pass for the derivative while the goal
+  is open.
+* The bench flips only words that no read-on-change record holds, the
+  held-word sequence of review PD-1 has scale writes between its two
+  ``SWAP`` packets, and a mutant that resets ``tbl_i_par`` to 1 is caught
+  only by the released reset case.
+* Parity misses an even number of flips in one half, and flips outside the
+  table words, as the specification states.
+
 Release 1.5
 -----------
 

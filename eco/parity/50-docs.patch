@@ -351,7 +351,7 @@ index 2960cfd..b29f2f8 100644
 +     - the port. Cleared by ``rst`` or ``s9_err_clr``, else set by
 +       ``s9_perr``, so it changes as the beat leaves S9.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0fef34e..b912677 100644
+index 0fef34e..e210a98 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -23,6 +23,10 @@ Names
@@ -612,7 +612,7 @@ index 0fef34e..b912677 100644
  
  Verification figures
  --------------------
-@@ -933,6 +1068,52 @@ east of the point less half the cluster's length. One cluster
+@@ -933,6 +1068,54 @@ east of the point less half the cluster's length. One cluster
  contents and places are in the Uist-TMC integration notes, Compact
  derivative.
  
@@ -649,14 +649,16 @@ index 0fef34e..b912677 100644
 +from 22.3 um to about 17.0 um, and the east one from 22.2 um to about
 +21.9 um.
 +
-+The row with its halos blocks 5.616 um more of the 44.17 um that the SRAM
-+row spans from its south halo to the core's north edge, about 248 um2, so
-+the free rows shrink from release 1.4's 7,732.1 um2 to about 7,480 um2.
-+Release 1.4's 4,584.0 um2 of cells after the scan swap, with about 50 um2
-+of parity logic, would fill about 62% of them at the start. The go or
-+no-go placement allows at most 65% at the start, and the run record of the
-+derivative's layout gives the measured free rows and their density at the
-+start and after routing.
++With the block's south halo of 8 rows the row and its halos, 5.616 um
++wider than release 1.4's, left 7,483.4 um2 of free rows. The netlist's
++4,637.5 um2 of cells after the scan swap then filled 61.97% of them at the
++start, within the go or no-go limit of 65%, but the first layout drew 19.58 mW on the workload, 0.43 mW more than
++release 1.4. Most of it went into setup repair after the clock tree, more
++upsized flops and more buffers, on rows 3.4 points denser than release
++1.4's. The rows therefore stop 4 rows (1.08 um) below the SRAM row instead
++of 8, which gives back 108.7 um2. The free rows are 7,592.2 um2, and the
++cells fill 61.08% of them at the start. The run record of the derivative's
++layout gives the other attempts and the density after routing.
 +
 +The spare clusters stand on release 1.4's 7 x 5 lattice. The row and its
 +halos (x = 19.153 to 119.809 um) still cover exactly the 15 points of the
