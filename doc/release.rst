@@ -75,6 +75,37 @@ off (run record "Parity derivative: floorplan and layout runs").
 derivative, ECO 2 and the parity derivative from a clean checkout, and runs
 sign-off and the own checks on all seven layouts.
 
+Release 1.6 is commit ``28ef75f``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (96 min 38 s on 8 threads): SIGNOFF PASS for
+  ``uist_tmc`` (30 checks), ``uist_tmc_eco1``, ``uist_tmc_1229``,
+  ``uist_tmc_lp``, ``uist_tmc_compact`` and ``uist_tmc_compact_eco2`` (31
+  checks each), and SIGNOFF OPEN for ``uist_tmc_parity`` (29 checks passed,
+  ``goals`` open on ``power_mw`` alone), each with ``record`` 24 of 24
+  equal. Every own check passed on all seven layouts; for the derivative
+  the own checks 8 of 8 and their 9 self-tests, the macro clock counts
+  equal to release 1.4's, the spare count, both equivalence proofs, the
+  views, the plan check with its 13 damages, and the gate-level parity cases
+  (3 of 3). The DEF and GDS of the six released layouts were byte for byte
+  those from before this release, the derivative's those of the working
+  build, and the checkout had no changed file afterwards.
+* ``signoff run --release`` of the seven configurations side by side, 2
+  cores each: SIGNOFF PASS for ``uist_tmc`` (30 checks, 26 min 20 s),
+  ``uist_tmc_eco1`` (31 checks, 26 min 39 s), ``uist_tmc_1229`` (31 checks,
+  25 min 57 s), ``uist_tmc_lp`` (31 checks, 26 min 3 s),
+  ``uist_tmc_compact`` (31 checks, 26 min 48 s) and
+  ``uist_tmc_compact_eco2`` (31 checks, 27 min 35 s); SIGNOFF FAIL for
+  ``uist_tmc_parity`` (29 checks passed, 26 min 51 s), whose open power goal
+  the release bars do not allow.
+* CI's test command (``make tools-check`` and ``make test THREADS=8``) in
+  a clean clone of its own, beside the ``make signoff`` above: 36 passed in
+  992 s. The derivative's steps took ``parity-model-test`` 2 s,
+  ``parity-cases-check`` 11 s, ``parity-function`` 71 s,
+  ``parity-mutants`` 16 s, ``parity-place`` 39 s, ``parity-early`` 70 s,
+  ``parity-plan-check-placed`` 7 s, ``parity-plan-self-test`` 51 s and
+  ``parity-equiv-placed`` 22 s.
+
 Still open in release 1.6, besides the earlier releases' items:
 
 * The power goal of the parity derivative (above). Each of the six layouts

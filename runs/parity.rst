@@ -50,6 +50,9 @@ was judged against release 1.4's.
      - +26.7 ps
 
 The wider channels carry 79 pins each with as much room as release 1.4's carried 75, and nothing overflowed.
+The placed timing of the check was read before going on: the worst path out of the SRAMs ends at the S9 flag
+(``u_lut.u_ram_a00/rd_out[3]`` to ``u_lut.s9_perr``) with +121.2 ps in the placement estimate, and the S9 words
+are not on it.
 The picture showed the west column of free rows narrowed to about 17 um, with the densest windows there and
 under the row. The placement was a go. The routed layout met timing (setup +52.3 ps at SS, hold +13.0 ps at
 FF in sign-off) but drew 19.582 mW.
@@ -180,9 +183,10 @@ The excerpt with the worst paths is ``runs/signoff_excerpt_parity.txt``.
    * - Scan chains
      - 24 of 174 to 175 flops
      - 24 of 175 to 176 flops, flush passes
-   * - Spare cells
+   * - Spare cells (``make parity-spares``)
      - 20 clusters, 240 cells
-     - 20 clusters, 240 cells, none in use
+     - 20 clusters, 240 cells, none in use: 40 INVx2, 20 BUFx4f, 40 NAND2xp5, 40 NOR2xp33, 20 AOI22xp5,
+       20 OAI22xp5, 20 XOR2xp5, 20 SDFHx1 and 20 TIELOx1
    * - Leakage at SS
      - 1.389 mW
      - 1.398 mW
@@ -279,3 +283,12 @@ What failed or was not run
 * Runs 2 to 6 were judged by ``signoff run --only power,slack`` on scratch copies; only run 3's settings
   went through the whole sign-off. The first run's full sign-off is the one quoted in its row.
 * Each figure is one layout at the flow's seed; the spread between placements was not measured.
+
+Release runs
+------------
+
+A clean clone of the release commit ``28ef75f`` with an empty HOME ran ``make signoff`` in 96 min 38 s:
+SIGNOFF PASS for the six released configurations and SIGNOFF OPEN for the derivative, each with its record
+equal, the released DEF and GDS byte for byte as before and the derivative's as the working build's. The
+seven release runs side by side gave SIGNOFF PASS for the six and SIGNOFF FAIL for the derivative on its open
+power goal, and CI's test command passed 36 steps in 992 s (release notes, release 1.6).

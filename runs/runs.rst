@@ -103,4 +103,5 @@ The columns read as follows.
    "parity-5", "scratch layout, as parity-4 with 0.142 um pair gaps, power and slack runs (19.463)", "+40.8 sign-off", "0", "+11.9 (FF) sign-off", "0", "0 router", "60.49% of the free rows at the start", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
    "parity-6", "scratch layout, as parity-3 with a placement target of 0.70, power and slack runs (19.578)", "+41.0 sign-off", "0", "+10.1 (FF) sign-off", "0", "0 router", "61.08% of the free rows at the start", "working tree of 1cc7d06", "2026-12-26", "`parity derivative <parity.rst>`__"
    "parity", "make parity-layout and parity-signoff with --record, SIGNOFF OPEN on the power goal alone (19.425 mW, pending)", "+50.3 sign-off, +24.7 stage", "0", "+11.1 (FF) sign-off", "0", "0 sign-off, 0 router", "5,118, 67.4% of the free rows", "d619ee2", "2026-12-26", "`parity derivative <parity.rst>`__"
+   "release-1.6", "make signoff, the seven release runs and CI's test command in clean clones: SIGNOFF PASS for 1.0, ECO 1, the grade, the revision, the derivative and ECO 2; the parity derivative SIGNOFF OPEN in make signoff and FAIL in its release run, on its power goal alone", "+50.3 sign-off (parity), +39.7 (ECO 2, derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+11.1 (FF) sign-off (parity)", "0 (parity)", "0 sign-off", "5,118, 67.4% of the free rows (parity)", "28ef75f, clean clone", "2026-12-26", "`parity derivative <parity.rst>`__"
 .. Closure runs go on at the end of the table, one line and one record each.

@@ -16,7 +16,7 @@ radio SoC, and it comes in the levels below.
 | `uist_tmc_lp` | 1.3 | 1.1's RTL with 26 register clock gates, laid out anew in 1.1's outline and pins | `5f83183` |
 | `uist_tmc_compact` | 1.4 | 1.3's netlist in the SoC's smaller slot, with 20 clusters of spare cells | `a84965a` |
 | `uist_tmc_compact_eco2` | 1.5 | ECO 2 on 1.4, metal only on the spares: packet `SWAP_SLOT` (0x03) | `3542f15` |
-| `uist_tmc_parity` | 1.6 | 1.5's function with a parity bit on each half of every table word, on eight 256x34 SRAMs in 1.4's slot and pins: output `table_error`, packet `TBL_ERR_CLR` (0x23); not signed off (power) | not released |
+| `uist_tmc_parity` | 1.6 | 1.5's function with a parity bit on each half of every table word, on eight 256x34 SRAMs in 1.4's slot and pins: output `table_error`, packet `TBL_ERR_CLR` (0x23); not signed off (power) | `28ef75f` |
 
 ![Routed layout of the parity derivative, with the spare clusters, the parity registers and the check's gates marked](doc/img/layout_parity.png)
 
@@ -66,13 +66,16 @@ the level's name record the run:
 
 ## Status
 
-The latest release is 1.6, the parity derivative, with the figures of its
-layout of commit `d619ee2`. It is not signed off: it draws 19.43 mW on the
-workload against the goal of 19.35 mW, so its configuration ends in SIGNOFF
-OPEN with that goal pending, and every other check passes. The release
-commit and its clean-clone runs are in the [release notes](doc/release.rst),
-which tell each release's runs. Release 1.5 is commit `3542f15`, and its
-six configurations give SIGNOFF PASS.
+The latest release is 1.6, the parity derivative, commit `28ef75f`, with
+the figures of its layout of commit `d619ee2`. It is not signed off: it draws
+19.43 mW on the workload against the goal of 19.35 mW, so its configuration
+ends in SIGNOFF OPEN with that goal pending, and every other check passes. A
+clean clone of the release commit gave SIGNOFF PASS for the other six
+configurations in `make signoff` (records compared, same DEF and GDS) and in
+`signoff run --release`, where the derivative fails on its open goal, and
+CI's test command passed 36 steps in 992 s. The
+[release notes](doc/release.rst) tell each release's runs. Release 1.5 is
+commit `3542f15`.
 
 Closed: every target of the hand-off sheet on all seven layouts, the power
 goal of the revision, the derivative and ECO 2, the die of the derivatives
