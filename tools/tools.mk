@@ -33,6 +33,9 @@ PNR_LP_HOOKS := tools/pnr_lp_hooks.tcl
 # ECO 2: layers of the changed nets
 PNR_ECO2_HOOKS := tools/pnr_eco2_hooks.tcl
 export PNR_ECO2_HOOKS
+# The parity derivative's power recovery on the routed database
+PNR_RECOVER_HOOKS := tools/pnr_recover_hooks.tcl
+export PNR_RECOVER_HOOKS
 
 # Global-route summaries of a stage's log: the congestion table (GRT-0096), the tightest area (GRT-9011) and the
 # overflow left after each pass (GRT-9038)
