@@ -3,7 +3,9 @@
 source flow/common.tcl
 
 set view $::env(VIEW)
-set database $build_dir/eco/$design.odb
+# The last stage is the ECO stage's, unless a level names another (LAST_DIR)
+set last_dir [expr {[info exists ::env(LAST_DIR)] ? $::env(LAST_DIR) : "$build_dir/eco"}]
+set database $last_dir/$design.odb
 set out_dir $build_dir/views
 file mkdir $out_dir
 

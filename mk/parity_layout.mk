@@ -1,10 +1,13 @@
 # The parity derivative uist_tmc_parity, synthesis and layout: the patched copy's RTL on eight 256x34 SRAMs in the
-# compact derivative's slot, with spare cells: make parity-synth|parity-floorplan|parity-place|parity-layout
+# compact derivative's slot, with spare cells, and a power recovery after the ECO stage:
+# make parity-synth|parity-floorplan|parity-place|parity-layout|parity-recover-self-test|parity-tree-reading
 
 PARITY_BUILD ?= $(BUILD)/uist_tmc_parity
 PARITY_DESIGN ?= $(PARITY_BUILD)/design.json
 PARITY_SYNTH_DIR := $(PARITY_BUILD)/synth
-PARITY_LAST_DIR := $(PARITY_BUILD)/eco
+# The last stage is the power recovery on the ECO stage's database (flow/parity_recover.tcl)
+PARITY_RECOVER_DIR := $(PARITY_BUILD)/recover
+PARITY_LAST_DIR := $(PARITY_RECOVER_DIR)
 PARITY_THREADS ?= 8
 PARITY_SRAM := fakeram7_256x34
 PARITY_FUNC_SDC := constraints/uist_tmc_parity_func.sdc
@@ -31,6 +34,16 @@ export SRAM_MASTER SDC_FILE SHIFT_SDC_FILE
 CONSTRAINTS := constraints/common.tcl $(PARITY_FUNC_SDC)
 BACK_CONSTRAINTS := constraints/common.tcl $(PARITY_FUNC_SDC) $(PARITY_SHIFT_SDC) $(BACK_SIGNOFF_HELPER)
 BACK_KIT := $(BACK_LIBS) $(BACK_ASAP7)/lib/NLDM/$(PARITY_SRAM).lib $(BACK_ASAP7)/setRC.tcl $(BACK_ASAP7)/rcx_patterns.rules
+
+# Power recovery on the routed database after the ECO stage
+$(PARITY_RECOVER_DIR)/recover.stamp: $(ECO_DIR)/uist_tmc.odb FORCE
+	$(PYTHON) scripts/stamp.py $@ $(ECO_DIR)/uist_tmc.odb $(LAYOUT_NETLIST) flow/common.tcl flow/parity_recover.tcl \
+	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) $(PNR_RECOVER_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" \
+	    $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
+
+$(PARITY_RECOVER_DIR)/uist_tmc.odb: $(PARITY_RECOVER_DIR)/recover.stamp
+	$(call run_back_stage,flow/parity_recover.tcl,,$(PARITY_RECOVER_DIR)/recover.log)
+	grep '^RECOVER' $(PARITY_RECOVER_DIR)/recover.log
 endif
 
 .PHONY: parity-synth parity-floorplan parity-place parity-layout
@@ -79,6 +92,49 @@ parity-plan-check-placed: parity-place compact-place
 parity-plan-self-test:
 	$(MAKE) --no-print-directory plan-self-test $(PARITY_PLAN_ARGS) PLAN_REFERENCE_PINS=$(BUILD)/uist_tmc_compact/place/uist_tmc.def
 
+# Self-test of the recovery's held-cell count: the stage with a buffer removal on an empty list and no dont_touch
+# hold, on the ECO stage's database, must fail on the count of the tree, gate, port-buffer and spare cells
+PARITY_RECOVER_TEST_DIR := $(PARITY_BUILD)/recover_self_test
+
+.PHONY: parity-recover-self-test parity-tree-reading
+
+parity-recover-self-test:
+	test -s $(PARITY_BUILD)/eco/uist_tmc.odb || { echo "$@: no ECO stage database, see make parity-layout"; exit 1; }
+	rm -rf $(PARITY_RECOVER_TEST_DIR)
+	mkdir -p $(PARITY_RECOVER_TEST_DIR)
+	ln -s ../eco $(PARITY_RECOVER_TEST_DIR)/eco
+	if BUILD_DIR=$(PARITY_RECOVER_TEST_DIR) NETLIST=$(PARITY_SYNTH_DIR)/uist_tmc.v REVISION_HOOKS=$(PNR_LP_HOOKS) \
+	    THREADS=$(PARITY_THREADS) $(PARITY_TOOL_ARGS) RECOVER_DAMAGE=empty_list $(PNR) flow/parity_recover.tcl \
+	    > $(PARITY_RECOVER_TEST_DIR)/recover.log 2>&1; then \
+	    echo "$@: the stage passed a buffer removal on an empty list"; exit 1; \
+	fi
+	grep '^RECOVER held_pass' $(PARITY_RECOVER_TEST_DIR)/recover.log
+	grep 'ERROR: the pass changed [1-9][0-9]* clock-tree, clock-gate, port-buffer or spare cells' \
+	    $(PARITY_RECOVER_TEST_DIR)/recover.log
+	@echo "$@: passed (the count check failed the damaged stage)"
+
+# Tree-stage reading: the tree stage of this level and of release 1.4 (the compact derivative), each on a copy of
+# its placed database, stopped at its repair, with the path that starts the derivative's repair
+PARITY_TREE_FROM := u_lane.s7_h[0][3]$$_DFF_P_
+PARITY_TREE_TO := u_lane.s8_hx_hi[2][23]$$_DFF_P_
+PARITY_TREE_DIR := $(PARITY_BUILD)/tree_reading
+
+define parity_tree_reading
+	rm -rf $(PARITY_TREE_DIR)/$(1)
+	mkdir -p $(PARITY_TREE_DIR)/$(1)/place $(PARITY_BUILD)/reports
+	cp $(2)/place/uist_tmc.odb $(PARITY_TREE_DIR)/$(1)/place/
+	BUILD_DIR=$(PARITY_TREE_DIR)/$(1) NETLIST=$(3) REVISION_HOOKS=$(PNR_LP_HOOKS) THREADS=$(PARITY_THREADS) $(4) \
+	    READ_FROM='$(PARITY_TREE_FROM)' READ_TO='$(PARITY_TREE_TO)' REPORT=$(PARITY_BUILD)/reports/tree_reading_$(1).txt \
+	    $(PNR) scripts/tree_reading.tcl > $(PARITY_TREE_DIR)/$(1)/reading.log 2>&1 || { tail -20 $(PARITY_TREE_DIR)/$(1)/reading.log; exit 1; }
+	grep '^TREE' $(PARITY_BUILD)/reports/tree_reading_$(1).txt
+endef
+
+parity-tree-reading:
+	test -s $(PARITY_BUILD)/place/uist_tmc.odb || { echo "$@: no placed database, see make parity-place"; exit 1; }
+	test -s $(COMPACT_BUILD)/place/uist_tmc.odb || { echo "$@: no placed release 1.4 database, see make compact-place"; exit 1; }
+	$(call parity_tree_reading,parity,$(PARITY_BUILD),$(PARITY_SYNTH_DIR)/uist_tmc.v,$(PARITY_TOOL_ARGS))
+	$(call parity_tree_reading,compact,$(COMPACT_BUILD),$(COMPACT_NETLIST),)
+
 # Sign-off's early check of the placed database, for CI
 PARITY_EARLY_THREADS ?= 4
 
@@ -91,7 +147,7 @@ parity-check-report:
 	mkdir -p $(PARITY_BUILD)/reports
 	for corner in ss ff; do \
 	    rm -f $(PARITY_BUILD)/reports/parity_check_$$corner.txt; \
-	    CORNER=$$corner BUILD_DIR=$(PARITY_BUILD) SIGNOFF_DIR=$(BUILD)/signoff/$(PARITY) THREADS=$(REPORTS_THREADS) \
+	    CORNER=$$corner BUILD_DIR=$(PARITY_BUILD) LAST_DIR=$(PARITY_LAST_DIR) SIGNOFF_DIR=$(BUILD)/signoff/$(PARITY) THREADS=$(REPORTS_THREADS) \
 	        SRAM_MASTER=$(PARITY_SRAM) SDC_FILE=$(PARITY_FUNC_SDC) openroad -no_splash -exit scripts/report_parity_check.tcl \
 	        > $(PARITY_BUILD)/reports/parity_check_$$corner.log 2>&1 || { tail -20 $(PARITY_BUILD)/reports/parity_check_$$corner.log; exit 1; }; \
 	    grep '^PARITY' $(PARITY_BUILD)/reports/parity_check_$$corner.txt; \

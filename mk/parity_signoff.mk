@@ -30,6 +30,7 @@ parity-signoff: parity-synth parity-layout
 	$(MAKE) --no-print-directory parity-own
 	$(MAKE) --no-print-directory parity-equiv
 	$(MAKE) --no-print-directory parity-views-check parity-plan-check parity-plan-self-test parity-reports parity-check-report
+	$(MAKE) --no-print-directory parity-recover-self-test parity-tree-reading
 	$(MAKE) --no-print-directory parity-gate-cases PARITY_GATE_NETLIST=$(PARITY_LAST_DIR)/uist_tmc.v
 	$(MAKE) --no-print-directory parity-power-groups parity-leakage
 	$(MAKE) --no-print-directory parity-picture
@@ -119,7 +120,8 @@ parity-equiv: $(PARITY_SYNTH_DIR)/uist_tmc.v
 
 # Reports
 # Stall enables at SS, port hold at FF and leakage at SS on the derivative's parasitics from its sign-off run
-PARITY_REPORTS_ARGS = REPORTS_BUILD_DIR=$(PARITY_BUILD) REPORTS_SIGNOFF_DIR=$(PARITY_SIGNOFF_DIR) $(PARITY_TOOL_ARGS)
+PARITY_REPORTS_ARGS = REPORTS_BUILD_DIR=$(PARITY_BUILD) REPORTS_LAST_DIR=$(PARITY_LAST_DIR) REPORTS_SIGNOFF_DIR=$(PARITY_SIGNOFF_DIR) \
+    $(PARITY_TOOL_ARGS)
 
 parity-reports:
 	$(parity_routed_present)
@@ -138,8 +140,9 @@ parity-power-groups:
 	    --output $(POWER_GROUPS_DIR)/power_groups_parity.txt --json $(POWER_GROUPS_DIR)/power_groups_parity.json
 
 # Picture, with the SRAM row, the spare clusters, the parity registers (the S9 flag, the held words' parity bits,
-# the write side's parity and the table_error register with its clear stages) and the check's own gates marked. The
-# gates carry no names of their own after synthesis, so they are found as the cells that only feed the S9 flag.
+# the write side's parity and the table_error register with its clear stages), the check's own gates and the cells
+# that the power recovery resized against the ECO stage's layout marked. The gates carry no names of their own
+# after synthesis, so they are found as the cells that only feed the S9 flag.
 PARITY_REGISTERS := ^(u_lut\.(s9_perr|tbl_i_par|gen_record\[\d+\]\.word\d\[3[23]\])|s7_data_par|s[89]_err_clr|table_error)\$$
 
 parity-picture:
@@ -147,5 +150,5 @@ parity-picture:
 	mkdir -p doc/img
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(PARITY_LAST_DIR)/uist_tmc.def doc/img/layout_parity.png --width 900 \
 	    --sram-master $(PARITY_SRAM) --mark-name '^spare_=spares' --mark-name '$(PARITY_REGISTERS)=parity registers' \
-	    --mark-cone '^u_lut\.s9_perr/D=parity check (S8)'
+	    --mark-cone '^u_lut\.s9_perr/D=parity check (S8)' --mark-resized '$(PARITY_BUILD)/eco/uist_tmc.def=resized by the recovery'
 	test $$(stat -c %s doc/img/layout_parity.png) -lt 300000

@@ -5,6 +5,8 @@ DESIGN ?= uist_tmc
 REPORTS_THREADS ?= 3
 REPORTS_BUILD_DIR ?= $(BUILD)/$(DESIGN)
 REPORTS_SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)
+# A level whose last stage is not the ECO stage names its folder
+REPORTS_LAST_DIR ?=
 REPORTS_DIR := $(REPORTS_BUILD_DIR)/reports
 
 .PHONY: stall-report port-hold-report margin-report leakage-report
@@ -13,7 +15,7 @@ REPORTS_DIR := $(REPORTS_BUILD_DIR)/reports
 define routed_report
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/$(2).txt
-	BUILD_DIR=$(REPORTS_BUILD_DIR) SIGNOFF_DIR=$(REPORTS_SIGNOFF_DIR) THREADS=$(REPORTS_THREADS) \
+	BUILD_DIR=$(REPORTS_BUILD_DIR) $(if $(REPORTS_LAST_DIR),LAST_DIR=$(REPORTS_LAST_DIR)) SIGNOFF_DIR=$(REPORTS_SIGNOFF_DIR) THREADS=$(REPORTS_THREADS) \
 	    openroad -no_splash -exit $(1) > $(REPORTS_DIR)/$(2).log 2>&1 || { grep -v STA-1212 $(REPORTS_DIR)/$(2).log | tail -20; exit 1; }
 	test -s $(REPORTS_DIR)/$(2).txt
 	grep '^$(3)' $(REPORTS_DIR)/$(2).txt

@@ -16,7 +16,7 @@ CELL_COLOUR = (200, 200, 200)
 INK = (20, 20, 20)
 MARK_COLOUR = (230, 0, 180)
 # Colours of the groups that --mark-master and then --mark-name pick out, in the order given
-MASTER_MARK_COLOURS = ((230, 0, 180), (0, 150, 60), (240, 140, 0))
+MASTER_MARK_COLOURS = ((230, 0, 180), (0, 150, 60), (240, 140, 0), (0, 190, 220))
 # Routing layers from the bottom up, each drawn over the ones below it
 METAL_COLOURS = {
     "M2": (31, 119, 180),
@@ -383,6 +383,9 @@ def main():
     parser.add_argument("--mark-cone", action="append", default=[], metavar="PATTERN/PIN=LABEL",
                         help="mark the logic cells that only feed the pin PIN of the instances whose name, without the "
                              "DEF's escapes, matches PATTERN: their fan-in back to registers, macros and ports")
+    parser.add_argument("--mark-resized", metavar="DEF=LABEL",
+                        help="mark the logic cells whose master differs from the one they have in DEF, an earlier "
+                             "stage's layout of the same netlist, and the cells that DEF lacks")
     parser.add_argument("--mark-used-spares", nargs="?", const="used spares", metavar="LABEL",
                         help=f"draw the {SPARE_PREFIX}* cells that have a pin on a net other than their tie net "
                              "(spare_cNN_lo) and the clock in a colour of their own, with this label")
@@ -409,7 +412,15 @@ def main():
         if not separator or not slash or not pattern or not pin or not label:
             sys.exit(f"--mark-cone takes PATTERN/PIN=LABEL, not {entry}")
         cone_marks.append((re.compile(pattern), pin, label))
-    if len(master_marks) + len(name_marks) + len(cone_marks) > len(MASTER_MARK_COLOURS):
+    resized_mark = None
+    if args.mark_resized:
+        earlier, separator, label = args.mark_resized.rpartition("=")
+        if not separator or not earlier or not label:
+            sys.exit(f"--mark-resized takes DEF=LABEL, not {args.mark_resized}")
+        if not os.path.isfile(earlier):
+            sys.exit(f"missing DEF {earlier}")
+        resized_mark = (earlier, label)
+    if len(master_marks) + len(name_marks) + len(cone_marks) + bool(resized_mark) > len(MASTER_MARK_COLOURS):
         sys.exit(f"at most {len(MASTER_MARK_COLOURS)} --mark-master and --mark-name groups")
     net_marks = []
     for entry in args.mark_net:
@@ -457,6 +468,16 @@ def main():
             if not cone:
                 sys.exit(f"no logic cell feeds only {pattern.pattern}/{pin} in {args.def_file}")
             name_marks.append((re.compile("^(" + "|".join(re.escape(name) for name in sorted(cone)) + ")$"), label, []))
+
+    # Cells resized or added since an earlier stage, a name group of their own
+    if resized_mark:
+        earlier_masters = {name: master for name, master, _, _, _ in read_def(resized_mark[0])[2]}
+        changed = sorted(name.replace("\\", "") for name, master, _, _, _ in components
+                         if not master.startswith(NO_LOGIC_PREFIXES) and earlier_masters.get(name) != master)
+        if not changed:
+            sys.exit(f"no logic cell of {args.def_file} differs from {resized_mark[0]}")
+        print(f"{len(changed)} cells resized or added since {resized_mark[0]}")
+        name_marks.append((re.compile("^(" + "|".join(re.escape(name) for name in changed) + ")$"), resized_mark[1], []))
 
     # Marked nets and spares in use, from the nets' connections
     used = set()

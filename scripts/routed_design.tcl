@@ -1,10 +1,11 @@
-# Routed uist_tmc in openroad at one corner: the ECO stage's DEF with signoff's parasitics of that corner and the
-# func SDC with the tree built. Sourced by the reports on the finished layout.
+# Routed uist_tmc in openroad at one corner: the last stage's DEF (the ECO stage's, or LAST_DIR's) with signoff's
+# parasitics of that corner and the func SDC with the tree built. Sourced by the reports on the finished layout.
 
 source flow/common.tcl
 
 proc load_routed_design {corner} {
-    set def_file $::build_dir/eco/$::design.def
+    set last_dir [expr {[info exists ::env(LAST_DIR)] ? $::env(LAST_DIR) : "$::build_dir/eco"}]
+    set def_file $last_dir/$::design.def
     set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/$::design"}]
     set spef_file $signoff_dir/parasitics/[string toupper $corner].spef
 

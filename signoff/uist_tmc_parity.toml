@@ -3,9 +3,10 @@
 include = ["signoff/uist_tmc_parity.limits.toml", "signoff/uist_tmc_compact.power.toml"]
 design = "build/uist_tmc_parity/design.json"
 
-# The layout folder is the ECO stage's; -D layout=... judges another database on the derivative's limits
+# The layout folder is the power recovery's, the stage after the ECO stage; -D layout=... judges another database
+# on the derivative's limits
 [vars]
-layout = "build/uist_tmc_parity/eco"
+layout = "build/uist_tmc_parity/recover"
 
 [files]
 synth = "build/uist_tmc_parity/synth/uist_tmc.v"
