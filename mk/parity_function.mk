@@ -19,7 +19,7 @@ PARITY_BASE_SOURCE := $(PARITY_BASE)/source
 # The copy's design file names release 1.1's copy, as release 1.5's does
 PARITY_DESIGN_FROM := $(BUILD)/uist_tmc_eco1/source
 # Cases that the derivative adds; every case of release 1.5's copy must come out of the new generator unchanged
-PARITY_NEW_CASES := parity parity_swap parity_reset
+PARITY_NEW_CASES := parity parity_swap parity_reset parity_held parity_swaps
 PARITY_MODELS := tb/fakeram7_256x34.sv tb/models/ICGx2_ASAP7_75t_L.sv
 # The new cases on a netlist: NETLIST=... on the command line, else the synthesized netlist of the patched RTL.
 # NETLIST alone is not enough, because the layout stages give it a default of their own.

@@ -36,6 +36,8 @@ MUTANTS = {
     "check_before_held_select": [(LUT, CHECK, "s8_word_bad[p] = (^(s8_set ? {rd_b[p][33], rd_b[p][31:16]} : "
                                               "{rd_a[p][33], rd_a[p][31:16]})) | (^(s8_set ? {rd_b[p][32], "
                                               "rd_b[p][15:0]} : {rd_a[p][32], rd_a[p][15:0]}));")],
+    "check_skips_held3": [(LUT, CHECK, "s8_word_bad[p] = !s8_held3[p] & ((^{s8_word[p][33], s8_word[p][31:16]}) | "
+                                       "(^{s8_word[p][32], s8_word[p][15:0]}));")],
     "write_parity_bits_swapped": [(LUT, WRITE, "ram_wd = {s7_data_par, tbl_i_par, tbl_i, s7_data};")],
     "write_parity_zero": [(LUT, WRITE, "ram_wd = {2'b00, tbl_i, s7_data};")],
     "tbl_i_parity_not_loaded": [(LUT, "tbl_i_par <= s7_data_par;", "tbl_i_par <= tbl_i_par;")],
