@@ -501,3 +501,72 @@ run that produced them.
        start and 67.4% routed on the final one, whose rows stop 4 rows
        below the SRAM row (run record "Parity derivative: floorplan and
        layout runs")
+   * - PC-1
+     - Review of the parity derivative's power closure. Power recovery at
+       the tree stage is undone by the repairs that follow, which size
+       flops up again, as in release 1.3's ``lp-f`` and ``lp-i``.
+     - major
+     - One recovery pass after the last repair, as the level's own stage
+       after the ECO stage, with hold repair and an incremental reroute of
+       the touched nets; tree cells, clock gates, port buffers and spares
+       held and counted before and after, the stage failing on a change.
+       The pass was measured first on a scratch copy of release 1.6's
+       routed database.
+     - ``flow/parity_recover.tcl`` in ``make parity-layout``, sign-off's
+       ``power`` and ``slack`` on the scratch copy and on the final layout,
+       ``make parity-recover-self-test`` (a buffer removal on an empty list)
+     - 19.275 mW against 19.425 mW, 2,010 cells sized down, flops -0.093 mW
+       and repair buffers -0.049 mW; the self-test's damaged stage fails on
+       221 changed held cells (run record "Parity derivative: power
+       recovery")
+   * - PC-2
+     - Review of the parity derivative's power closure (medium). The
+       -138.6 ps path's ends sit on two gated subtrees and can never share
+       a leaf, so the tree's skew bound covers only part of the gap.
+     - medium
+     - The path is read at the tree stage beside release 1.4 before any
+       change to the tree or the placement.
+     - ``make parity-tree-reading``
+     - launch and capture clocks 33.5 ps apart (release 1.4: 41.1 ps); the
+       start register is an SDFHx1 on a 13.5 x 30.3 um net (release 1.4:
+       SDFHx4 on 1.0 x 0.6 um), so load and drive, not skew; measures 2 and
+       3 not tried, since the recovery closed the goal
+   * - PC-3
+     - Review of the parity derivative's power closure (medium). Keeping
+       out buffers that the margin reading needs breaks it, and a hold
+       repair aimed at 6 ps in the flow's reading can land below it in
+       sign-off's.
+     - medium
+     - The pass gives slack down to 0 in the margin reading, a closing
+       round mends the ends that the reroute leaves under 0, and hold is
+       repaired at the flow's 6 ps only where an end misses.
+     - the stage's last reading; sign-off's ``slack``;
+       ``make own-hold-reserve`` on the derivative
+     - margin reading +0.8 ps at SS, hold +6.0 ps at FF in the stage
+       reading and +10.8 ps in sign-off (reserve 6 ps)
+   * - PC-4
+     - Review of the parity derivative's power closure (medium). Setup
+       moves past the record check's 2% of the period.
+     - medium
+     - The final layout's sign-off runs with ``--record`` and the renewed
+       rows are committed before the release commit.
+     - ``make parity-signoff SIGNOFF_ARGS=--record``, then the release run
+       from a clean clone
+     - setup +42.0 ps against the recorded +50.3 ps; rows renewed
+   * - PC-5
+     - Review of the parity derivative's power closure (medium). New bench
+       cases for release 1.6's gaps would take the design file past the 12
+       runs that sign-off's ``design`` check takes.
+     - medium
+     - The cases ``parity_held`` and ``parity_swaps`` join the three parity
+       runs (unstalled and stall seeds 5 and 6) in a new patch behind the
+       locked ones; the synthesized netlist is compared with release 1.6's.
+     - ``signoff run --only lock,design,bench`` and ``make parity-function``
+       on the derivative, ``make parity-synth`` with a byte comparison,
+       ``make parity-mutants``, ``make parity-gate-cases`` on the routed
+       netlist
+     - 12 runs, lock, design and bench pass, coverage 100%; the netlist is
+       byte for byte release 1.6's, so the floorplan and placement stand;
+       the mutant ``check_skips_held3`` survives every released run and is
+       killed by ``parity_held``; 23 of 23 own mutants; 3 of 3 runs with 57
+       flips on the routed netlist

@@ -57,10 +57,12 @@ product that needs its gain tables protected against soft errors: release
 1.5's function with an even-parity bit on each half of every table word, on
 eight ``fakeram7_256x34`` macros, in the compact derivative's slot and pins
 with one new output, ``table_error``, and one new packet, ``TBL_ERR_CLR``.
-It draws 19.43 mW on the workload at TT, over the goal of 19.35 mW, so it is
-not signed off (run record "Parity derivative: floorplan and layout runs").
-The port, the packet, the firmware's repair and the check's limits are under
-Power, Parity derivative. Its views come from ``make parity-views`` into
+Release 1.6's layout drew 19.43 mW on the workload at TT, over the goal of
+19.35 mW, and was not signed off. Release 1.7 is a new layout of the same
+netlist, floorplan and pins with a power recovery after the last repair. It
+draws 19.27 mW and is signed off (run record "Parity derivative: power
+recovery"). The port, the packet, the firmware's repair and the check's
+limits are under Power, Parity derivative. Its views come from ``make parity-views`` into
 ``build/uist_tmc_parity/``, and its LEF and Liberty are committed under
 ``views/parity/``.
 
@@ -736,10 +738,38 @@ compact derivative above holds for the derivative as it stands.
 
 The die, the M7 supply pins and the grid are release 1.4's, so the feed
 points of the compact derivative above (``signoff/uist_tmc_compact.power.toml``)
-serve the parity derivative too, and its sign-off read 0.84% of drop on the
-worst rail with them. The SRAM row is 5.32 um wider than release 1.4's and
+serve the parity derivative too, and its sign-off read 0.88% of drop on the
+worst rail with them (release 1.7; 0.84% on release 1.6's layout). The SRAM row is 5.32 um wider than release 1.4's and
 grows west from release 1.4's east end. The rows stop 4 rows below it
 instead of 8.
+
+Power of release 1.7 (sign-off run of the layout of ``a5cfa5d``; leakage at SS from
+``make parity-leakage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One block
+     - Eight blocks
+   * - Total (TT, workload window)
+     - 19.27 mW
+     - 154.2 mW
+   * - SRAMs (TT)
+     - 2.71 mW
+     - 21.7 mW
+   * - Leakage at TT
+     - 1.07 mW
+     - 8.6 mW
+   * - Leakage at SS
+     - 1.39 mW
+     - 11.1 mW
+
+Release 1.6's layout drew 19.43 mW (155.4 mW for eight). The recovery gives
+back setup that no limit asked for: 2,010 cells change size, 336 of them
+flops (321 smaller, 15 larger), and the block's timing views change with it
+(``views/parity/``).
+The pins and the LEF are unchanged.
 
 Repair after a table error
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -634,16 +634,25 @@ clusters, each with its self-test.
        clusters, none in use
      - as ``compact-spares-self-test``
    * - ``parity-mutants``
-     - ``scripts/own/parity_mutants.py`` makes 22 mutants of the lines that
+     - ``scripts/own/parity_mutants.py`` makes 23 mutants of the lines that
        the parity patch adds to ``tmc_lut.sv`` and ``uist_tmc.sv``, such as
        one half's check dropped, the check run on every beat, the held words
-       stored without their parity bits and the clear decoded at 0x22.
-       Each must fail a run of the derivative's bench.
+       stored without their parity bits, a word taken from ``held3`` left
+       out of the check and the clear decoded at 0x22. Each must fail a run
+       of the derivative's bench.
      - a mutant that changes nothing must survive and fail the check
+   * - ``parity-recover-self-test``
+     - the power recovery stage (``flow/parity_recover.tcl``) counts the
+       clock-tree cells, clock gates, port buffers and spares before and
+       after its pass and its closing round, and fails on any cell that is
+       gone, new, resized or moved
+     - the stage with a buffer removal on an empty list and without its
+       dont_touch hold must fail on the count (221 cells changed on release
+       1.7's database)
    * - ``parity-gate-cases``
      - ``tests/parity/gate_cases.py`` checks the names of the eight macros
-       and runs the cases ``parity``, ``parity_swap`` and ``parity_reset``
-       on a netlist with the kit's cell models, with every bit flip of the
+       and runs the five parity cases (``parity``, ``parity_swap``,
+       ``parity_reset``, ``parity_held`` and ``parity_swaps``) on a netlist with the kit's cell models, with every bit flip of the
        cases injected into the netlist's macros
      - three damaged netlists must each fail: the ``s9_perr`` and the
        ``table_error`` register's ``D`` pins moved, and a macro renamed
@@ -692,7 +701,8 @@ revision's in the run record "Low-power revision: power recovery runs", on
 the compact derivative's in the run record "Compact derivative: floorplan
 and layout runs", on ECO 2's in the run record "ECO 2: metal-only change
 on the compact derivative", and on the parity derivative's in the run record
-"Parity derivative: floorplan and layout runs". ``make signoff`` runs
+"Parity derivative: floorplan and layout runs" and, for release 1.7, "Parity
+derivative: power recovery". ``make signoff`` runs
 ``make own`` on all seven layouts, then the macro clock counts and their self-tests on ECO 1's, the
 grade's, the revision's, the derivative's, ECO 2's and the parity
 derivative's, the grade's Liberty self-test, the revision's three checks

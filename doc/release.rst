@@ -1,6 +1,97 @@
 Uist-TMC releases
 =================
 
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of the parity derivative ``uist_tmc_parity``,
+from release 1.6's netlist, function, outline, floorplan, pins and spare
+clusters. Release 1.6 missed the power goal by 0.075 mW, and its run record
+put the cause in closure: the repairs after the clock tree left +50.3 ps of
+setup in sign-off and +24.7 ps in the margin reading, which no limit asks
+for. One new stage of the level, after the ECO stage, gives that surplus
+back. It sizes cells down where setup stays at least 0 in the margin
+reading, repairs hold only at the ends that miss, reroutes the touched nets
+incrementally and ends with a closing round for the ends that the reroute
+left under 0 (review PC-1, PC-3). No other repair follows it. The clock
+tree, the clock gates, the port buffers and the spares are held and counted,
+and the stage fails on any change to them. The derivative draws 19.275 mW
+and is signed off (run record "Parity derivative: power recovery").
+Releases 1.0 to 1.5 are unchanged and still rebuild byte for byte, and
+release 1.6 stays buildable from its commit ``28ef75f``.
+
+Two new bench cases close the gaps that release 1.6 listed. ``parity_held``
+flips words that a read-on-change record holds, and ``parity_swaps`` runs
+review PD-1's sequence with two ``SWAP`` packets back to back. They join the
+existing parity runs, so the design file keeps its 12 runs (review PC-5),
+and the synthesized netlist is byte for byte release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7 (parity derivative)
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_parity.toml`` as in release 1.6, with the layout
+       folder of the recovery stage (``build/uist_tmc_parity/recover``);
+       the power row is gone from ``signoff/pending``
+   * - Verdict
+     - SIGNOFF PASS on the layout of commit ``a5cfa5d``, recorded in
+       ``runs/signoff.csv`` under ``uist_tmc_parity`` with ``--record``,
+       since setup moved by more than the record check's 2% of the period
+       (review PC-4) (``runs/signoff_excerpt_parity.txt``). The own checks
+       pass on it.
+   * - Power
+     - 19.275 mW at TT on the workload, goal at most 19.35 mW: met
+       (release 1.6: 19.425 mW; release 1.4: 19.156 mW). The flops give
+       back 0.093 mW and the repair buffers 0.049 mW.
+   * - Timing
+     - setup +42.0 ps at SS (margin reading +0.8 ps) and hold +10.8 ps at
+       FF (+6.0 ps in the stage reading); shift +5.57 ns and +10.8 ps; the
+       path through the parity check +115.8 ps at SS and +26.1 ps of hold
+       at FF; ``table_error`` +218.6 ps against its 444.5 ps budget
+   * - Die, rows, IR, wire
+     - 12,934 um2; 61.08% of the free rows at the start, 66.9% routed;
+       0.88% IR drop on the worst rail; 174,630 um of wire
+   * - Cells
+     - 35,509 placed, of which the recovery resized 2,010, and 30,161
+       synthesized; flops SDFHx1 3,735, SDFHx2 230, SDFHx3 17, SDFHx4 221
+       (release 1.6: 3,479, 369, 48 and 307); repair and hold buffers 2,603
+       and 1,905, as in release 1.6; 24 chains of 175 to 176 flops; 20 spare
+       clusters, none in use
+   * - Function
+     - bench 15 of 15 items in sign-off (12 runs, three of them the five
+       parity cases unstalled and under two stall seeds), coverage 100%,
+       sign-off's mutants 30 of 30 and 20 of 20, the parity logic's own
+       mutants 23 of 23, the five parity cases on the routed netlist
+   * - Views
+     - GDS ``build/uist_tmc_parity/recover/uist_tmc.gds``; LEF (unchanged)
+       and Liberty at SS, TT and FF committed under ``views/parity/``; scan
+       netlist, SPEF and the SDC of each mode in
+       ``build/uist_tmc_parity/views/`` (``make parity-views``). The picture
+       ``doc/img/layout_parity.png`` marks the spare clusters, the parity
+       registers, the check's gates and the cells that the recovery resized.
+
+The tree stage's first reading of the -138.6 ps path (``make
+parity-tree-reading``, review PC-2) shows load and drive, not skew: the
+launch and capture clocks are 33.5 ps apart against 41.1 ps on release
+1.4, and the start register is an SDFHx1 on a 30 um net where release 1.4's
+is an SDFHx4 on a 1 um net. Measures at placement or in the tree repair's
+moves were read but not tried, because the recovery closed the goal.
+
+Still open in release 1.7, besides the earlier releases' items:
+
+* The recovery keeps cells within 60 ps of the worst paths out of the pass,
+  a figure found on a scratch copy of release 1.6's database, and it keeps
+  every repair buffer, so some surplus is left (+42.0 ps in sign-off).
+* Three edits of the parity lines survive every case: the clear's two
+  stages kept through a reset, and the flag taking priority over a clear in
+  the same cycle. They are judged to change no output, because a reset
+  clears ``table_error`` anyway and a packet and a sample never leave S9 in
+  the same cycle, but no proof was run.
+* A mutant that resets ``tbl_i_par`` to 1 is still caught only by the
+  released reset case.
+
 Release 1.6
 -----------
 

@@ -292,3 +292,6 @@ SIGNOFF PASS for the six released configurations and SIGNOFF OPEN for the deriva
 equal, the released DEF and GDS byte for byte as before and the derivative's as the working build's. The
 seven release runs side by side gave SIGNOFF PASS for the six and SIGNOFF FAIL for the derivative on its open
 power goal, and CI's test command passed 36 steps in 992 s (release notes, release 1.6).
+
+Release 1.7 closes the power goal on the same floorplan with a power recovery after the last repair (run
+record "Parity derivative: power recovery").
