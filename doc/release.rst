@@ -79,6 +79,45 @@ launch and capture clocks are 33.5 ps apart against 41.1 ps on release
 is an SDFHx4 on a 1 um net. Measures at placement or in the tree repair's
 moves were read but not tried, because the recovery closed the goal.
 
+``make signoff`` builds release 1.0, ECO 1, the grade, the revision, the
+derivative, ECO 2 and the parity derivative from a clean checkout, the
+parity derivative with its recovery stage, and runs sign-off and the own
+checks on all seven layouts.
+
+Release 1.7 is commit ``bfe1ecd``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (100 min 22 s on 8 threads): SIGNOFF PASS for
+  ``uist_tmc`` (30 checks), ``uist_tmc_eco1``, ``uist_tmc_1229``,
+  ``uist_tmc_lp``, ``uist_tmc_compact`` and ``uist_tmc_compact_eco2`` (31
+  checks each) and ``uist_tmc_parity`` (30 checks), each with ``record`` 24
+  of 24 equal. Every own check passed on all seven layouts; for the parity
+  derivative the own checks 8 of 8 and their 9 self-tests, the macro clock
+  counts equal to release 1.4's, the spare count, both equivalence proofs,
+  the views, the plan check with its 13 damages, the recovery's self-test
+  and the gate-level runs of the five parity cases (3 of 3). The DEF and
+  GDS of the six layouts of releases 1.0 to 1.5 were byte for byte those
+  from before this release, the parity derivative's ECO stage DEF was
+  release 1.6's, its recovered DEF and GDS were those of the working build,
+  and the checkout had no changed file afterwards.
+* ``signoff run --release`` of the seven configurations side by side, 2
+  cores each: SIGNOFF PASS for ``uist_tmc_eco1`` (31 checks, 27 min 11 s),
+  ``uist_tmc_1229`` (31 checks, 27 min 24 s), ``uist_tmc_lp`` (31 checks,
+  26 min 6 s), ``uist_tmc_compact`` (31 checks, 27 min 49 s),
+  ``uist_tmc_compact_eco2`` (31 checks, 27 min 28 s) and
+  ``uist_tmc_parity`` (30 checks, 28 min 2 s). The run of ``uist_tmc``
+  ended in SIGNOFF FAIL on ``routing`` alone, because the kernel's
+  out-of-memory killer ended one of its router tiles (``openroad exited
+  with -9``) while the seven runs shared the machine's 47 GB. Run again
+  alone in the same clone, 2 cores: SIGNOFF PASS (30 checks, 22 min 39 s).
+* CI's test command (``make tools-check`` and ``make test THREADS=8``) in
+  a clean clone of its own, beside the ``make signoff`` above: 36 passed in
+  963 s. The parity derivative's steps took ``parity-model-test`` 1 s,
+  ``parity-cases-check`` 11 s, ``parity-function`` 88 s,
+  ``parity-mutants`` 21 s, ``parity-place`` 41 s, ``parity-early`` 72 s,
+  ``parity-plan-check-placed`` 6 s, ``parity-plan-self-test`` 47 s and
+  ``parity-equiv-placed`` 21 s.
+
 Still open in release 1.7, besides the earlier releases' items:
 
 * The recovery keeps cells within 60 ps of the worst paths out of the pass,

@@ -308,6 +308,26 @@ south edge, 30 um from its loads, at size x1, where release 1.4's placement repa
 net of 1 um. Measures 2 (placement or those registers' sizes) and 3 (the tree repair's moves) were not tried,
 because the recovery closed the goal.
 
+New bench cases
+---------------
+
+Release 1.6 listed two gaps in its parity cases, and a new patch behind the locked ones closes them
+(``eco/parity/60-gap-cases.patch``). ``parity_held`` flips words that a read-on-change record holds, at each
+position in turn: the samples that take the held copy are not flagged, and the first read after the records
+drop the word is (915 samples, 26 flips, 192 flagged). ``parity_swaps`` runs review PD-1's sequence with
+``SWAP``, ``SWAP`` back to back, with the flip in set A's word and then in set B's (433 samples, 2 flips, 4
+flagged). Both join the three parity runs, so the design file keeps its 12 runs. The longest run grew from
+13,589 to 17,300 cycles (stall seed 6), and the 12 runs took 12.2 s in sign-off's bench against its 40 s.
+The design file is in the synthesis stamp, so synthesis ran again, and its netlist is byte for byte release
+1.6's (``a3f79e5e``), which leaves the floorplan and every layout stage as they were.
+
+The own mutant ``check_skips_held3`` leaves a word taken from ``held3`` out of the check. Every run of the
+released cases passes with it, and the three parity runs with the new cases fail on it in ``parity_held``.
+``make parity-mutants`` now catches 23 of 23. Three other edits of the parity lines survive every case, the
+new ones included: ``s8_err_clr`` and ``s9_err_clr`` kept through a reset, and the flag winning over a clear
+in the same cycle. A reset clears ``table_error`` anyway, and a packet and a sample never leave S9 in the
+same cycle, so they are taken to change no output, but no proof was run. They are not in the mutant list.
+
 What failed or was not run
 --------------------------
 
@@ -315,5 +335,16 @@ What failed or was not run
 * The 60 ps band was found on the scratch copy (40 and 50 ps were taken back), and the pass leaves setup at
   +42.0 ps in sign-off, so some surplus is left inside that band.
 * Measures 2 and 3 were read but not tried (see above). The spread between placement seeds was not measured.
+* Three surviving edits of the parity lines rest on reasoning, not on a proof (above).
 * The power figures of the scratch runs come from ``--only power,slack`` runs; only the stage's layout went
   through the whole sign-off.
+
+Release runs
+------------
+
+A clean clone of the release commit ``bfe1ecd`` with an empty HOME ran ``make signoff`` in 100 min 22 s:
+SIGNOFF PASS for all seven configurations, each with its record equal, the released DEF and GDS byte for byte
+as before, the derivative's ECO stage DEF that of release 1.6 and its recovered DEF and GDS those of the
+working build. Of the seven release runs side by side, six passed and release 1.0's failed on ``routing``
+when the out-of-memory killer ended one of its router tiles; run again alone it gave SIGNOFF PASS (30
+checks, 22 min 39 s). CI's test command passed 36 steps in 963 s (release notes, release 1.7).

@@ -107,4 +107,5 @@ The columns read as follows.
    "parity-r1", "scratch copy of release 1.6's routed database, the recovery pass with cells within 60 ps of the worst paths held out and no closing round, power and slack runs (19.268)", "+37.5 sign-off, -8.1 stage", "0", "+10.8 (FF) sign-off", "0", "0 router", "not recorded", "working tree of e2f6a2e", "2026-12-26", "`parity power recovery <parity_power.rst>`__"
    "parity-r2", "as parity-r1 with the closing round: the recovery stage, power and slack runs (19.275)", "+42.0 sign-off, +0.8 stage", "0", "+10.8 (FF) sign-off", "0", "0 router", "not recorded", "working tree of e2f6a2e", "2026-12-26", "`parity power recovery <parity_power.rst>`__"
    "parity-7", "make parity-layout (the recovery stage on release 1.6's ECO stage database) and parity-signoff with --record, SIGNOFF PASS (19.275 mW)", "+42.0 sign-off, +0.8 stage", "0", "+10.8 (FF) sign-off", "0", "0 sign-off, 0 router", "5,076, 66.9% of the free rows", "a5cfa5d", "2026-12-26", "`parity power recovery <parity_power.rst>`__"
+   "release-1.7", "make signoff, the seven release runs and CI's test command in clean clones: SIGNOFF PASS for all seven configurations; release 1.0's release run failed on routing when the out-of-memory killer ended a router tile with seven runs side by side, and passed alone", "+42.0 sign-off (parity), +39.7 (ECO 2, derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+10.8 (FF) sign-off (parity)", "0 (parity)", "0 sign-off", "5,076, 66.9% of the free rows (parity)", "bfe1ecd, clean clone", "2026-12-26", "`parity power recovery <parity_power.rst>`__"
 .. Closure runs go on at the end of the table, one line and one record each.

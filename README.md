@@ -67,10 +67,14 @@ the level's name record the run:
 ## Status
 
 The latest release is 1.7, a new layout of the parity derivative with a power
-recovery after the last repair, with the figures of its layout of commit
-`a5cfa5d`. It draws 19.27 mW on the workload against the goal of 19.35 mW, and
-its configuration ends in SIGNOFF PASS, as the other six do. The
-[release notes](doc/release.rst) tell each release's runs. Release 1.6, the
+recovery after the last repair, commit `bfe1ecd`, with the figures of its
+layout of commit `a5cfa5d`. It draws 19.27 mW on the workload against the goal
+of 19.35 mW. A clean clone of the release commit gave SIGNOFF PASS for all
+seven configurations in `make signoff` (records compared, the released DEF and
+GDS unchanged) and in `signoff run --release` (release 1.0's run again alone,
+after the machine's memory ran out with seven side by side), and CI's test
+command passed 36 steps in 963 s. The [release notes](doc/release.rst) tell
+each release's runs. Release 1.6, the
 same level before the recovery and not signed off on power, is commit
 `28ef75f`.
 
