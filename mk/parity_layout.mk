@@ -1,13 +1,16 @@
 # The parity derivative uist_tmc_parity, synthesis and layout: the patched copy's RTL on eight 256x34 SRAMs in the
-# compact derivative's slot, with spare cells, and a power recovery after the ECO stage:
+# compact derivative's slot, with spare cells, a power recovery after the ECO stage and the reset pipeline taken off
+# the scan chains:
 # make parity-synth|parity-floorplan|parity-place|parity-layout|parity-recover-self-test|parity-tree-reading
 
 PARITY_BUILD ?= $(BUILD)/uist_tmc_parity
 PARITY_DESIGN ?= $(PARITY_BUILD)/design.json
 PARITY_SYNTH_DIR := $(PARITY_BUILD)/synth
-# The last stage is the power recovery on the ECO stage's database (flow/parity_recover.tcl)
+# The power recovery on the ECO stage's database (flow/parity_recover.tcl), then the last stage, which takes the
+# reset pipeline off the scan chains (flow/parity_scan_exit.tcl)
 PARITY_RECOVER_DIR := $(PARITY_BUILD)/recover
-PARITY_LAST_DIR := $(PARITY_RECOVER_DIR)
+PARITY_SCAN_EXIT_DIR := $(PARITY_BUILD)/scan_exit
+PARITY_LAST_DIR := $(PARITY_SCAN_EXIT_DIR)
 PARITY_THREADS ?= 8
 PARITY_SRAM := fakeram7_256x34
 PARITY_FUNC_SDC := constraints/uist_tmc_parity_func.sdc
@@ -44,6 +47,16 @@ $(PARITY_RECOVER_DIR)/recover.stamp: $(ECO_DIR)/uist_tmc.odb FORCE
 $(PARITY_RECOVER_DIR)/uist_tmc.odb: $(PARITY_RECOVER_DIR)/recover.stamp
 	$(call run_back_stage,flow/parity_recover.tcl,,$(PARITY_RECOVER_DIR)/recover.log)
 	grep '^RECOVER' $(PARITY_RECOVER_DIR)/recover.log
+
+# Reset pipeline off the chains on the recovered database
+$(PARITY_SCAN_EXIT_DIR)/scan_exit.stamp: $(PARITY_RECOVER_DIR)/uist_tmc.odb FORCE
+	$(PYTHON) scripts/stamp.py $@ $(PARITY_RECOVER_DIR)/uist_tmc.odb $(LAYOUT_NETLIST) flow/common.tcl flow/parity_scan_exit.tcl \
+	    $(BACK_CONSTRAINTS) $(BACK_KIT) $(PNR_HOOKS) $(PNR_RECOVER_HOOKS) $(PNR_STAMP_FILES) --text "$(PNR_VERSION)" \
+	    $(PNR_STAMP_TEXT) --text "threads $(BACK_THREADS)"
+
+$(PARITY_SCAN_EXIT_DIR)/uist_tmc.odb: $(PARITY_SCAN_EXIT_DIR)/scan_exit.stamp
+	$(call run_back_stage,flow/parity_scan_exit.tcl,,$(PARITY_SCAN_EXIT_DIR)/scan_exit.log)
+	grep '^SCAN_EXIT' $(PARITY_SCAN_EXIT_DIR)/scan_exit.log
 endif
 
 .PHONY: parity-synth parity-floorplan parity-place parity-layout

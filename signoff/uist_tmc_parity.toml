@@ -3,10 +3,10 @@
 include = ["signoff/uist_tmc_parity.limits.toml", "signoff/uist_tmc_compact.power.toml"]
 design = "build/uist_tmc_parity/design.json"
 
-# The layout folder is the power recovery's, the stage after the ECO stage; -D layout=... judges another database
-# on the derivative's limits
+# The layout folder is the last stage's, which takes the reset pipeline off the scan chains after the power
+# recovery; -D layout=... judges another database on the derivative's limits
 [vars]
-layout = "build/uist_tmc_parity/recover"
+layout = "build/uist_tmc_parity/scan_exit"
 
 [files]
 synth = "build/uist_tmc_parity/synth/uist_tmc.v"
