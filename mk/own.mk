@@ -22,6 +22,9 @@ OWN_SCRIPTS := scripts/own
 OWN_MODEL_ARGS = $(foreach model,$(OWN_MODELS),--model $(model))
 OWN_LIB_ARGS = $(foreach lib,$(OWN_MACRO_LIBS),--macro-lib $(lib))
 OWN_CONTROL_ARGS = $(foreach output,$(OWN_CONTROL_OUTPUTS),--control-output $(output))
+# Registers whose flops stay off the chains by design (none but the parity derivative's reset pipeline)
+OWN_OFF_CHAIN ?=
+OWN_OFF_CHAIN_ARGS = $(foreach register,$(OWN_OFF_CHAIN),--off-chain $(register))
 OWN_STEPS := own-slvt own-srampower own-hold-reserve own-chains own-flush own-shift-quiet own-irpoints own-xreset
 OWN_SELF_TESTS := $(patsubst own-%,own-self-test-%,$(OWN_STEPS)) $(if $(OWN_CONTROL_OUTPUTS),own-self-test-xreset-control)
 
@@ -40,11 +43,11 @@ own-hold-reserve:
 	$(PYTHON) $(OWN_SCRIPTS)/hold_reserve.py $(OWN_SIGNOFF)
 
 own-chains:
-	$(PYTHON) $(OWN_SCRIPTS)/scan_chains.py $(OWN_NETLIST) $(OWN_LIB_ARGS) --cache $(OWN_BUILD)/liberty
+	$(PYTHON) $(OWN_SCRIPTS)/scan_chains.py $(OWN_NETLIST) $(OWN_LIB_ARGS) $(OWN_OFF_CHAIN_ARGS) --cache $(OWN_BUILD)/liberty
 
 # The flush takes each chain's length and inversion from the static trace and checks them by shifting
 own-flush:
-	$(PYTHON) $(OWN_SCRIPTS)/scan_flush.py $(OWN_NETLIST) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) \
+	$(PYTHON) $(OWN_SCRIPTS)/scan_flush.py $(OWN_NETLIST) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) $(OWN_OFF_CHAIN_ARGS) \
 		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/flush --seed $(OWN_SEED)
 
 own-shift-quiet:
@@ -64,6 +67,6 @@ own-self-test:
 
 $(OWN_SELF_TESTS): own-self-test-%:
 	$(PYTHON) $(OWN_SCRIPTS)/self_test.py $* --netlist $(OWN_NETLIST) --def-file $(OWN_DEF) --report-folder $(OWN_SIGNOFF) \
-		--config $(CONFIG) --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) $(OWN_CONTROL_ARGS) \
+		--config $(CONFIG) --design $(OWN_DESIGN) $(OWN_MODEL_ARGS) $(OWN_LIB_ARGS) $(OWN_CONTROL_ARGS) $(OWN_OFF_CHAIN_ARGS) \
 		--ram-array $(OWN_RAM_ARRAY) --sram-master $(OWN_SRAM_MASTER) --active-set $(OWN_ACTIVE_SET) \
 		--cache $(OWN_BUILD)/liberty --work $(OWN_BUILD)/self_test

@@ -65,18 +65,52 @@ parity-views-check: parity-views
 # The checks of make own on the routed layout, with the derivative's sign-off run, the copy's RTL and 256x34 model,
 # and table_error held known and low after reset. Their self-tests run here too, because the scripts take another
 # macro on this level. The macro clock counts of the workload and the frequent-write input must equal release
-# 1.4's, with no fault injected.
+# 1.4's, with no fault injected. The two reset-pipeline flops are off the chains.
+PARITY_OFF_CHAIN := u_ctrl.rst_a u_ctrl.rst
 PARITY_OWN_ARGS = OWN_NETLIST=$(PARITY_LAST_DIR)/uist_tmc.v OWN_DEF=$(PARITY_LAST_DIR)/uist_tmc.def \
     OWN_SIGNOFF=$(PARITY_SIGNOFF_DIR) CONFIG=$(PARITY_CONFIG) OWN_BUILD=$(PARITY_OWN_BUILD) OWN_DESIGN=$(PARITY_DESIGN) \
     OWN_SRAM_MASTER=$(PARITY_SRAM) OWN_MODELS="$(addprefix $(PARITY_SOURCE)/,$(PARITY_MODELS))" \
-    OWN_CONTROL_OUTPUTS=table_error
+    OWN_CONTROL_OUTPUTS=table_error OWN_OFF_CHAIN="$(PARITY_OFF_CHAIN)"
 
 parity-own: $(PARITY_DESIGN)
 	$(parity_routed_present)
 	$(MAKE) --no-print-directory own $(PARITY_OWN_ARGS)
 	$(MAKE) --no-print-directory own-self-test $(PARITY_OWN_ARGS)
 	$(PYTHON) scripts/test_suite.py parity-macro-clocks-workload parity-macro-clocks-frequent-writes \
-	    parity-macro-clocks-equal parity-macro-clocks-equal-self-test parity-spares parity-spares-self-test
+	    parity-macro-clocks-equal parity-macro-clocks-equal-self-test parity-spares parity-spares-self-test \
+	    parity-scan-exit parity-scan-exit-self-test
+
+.PHONY: parity-scan-exit parity-scan-exit-self-test
+
+# Scan exit on the final netlist: shifts that leave table writes pending at S7 and S6, scan_en falling with
+# core_rst_n low, then every table word against its preload and the outputs of a traffic run against those before
+# the shift. Its self-test runs it on the recovery stage's netlist, whose reset pipeline is still on the chains
+# (release 1.7's layout), and on the final netlist with core_rst_n low in only the last shift cycle, one short of the
+# exit sequence; the written words must fail both.
+PARITY_SCAN_EXIT = $(PYTHON) $(OWN_SCRIPTS)/scan_exit.py $(foreach model,$(PARITY_MODELS),--model $(PARITY_SOURCE)/$(model)) \
+    --macro-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(PARITY_SRAM).lib --sram-master $(PARITY_SRAM) \
+    --cache $(PARITY_OWN_BUILD)/liberty --seed $(OWN_SEED)
+
+parity-scan-exit:
+	$(PARITY_SCAN_EXIT) $(PARITY_LAST_DIR)/uist_tmc.v $(foreach register,$(PARITY_OFF_CHAIN),--off-chain $(register)) \
+	    --work $(PARITY_OWN_BUILD)/scan_exit
+
+parity-scan-exit-self-test:
+	mkdir -p $(PARITY_OWN_BUILD)/scan_exit_self_test
+	if $(PARITY_SCAN_EXIT) $(PARITY_RECOVER_DIR)/uist_tmc.v --work $(PARITY_OWN_BUILD)/scan_exit_self_test \
+	    > $(PARITY_OWN_BUILD)/scan_exit_self_test/check.log 2>&1; then \
+	    echo "$@: the check passed the netlist with the reset pipeline on the chains"; exit 1; \
+	fi
+	grep -E '^pattern 0 shadow_write: .* [1-9][0-9]* table words changed' $(PARITY_OWN_BUILD)/scan_exit_self_test/check.log
+	grep '^EXIT FAIL' $(PARITY_OWN_BUILD)/scan_exit_self_test/check.log
+	mkdir -p $(PARITY_OWN_BUILD)/scan_exit_short
+	if $(PARITY_SCAN_EXIT) $(PARITY_LAST_DIR)/uist_tmc.v $(foreach register,$(PARITY_OFF_CHAIN),--off-chain $(register)) \
+	    --exit-low 1 --work $(PARITY_OWN_BUILD)/scan_exit_short > $(PARITY_OWN_BUILD)/scan_exit_short/check.log 2>&1; then \
+	    echo "$@: the check passed an exit with core_rst_n low in one shift cycle"; exit 1; \
+	fi
+	grep -E '^pattern 0 shadow_write: .* [1-9][0-9]* table words changed' $(PARITY_OWN_BUILD)/scan_exit_short/check.log
+	grep '^EXIT FAIL' $(PARITY_OWN_BUILD)/scan_exit_short/check.log
+	@echo "$@: passed (the check failed the recovery stage's netlist and the one-cycle exit)"
 
 .PHONY: parity-macro-clocks-workload parity-macro-clocks-frequent-writes parity-macro-clocks-equal \
     parity-macro-clocks-equal-self-test parity-spares parity-spares-self-test

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--cache", default="build/own/liberty")
     parser.add_argument("--macro-lib", action="append", default=[])
+    parser.add_argument("--off-chain", action="append", default=[],
+                        help="register whose plain flop stays off the chains by design")
     arguments = parser.parse_args()
 
     try:
@@ -34,7 +36,9 @@ def main():
     print(f"own-chains: {len(in_use)} spare flops ({SPARE_PREFIX}*) in use, traced as scan flops"
           + (f": {', '.join(in_use)}" if in_use else ""))
     print(f"own-chains: {len(left_out)} unused spare flops (SI on a tie net) left out")
-    chains, errors = trace(design, cells)
+    if arguments.off_chain:
+        print(f"own-chains: {len(arguments.off_chain)} plain flops off the chains by design: {', '.join(arguments.off_chain)}")
+    chains, errors = trace(design, cells, arguments.off_chain)
     print(f"{'chain':>5} {'flops':>5} {'inverts':>7}  status")
     for index, length, inversion, broken in chains:
         print(f"{index:>5} {length:>5} {inversion:>7}  {'broken: ' + broken if broken else 'ok'}")
@@ -50,8 +54,9 @@ def main():
     return 1 if errors else 0
 
 
-def trace(design, cells):
-    """Each chain as (index, flops, inversion, broken or None), and the errors found."""
+def trace(design, cells, off_chain=(), orders=None):
+    """Each chain as (index, flops, inversion, broken or None), and the errors found. A list given as orders gets,
+    for each chain, its flops from scan_in on with the inversion from scan_in to each flop's SI."""
     errors = []
     find = net_aliases(design)
 
@@ -81,6 +86,11 @@ def trace(design, cells):
     other_flops = sorted(name for name, (cell, _) in design.instances.items()
                          if cell in cells and cells[cell]["storage"] and not cell.startswith("SDFH") and not cells[cell]["gating"]
                          and name not in spares)
+    for register in off_chain:
+        found = [name for name in other_flops if name == register or name.startswith(register + "$")]
+        if len(found) != 1:
+            errors.append(f"register {register} is named off the chains, and {len(found)} plain flops of it were found")
+    other_flops = [name for name in other_flops if name.split("$")[0] not in off_chain]
     if other_flops:
         errors.append(f"{len(other_flops)} storage cells are not SDFH: {', '.join(other_flops[:5])}")
     outputs = {find(bit): bit for bit in design.bits("scan_out")} if "scan_out" in design.ports else {}
@@ -121,6 +131,7 @@ def trace(design, cells):
         length = 0
         inversion = 0
         broken = None
+        order = []
         while True:
             found = follow(net)
             flops = [item for item in found if item[0] == "flop"]
@@ -131,6 +142,7 @@ def trace(design, cells):
                     broken = f"{flop} is reached twice"
                     break
                 chained.add(flop)
+                order.append((flop, inversion ^ flops[0][2]))
                 length += 1
                 inversion ^= flops[0][2] ^ 1
                 net = design.instances[flop][1]["QN"][0]
@@ -142,6 +154,8 @@ def trace(design, cells):
             broken = f"after {length} flops, net {net} reaches {what}"
             break
         chains.append((index, length, inversion, broken))
+        if orders is not None:
+            orders.append(order)
 
     for index, length, inversion, broken in chains:
         if broken:

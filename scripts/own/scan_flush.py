@@ -18,6 +18,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--macro-lib", action="append", default=[])
+    parser.add_argument("--off-chain", action="append", default=[],
+                        help="register whose plain flop stays off the chains by design")
     parser.add_argument("--cache", default="build/own/liberty")
     parser.add_argument("--work", default="build/own/flush")
     parser.add_argument("--seed", type=int, default=1)
@@ -33,7 +35,7 @@ def main():
         in_use, left_out = scan_chains.spare_flops(design, cells)
         print(f"own-flush: {len(in_use)} spare flops ({scan_chains.SPARE_PREFIX}*) in use on the chains, "
               f"{len(left_out)} unused left out")
-        chains, errors = scan_chains.trace(design, cells)
+        chains, errors = scan_chains.trace(design, cells, arguments.off_chain)
         if errors:
             raise NetlistError(f"the chain trace gives no table ({errors[0]}; see own-chains)")
         scan_chains.write_table(chains, table)

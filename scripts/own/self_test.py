@@ -114,6 +114,7 @@ def main():
     parser.add_argument("--sram-master", default="fakeram7_256x32")
     parser.add_argument("--active-set", default="a", choices=["a", "b"], help="the set that the sign-off run's workload leaves active")
     parser.add_argument("--control-output", action="append", default=[], help="passed to the four-state reset check")
+    parser.add_argument("--off-chain", action="append", default=[], help="passed to the chain checks")
     parser.add_argument("--cache", default="build/own/liberty")
     parser.add_argument("--work", default="build/own/self_test")
     arguments = parser.parse_args()
@@ -125,6 +126,7 @@ def main():
     models = [argument for model in arguments.model for argument in ("--model", model)]
     libs = [argument for lib in arguments.macro_lib for argument in ("--macro-lib", lib)]
     controls = [argument for name in arguments.control_output for argument in ("--control-output", name)]
+    off_chain = [argument for name in arguments.off_chain for argument in ("--off-chain", name)]
     python = sys.executable
     try:
         if kind in ("slvt", "chains", "flush", "shift-quiet"):
@@ -138,10 +140,10 @@ def main():
             command = [python, HERE / "slvt_share.py", netlist]
             expected = "own-slvt: FAIL: SLVT"
         elif kind == "chains":
-            command = [python, HERE / "scan_chains.py", netlist, "--cache", arguments.cache, *libs]
+            command = [python, HERE / "scan_chains.py", netlist, "--cache", arguments.cache, *libs, *off_chain]
             expected = "broken: after"
         elif kind == "flush":
-            command = [python, HERE / "scan_flush.py", netlist, *models, *libs, "--cache", arguments.cache,
+            command = [python, HERE / "scan_flush.py", netlist, *models, *libs, *off_chain, "--cache", arguments.cache,
                        "--work", folder / "run"]
             expected = "FLUSH FAIL"
         elif kind == "shift-quiet":
