@@ -957,10 +957,11 @@ Reset
 * ``core_rst_n`` is synchronous and must be low for at least 3 cycles of
   ``core_clk``. With ``core_rst_n`` low in cycles ``j`` to ``e``, the
   internal reset is 1 in cycles ``j + 2`` to ``e + 2``, and ``in_ready`` is 0
-  from ``j + 2`` and can rise from ``e + 4``.
-* A reset clears every sample in flight (none of them leaves), every filter
-  state, the n-1 tap and every configuration register, and makes set A
-  active. The tables keep their contents. A table write cut by the reset is
+  from ``j + 2`` and is 1 again from ``e + 4``.
+* A reset clears every sample in flight except the two that can still be
+  shown in cycles ``j + 1`` and ``j + 2``, which the sink may take. It also
+  clears every filter state, the n-1 tap and every configuration register,
+  and makes set A active. The tables keep their contents. A table write cut by the reset is
   done if the packet had already spent an advancing cycle at S7, and
   dropped otherwise (the interface's "Requests that meet" gives the cases).
 * No beat is accepted while the logic behind the port is in reset.

@@ -13,9 +13,9 @@ Input stream
 * A transfer happens at a rising edge of ``core_clk`` with ``in_valid`` and
   ``in_ready`` both 1. ``in_tag``, ``in_data`` and the transfer are sampled
   at that edge.
-* ``in_ready`` is a register output. It can fall in the cycle after a stall
-  starts, so the block accepts one beat more than the stall allows; that
-  beat waits in the skid register. No beat is lost or repeated.
+* ``in_ready`` is a register output. It falls in the cycle after a beat is
+  transferred while the block is stalled, so the block accepts one beat
+  more than the stall allows; that beat waits in the skid register. No beat is lost or repeated.
 * ``in_valid`` may be 0 at any cycle. A gap becomes a bubble and costs one
   cycle of output; it changes no output value.
 * The ``tx_on`` level of a beat is the ``tx_on`` port level sampled at the

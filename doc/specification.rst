@@ -114,8 +114,9 @@ that pipeline: a sample, a configuration packet or a bubble.
   ``in_valid`` and ``in_ready`` are both 1.
 * ``in_ready`` is a register. A one-beat skid register takes the beat that is
   transferred in a cycle with ``adv = 0``. ``in_ready`` is 0 while the skid
-  register is full. In a cycle with ``adv = 1`` the input port register loads
-  the skid's beat if the skid is full, else the transferred beat, else a
+  register is full and in the cycles given under Reset, and 1 in every other
+  cycle. In a cycle with ``adv = 1`` the input port register loads the
+  skid's beat if the skid is full, else the transferred beat, else a
   bubble.
 * A transferred beat is a sample when ``in_tag = 0`` and a configuration
   packet when ``in_tag = 1``. A packet whose ``in_data[23:16]`` is not zero is
@@ -143,7 +144,7 @@ Reset
   one cycle later.
 * ``in_ready`` is 0 in every cycle that follows a cycle with ``rst_a = 1`` or
   ``rst = 1``. With ``core_rst_n`` low in cycles ``j`` to ``e``, ``in_ready``
-  is 0 in cycles ``j + 2`` to ``e + 3`` and can be 1 again from ``e + 4``.
+  is 0 in cycles ``j + 2`` to ``e + 3`` and is 1 again from ``e + 4``.
   The internal reset is 1 in cycles ``j + 2`` to ``e + 2``.
 * A beat transferred in cycle ``j`` or ``j + 1`` is discarded with the rest of
   the pipeline. No transfer can take place while ``rst = 1``.
@@ -162,7 +163,8 @@ Configuration packets
 ---------------------
 
 Packet payload: ``in_data[31:24]`` is the register address, ``in_data[23:16]``
-must be zero and ``in_data[15:0]`` is the data. One packet writes one 16-bit
+must be zero and ``in_data[15:0]`` is the data. Data bits above a register's
+width are ignored. One packet writes one 16-bit
 register or commits one table word. Unknown addresses are no-ops. There is no
 read-back.
 
