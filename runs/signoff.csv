@@ -140,7 +140,7 @@ uist_tmc_parity,bench_read_rate_permille_11,0
 uist_tmc_parity,bench_throughput_permille,1000
 uist_tmc_parity,bench_window_end_ns,4657.47
 uist_tmc_parity,bench_window_start_ns,1990.47
-uist_tmc_parity,cell_area_um2,5076.41
+uist_tmc_parity,cell_area_um2,5076.26
 uist_tmc_parity,core_area_um2,11942.9
 uist_tmc_parity,die_area_um2,12934.1
 uist_tmc_parity,excepted_endpoints,0
@@ -148,8 +148,8 @@ uist_tmc_parity,exceptions,2
 uist_tmc_parity,hold_slack_ns,0.010772
 uist_tmc_parity,latency_spread_cycles,0
 uist_tmc_parity,period_ns,0.889
-uist_tmc_parity,power_mw,19.2746
+uist_tmc_parity,power_mw,19.2745
 uist_tmc_parity,setup_slack_ns,0.041995
 uist_tmc_parity,synth_cells,30161
-uist_tmc_parity,timed_endpoints,17418
+uist_tmc_parity,timed_endpoints,17414
 uist_tmc_parity,wire_length_um,174630
