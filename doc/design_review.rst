@@ -570,3 +570,55 @@ run that produced them.
        the mutant ``check_skips_held3`` survives every released run and is
        killed by ``parity_held``; 23 of 23 own mutants; 3 of 3 runs with 57
        flips on the routed netlist
+   * - SX-1
+     - Review of the scan exit (release 1.7.1). ``in_ready`` and
+       ``out_valid`` are chain flops, so with the exit sequence they show
+       the chains' data up to the first edge with ``scan_en`` at 0, while
+       ``rst`` is already 1. A source with ``in_valid`` at 1 then transfers
+       a beat that the reset drops, and a sink with ``out_ready`` at 1 takes
+       one beat of chain data.
+     - medium
+     - The specification's Scan section and the integration notes say that
+       the ports show the chains' data up to that edge, and that the source
+       keeps ``in_valid`` low and the sink ignores ``out_valid`` until it
+       has passed.
+     - pattern ``ports_set`` of ``make parity-scan-exit`` (``in_ready`` and
+       ``out_valid`` shifted in as 1): ``in_ready``, ``out_valid`` and
+       ``table_error`` must be 0 in every reset cycle after that edge
+     - 0 cycles on the final netlist; 2 cycles on release 1.7's
+   * - SX-2
+     - Review of the scan exit. Every level built from the parity
+       derivative's patched copy takes its Scan text, but a level laid out
+       without the scan-exit stage keeps the reset registers on the chains,
+       as the plan's 1.2288 GHz grade of the parity derivative would.
+     - medium
+     - None in this release, which builds no such level. The release notes
+       list it: a level built from the parity copy ends with the scan-exit
+       stage and its check.
+     - release notes of release 1.7.1
+     - open
+   * - SX-3
+     - Review of the scan exit (minor). With ``core_rst_n`` held through
+       load and capture, ``rst`` is the same in every capture cycle, so a
+       test program leaves either the reset side of the synchronous resets
+       or the reset registers' data logic untested. The first text claimed
+       the two flops were tested through ``core_rst_n`` with no figure.
+     - minor
+     - The specification says that the chains neither load nor observe the
+       two flops, and that a test program sets ``rst`` through
+       ``core_rst_n`` in the last two load cycles. No fault coverage is
+       measured, and the release notes list it.
+     - ``make own-chains`` with the two registers named off the chains
+     - 24 chains of 174 to 176 flops, 4,201 scan flops
+   * - SX-4
+     - Review of the scan exit (minor). The check's failing run on release
+       1.7's netlist came from an earlier testbench, and the pattern with
+       ``rst_a`` shifted in as 1 repeats the first pattern where ``rst_a``
+       is off the chains.
+     - minor
+     - The self-test runs in ``make parity-own`` on the testbench as
+       committed, and the pattern's comment says that it matters only where
+       ``rst_a`` is on a chain.
+     - ``make parity-scan-exit-self-test``
+     - fails on release 1.7's netlist (2 words written by the first
+       pattern) and on the one-cycle exit

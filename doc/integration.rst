@@ -61,7 +61,9 @@ Release 1.6's layout drew 19.43 mW on the workload at TT, over the goal of
 19.35 mW, and was not signed off. Release 1.7 is a new layout of the same
 netlist, floorplan and pins with a power recovery after the last repair. It
 draws 19.27 mW and is signed off (run record "Parity derivative: power
-recovery"). The port, the packet, the firmware's repair and the check's
+recovery"). Release 1.7.1 is an ECO on it that takes the two reset registers
+off the scan chains and gives the exit sequence under Scan (run record
+"Parity derivative: scan exit"). The port, the packet, the firmware's repair and the check's
 limits are under Power, Parity derivative. Its views come from ``make parity-views`` into
 ``build/uist_tmc_parity/``, and its LEF and Liberty are committed under
 ``views/parity/``.
@@ -833,8 +835,10 @@ Scan and the macro
 The ``table_error`` register is on a scan chain, so the port toggles with
 the shifted data while ``scan_en`` is 1 and means nothing after a shift
 until the reset that starts functional use. The SoC masks it from the
-start of a shift until the third cycle after ``core_rst_n`` was first
-sampled low, from which the reset holds it at 0.
+start of a shift until that reset has cleared it. With ``core_rst_n`` low
+when ``scan_en`` falls in cycle ``c``, the port is 0 from cycle ``c + 3`` on
+releases 1.6 and 1.7, and from cycle ``c + 1`` on release 1.7.1 with the
+exit sequence given under Scan.
 
 The ``fakeram7_256x34`` is 8.93 x 42.0 um with 79 signal pins. It has the
 timing and power views of the ``fakeram7_256x32``, and the kit ships no
@@ -980,6 +984,30 @@ Scan
 * The SRAMs are neither clocked nor written while ``scan_en`` is 1
   (``make own-shift-quiet``). Functional use after a shift starts with a
   reset.
+* On the parity derivative from release 1.7.1 on, the reset registers
+  ``rst_a`` and ``rst`` are plain flops off the chains (24 chains of 174 to
+  176 flops), so they follow ``core_rst_n`` while the chains shift. The SoC
+  leaves scan in this order: ``core_rst_n`` low in at least the last two
+  shift cycles, ``scan_en`` low, and ``core_rst_n`` kept low for at least 3
+  more cycles. The internal reset is then 1 at the first edge with
+  ``scan_en`` at 0, and no SRAM is clocked before every register holds its
+  reset value (``make parity-scan-exit``). Up to that edge ``in_ready``,
+  ``out_valid``, ``out_data`` and ``table_error`` show the chains' data, so
+  the source keeps ``in_valid`` low and the sink ignores ``out_valid`` until
+  it has passed. From then on the reset holds ``in_ready``, ``out_valid``
+  and ``table_error`` at 0. In a scan test ``rst`` is set through
+  ``core_rst_n`` in the last two load cycles, since the chains do not
+  reach the two reset registers.
+* Every other configuration, and releases 1.6 and 1.7 of the parity
+  derivative, keep both reset registers on the chains. Whatever the exit, a
+  table write that the chains leave at S6 or S7 can then reach a table, with
+  good parity, at the first two edges after ``scan_en`` falls. After any
+  shift on them the firmware loads both sets in full before it sets
+  ``LUT_EN``.
+* The capture cycles of a scan test are functional cycles run from the
+  chains' data without a reset, so on every configuration they can write
+  table words. After a scan test the firmware loads both sets in full
+  before it sets ``LUT_EN``.
 
 Latency and the observation path
 --------------------------------

@@ -597,8 +597,8 @@ the patched copy's RTL and its 256x34 model. The make variables
 ``OWN_SRAM_MASTER`` (default ``fakeram7_256x32``) and
 ``OWN_CONTROL_OUTPUTS`` (default empty) carry what differs, so the released
 levels run as before. It then runs the macro clock counts, their equality
-to the compact derivative's, and the spare count of the derivative's 20
-clusters, each with its self-test.
+to the compact derivative's, the spare count of the derivative's 20
+clusters and the scan exit, each with its self-test.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +619,12 @@ clusters, each with its self-test.
      - the words of the macros are compared over all 34 bits before and
        after the shift, and the preload check compares the 32 data bits
      - as before, with ``--sram-master``
+   * - ``own-chains`` and ``own-flush`` with ``OWN_OFF_CHAIN``
+     - the two reset registers ``u_ctrl.rst_a`` and ``u_ctrl.rst`` are named
+       as plain flops off the chains. Each named register must have exactly
+       one plain flop in the netlist, and any other plain flop still fails
+       the check.
+     - as before, with the same names
    * - ``own-srampower``
      - as for the block
      - the damaged copy now changes the active set's ``00`` macro
@@ -649,6 +655,21 @@ clusters, each with its self-test.
      - the stage with a buffer removal on an empty list and without its
        dont_touch hold must fail on the count (221 cells changed on release
        1.7's database)
+   * - ``parity-scan-exit``
+     - ``scripts/own/scan_exit.py`` traces the chains of the final netlist
+       and writes shift patterns that leave a ``TBL_Q`` packet at S7 and
+       another at S6, with the table pointer and the I half loaded, once
+       for each set, once with ``rst_a`` at 1, and once with every chain
+       bit random. After each shift ``core_rst_n`` is low in the last two
+       shift cycles, ``scan_en`` falls and the reset runs 3 cycles, as the
+       specification's Scan section asks. Every word of the eight macros
+       must then equal its preload, no macro may be clocked from the start
+       of the shift to the end of the reset, and 200 samples through the
+       LUT must give the outputs of the same samples before the shift, with
+       ``table_error`` at 0.
+     - must fail on the recovery stage's netlist, whose reset registers are
+       on the chains (release 1.7's layout), and on the final netlist with
+       ``core_rst_n`` low in only the last shift cycle
    * - ``parity-gate-cases``
      - ``tests/parity/gate_cases.py`` checks the names of the eight macros
        and runs the five parity cases (``parity``, ``parity_swap``,
@@ -673,7 +694,12 @@ Assumptions
   edge. Each crossing with an M7 pin shape gives a point at the shape's
   centre line.
 * The preload of ``own-shift-quiet`` uses configuration packets only. The
-  specification gives the SRAM model no backdoor, so none is used.
+  specification gives the SRAM model no backdoor, so none is used there.
+  ``parity-scan-exit`` writes every word of both sets into the model's word
+  array before each pattern, with even parity on each half, because
+  packets would take 6,144 cycles for each preload. The reference traffic
+  run, whose ``table_error`` must stay 0, shows that the design reads the
+  preload as good words.
 * Gate-level cell models are written at run time from the kit's typical
   Liberty into the build folder and never committed. They have no delay;
   flip-flops and latches update by non-blocking assignment, so a zero-delay

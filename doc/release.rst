@@ -1,6 +1,77 @@
 Uist-TMC releases
 =================
 
+Release 1.7.1
+-------------
+
+Release 1.7.1 is an ECO on the routed database of release 1.7 of the parity
+derivative ``uist_tmc_parity``. On release 1.7 the two reset registers
+``rst_a`` and ``rst`` were scan flops, so at the end of a shift they held
+chain data and ``core_rst_n`` reached the internal reset only at the second
+edge after ``scan_en`` fell. A shift could leave a ``TBL_Q`` packet at S7,
+and one at S6, whose words were then written with good parity at the first
+edges after the shift, with ``core_rst_n`` low or not. A new last stage of
+the level takes the two registers off the chains as plain flops, so they
+follow ``core_rst_n`` while the chains shift, and the specification's Scan
+section gives the exit sequence that the SoC keeps. The function, netlist,
+pins and the rest of the layout are release 1.7's. No input of the layout
+stages of releases 1.0 to 1.7 changed, and the recovery stage rebuilt
+release 1.7's DEF byte for byte (run record "Parity derivative: scan
+exit").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7.1 (parity derivative)
+   * - Sign-off configuration
+     - ``signoff/uist_tmc_parity.toml`` with the layout folder of the
+       scan-exit stage (``build/uist_tmc_parity/scan_exit``)
+   * - Verdict
+     - SIGNOFF PASS on the layout of commit ``a35e4ee``, recorded in
+       ``runs/signoff.csv`` under ``uist_tmc_parity`` with ``--record``
+       (``runs/signoff_excerpt_parity.txt``). The own checks pass on it.
+   * - Exit sequence
+     - ``core_rst_n`` low in at least the last two shift cycles and for the
+       reset's minimum length after ``scan_en`` falls; the ports show chain
+       data up to the first edge with ``scan_en`` at 0 (review SX-1)
+   * - Scan exit check
+     - ``make parity-scan-exit``: five shift patterns, every table word kept,
+       no SRAM clock, the ports at 0 through the reset, the traffic's
+       outputs as before the shift. Its self-test fails it on release 1.7's
+       netlist and on an exit with one low cycle.
+   * - Power, timing
+     - 19.275 mW at TT on the workload; setup +42.0 ps at SS (margin reading
+       +0.8 ps), hold +32.3, +18.9 and +10.8 ps at SS, TT and FF; shift
+       +5.57 ns and +10.8 ps, all as release 1.7
+   * - Cells, chains
+     - 35,509 placed, two of them ``DFFHQNx1`` and ``DFFHQNx2`` in place of
+       ``SDFHx1`` and ``SDFHx2``; 24 chains of 174 to 176 flops, 4,201 scan
+       flops, flush passing; 20 spare clusters, none in use
+   * - Views
+     - GDS ``build/uist_tmc_parity/scan_exit/uist_tmc.gds``; LEF (unchanged)
+       and Liberty at SS, TT and FF renewed under ``views/parity/``. The hold
+       requirement of ``core_rst_n`` rises by 4.3 ps at FF and 13.3 ps at SS
+       and its setup requirement falls by 5.5 and 16.3 ps; the other pins
+       move by tenths of a ps.
+
+Release 1.7's DEF and netlist stay the recovery stage's output in
+``build/uist_tmc_parity/recover/``, built by the same ``make signoff``,
+which runs the check's self-test on that netlist.
+
+Still open in release 1.7.1, besides the earlier releases' items:
+
+* No fault coverage was measured. The chains neither load nor observe the
+  two reset registers, so a test program sets ``rst`` through
+  ``core_rst_n`` in the last two load cycles (review SX-3).
+* Every level built from the parity derivative's patched copy takes its
+  Scan text, so such a level must end with the scan-exit stage and its
+  check, as the 1.2288 GHz grade of the parity derivative in the plan would
+  (review SX-2).
+* The scan exit hazard stays in releases 1.0 to 1.7 and in every other
+  configuration (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session on them.
+
 Release 1.7
 -----------
 
@@ -130,6 +201,8 @@ Still open in release 1.7, besides the earlier releases' items:
   the same cycle, but no proof was run.
 * A mutant that resets ``tbl_i_par`` to 1 is still caught only by the
   released reset case.
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 Release 1.6
 -----------
@@ -249,6 +322,8 @@ Still open in release 1.6, besides the earlier releases' items:
   only by the released reset case.
 * Parity misses an even number of flips in one half, and flips outside the
   table words, as the specification states.
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 Release 1.5
 -----------
@@ -353,6 +428,8 @@ Release 1.5 is commit ``3542f15``. A clean clone of it with an empty HOME
   7 s, ``eco2-function`` 87 s and ``eco2-mutants`` 9 s.
 
 Still open in release 1.5, besides the earlier releases' items:
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 * The bound of the firmware rule depends on the SoC's delay from the packet
   inserter to S0, which the block cannot know.
@@ -470,6 +547,8 @@ documents and stall-case target, gave the same five verdicts in
 ``make signoff`` (66 min 48 s) with the same DEF and GDS.
 
 Still open in release 1.4, besides the earlier releases' items:
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 * Sign-off's ``structure`` check reads constant outputs at the block's
   ports, and the spares drive none, so their tied gates are no finding. An
@@ -590,6 +669,8 @@ limits:
   revision: power recovery runs").
 
 Notes on release 1.3:
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 * The revision's stages repair to the margin reading (the layout tool's
   crosstalk term alone), where release 1.0's repair to the tool's full aim,
@@ -706,6 +787,9 @@ The grade's margin reading is +2.1 ps at SS, where sign-off reads
 keeps room for crosstalk. The grade was signed off at 813.8 ps only (run
 record "1.2288 GHz grade, first attempt").
 
+The scan exit hazard of release 1.0's known limitations holds for this
+release too: the tables must be reloaded after a scan session.
+
 Release 1.1
 -----------
 
@@ -804,6 +888,9 @@ Notes on release 1.1:
 * ``make eco1-equiv`` and ``make grade-equiv`` prove the routed netlists of
   the ECO and of the grade equal to the patched RTL with the same two
   proofs as ``make test`` (release 1.0, What was not checked).
+
+The scan exit hazard of release 1.0's known limitations holds for this
+release too: the tables must be reloaded after a scan session.
 
 Release 1.0
 -----------
@@ -980,6 +1067,18 @@ Known limitations
   without frequent writes (559 per mille on the busiest position in
   release 1.0, 554 in release 1.1's workload, against the new search's 571
   at the same write cap). That is a search, not a proof.
+* Scan exit hazard. The reset registers ``rst_a`` and ``rst`` are on the
+  scan chains, so at the end of a shift they hold chain data, and
+  ``core_rst_n`` reaches the internal reset only two edges after
+  ``scan_en`` falls. A shift can leave a ``TBL_Q`` packet at S7 (and one at
+  S6) with a table pointer and an I half, and the first one or two edges
+  after ``scan_en`` falls then write that word, with good parity, whatever
+  ``core_rst_n`` does. After a scan session on this release, and on every
+  later one up to 1.7, the firmware loads both sets in full before it sets
+  ``LUT_EN``. Release 1.7.1 of the parity derivative takes the reset
+  registers off the chains. ``make parity-scan-exit-self-test`` shows the
+  write on release 1.7's netlist. The other levels share the reset pipeline
+  and the SRAM enable terms, and the check was not run on them.
 * One mutant survives (``rtl/uist_tmc.sv:178``, the set bit at S1
   inverted). It inverts the set at every later stage alike, so it only
   renames the sets A and B, and no port sequence can show it. It lies
