@@ -727,12 +727,13 @@ revision's in the run record "Low-power revision: power recovery runs", on
 the compact derivative's in the run record "Compact derivative: floorplan
 and layout runs", on ECO 2's in the run record "ECO 2: metal-only change
 on the compact derivative", and on the parity derivative's in the run record
-"Parity derivative: floorplan and layout runs" and, for release 1.7, "Parity
-derivative: power recovery". ``make signoff`` runs
+"Parity derivative: floorplan and layout runs", for release 1.7 "Parity
+derivative: power recovery" and for release 1.7.1 "Parity derivative: scan
+exit". ``make signoff`` runs
 ``make own`` on all seven layouts, then the macro clock counts and their self-tests on ECO 1's, the
 grade's, the revision's, the derivative's, ECO 2's and the parity
 derivative's, the grade's Liberty self-test, the revision's three checks
 above, the spare-cell checks of the derivative, ECO 2 and the parity
-derivative with their self-tests, the parity derivative's own checks with
-their self-tests, and the gate-level cases of ECO 2 and the parity
+derivative with their self-tests, the parity derivative's own checks and
+scan exit with their self-tests, and the gate-level cases of ECO 2 and the parity
 derivative. ``make test`` runs ``eco2-mutants`` and ``parity-mutants``.

@@ -5,15 +5,11 @@ Release 1.7.1
 -------------
 
 Release 1.7.1 is an ECO on the routed database of release 1.7 of the parity
-derivative ``uist_tmc_parity``. On release 1.7 the two reset registers
-``rst_a`` and ``rst`` were scan flops, so at the end of a shift they held
-chain data and ``core_rst_n`` reached the internal reset only at the second
-edge after ``scan_en`` fell. A shift could leave a ``TBL_Q`` packet at S7,
-and one at S6, whose words were then written with good parity at the first
-edges after the shift, with ``core_rst_n`` low or not. A new last stage of
-the level takes the two registers off the chains as plain flops, so they
-follow ``core_rst_n`` while the chains shift, and the specification's Scan
-section gives the exit sequence that the SoC keeps. The function, netlist,
+derivative ``uist_tmc_parity`` that removes the scan exit hazard (release
+1.0, Known limitations) from it. A new last stage of the level takes the two
+reset registers ``rst_a`` and ``rst`` off the scan chains as plain flops, so
+they follow ``core_rst_n`` while the chains shift, and the specification's
+Scan section gives the exit sequence that the SoC keeps. The function, netlist,
 pins and the rest of the layout are release 1.7's. No input of the layout
 stages of releases 1.0 to 1.7 changed, and the recovery stage rebuilt
 release 1.7's DEF byte for byte (run record "Parity derivative: scan
@@ -58,6 +54,35 @@ exit").
 Release 1.7's DEF and netlist stay the recovery stage's output in
 ``build/uist_tmc_parity/recover/``, built by the same ``make signoff``,
 which runs the check's self-test on that netlist.
+
+Release 1.7.1 is commit ``84ae787``. A clean clone of it with an empty HOME
+(the locked files beside it) gave:
+
+* ``make signoff`` (130 min 5 s on 8 threads, beside CI and the release
+  runs below): SIGNOFF PASS for ``uist_tmc`` (30 checks),
+  ``uist_tmc_eco1``, ``uist_tmc_1229``, ``uist_tmc_lp``,
+  ``uist_tmc_compact`` and ``uist_tmc_compact_eco2`` (31 checks each) and
+  ``uist_tmc_parity`` (30 checks), each with ``record`` 24 of 24 equal.
+  Every own check passed on all seven layouts. For the parity derivative
+  that is the own checks 8 of 8 with their 9 self-tests, the macro clock
+  counts equal to release 1.4's, the spare count, the scan exit check and
+  its self-test, both equivalence proofs, the views, the plan check with
+  its 13 damages, the recovery's self-test and the gate-level runs of the
+  five parity cases (3 of 3) on the scan-exit netlist. The derivative's ECO
+  stage DEF was release 1.6's and its recovery stage DEF release 1.7's,
+  byte for byte. The DEF and GDS of releases 1.0 and 1.4 and of the
+  scan-exit stage equalled those of the working build, and the checkout had
+  no changed file afterwards.
+* ``signoff run --release`` of the seven configurations, at most four side
+  by side at 2 cores each: SIGNOFF PASS for ``uist_tmc`` (30 checks, 32 min
+  2 s), ``uist_tmc_eco1`` (31 checks, 32 min 52 s), ``uist_tmc_1229`` (31
+  checks, 32 min 2 s), ``uist_tmc_lp`` (31 checks, 31 min 8 s),
+  ``uist_tmc_compact`` (31 checks, 32 min 16 s), ``uist_tmc_compact_eco2``
+  (31 checks, 31 min 59 s) and ``uist_tmc_parity`` (30 checks, 31 min
+  32 s).
+* CI's test command (``make tools-check`` and ``make test THREADS=8``) in
+  a clean clone of its own, beside the ``make signoff`` above: 36 passed in
+  1,378 s.
 
 Still open in release 1.7.1, besides the earlier releases' items:
 

@@ -109,4 +109,5 @@ The columns read as follows.
    "parity-7", "make parity-layout (the recovery stage on release 1.6's ECO stage database) and parity-signoff with --record, SIGNOFF PASS (19.275 mW)", "+42.0 sign-off, +0.8 stage", "0", "+10.8 (FF) sign-off", "0", "0 sign-off, 0 router", "5,076, 66.9% of the free rows", "a5cfa5d", "2026-12-26", "`parity power recovery <parity_power.rst>`__"
    "release-1.7", "make signoff, the seven release runs and CI's test command in clean clones: SIGNOFF PASS for all seven configurations; release 1.0's release run failed on routing when the out-of-memory killer ended a router tile with seven runs side by side, and passed alone", "+42.0 sign-off (parity), +39.7 (ECO 2, derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+10.8 (FF) sign-off (parity)", "0 (parity)", "0 sign-off", "5,076, 66.9% of the free rows (parity)", "bfe1ecd, clean clone", "2026-12-26", "`parity power recovery <parity_power.rst>`__"
    "parity-8", "make parity-layout (the scan-exit stage on release 1.7's recovered database: the two reset registers off the chains, 10 nets rerouted) and parity-signoff with --record, SIGNOFF PASS (19.275 mW); the scan exit check passes, and fails on release 1.7's netlist", "+42.0 sign-off, +0.8 stage", "0", "+10.8 (FF) sign-off", "0", "0 sign-off, 0 router", "5,076, 66.9% of the free rows", "a35e4ee", "2026-12-27", "`parity scan exit <parity_scan_exit.rst>`__"
+   "release-1.7.1", "make signoff, the seven release runs and CI's test command in clean clones: SIGNOFF PASS for all seven configurations, the scan exit check passing on the parity derivative and its self-test failing release 1.7's netlist", "+42.0 sign-off (parity), +39.7 (ECO 2, derivative), +37.8 (revision), +21.2 (grade), +68.9 (1.0, 1.1)", "0", "+10.8 (FF) sign-off (parity)", "0 (parity)", "0 sign-off", "5,076, 66.9% of the free rows (parity)", "84ae787, clean clone", "2026-12-27", "`parity scan exit <parity_scan_exit.rst>`__"
 .. Closure runs go on at the end of the table, one line and one record each.
