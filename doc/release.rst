@@ -459,8 +459,6 @@ Release 1.5 is commit ``3542f15``. A clean clone of it with an empty HOME
   7 s, ``eco2-function`` 87 s and ``eco2-mutants`` 9 s.
 
 Still open in release 1.5, besides the earlier releases' items:
-* The scan exit hazard (release 1.0, Known limitations): the tables must be
-  reloaded after a scan session.
 
 * The bound of the firmware rule depends on the SoC's delay from the packet
   inserter to S0, which the block cannot know.
@@ -469,6 +467,8 @@ Still open in release 1.5, besides the earlier releases' items:
 * ECO 2's design file pairs six of the released bench runs (``swap,tdd``,
   ``config,edges``, ``reset,inflight``) to stay within sign-off's 12 runs;
   ``make eco2-bench`` also runs each of them alone.
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 Release 1.4
 -----------
@@ -578,8 +578,6 @@ documents and stall-case target, gave the same five verdicts in
 ``make signoff`` (66 min 48 s) with the same DEF and GDS.
 
 Still open in release 1.4, besides the earlier releases' items:
-* The scan exit hazard (release 1.0, Known limitations): the tables must be
-  reloaded after a scan session.
 
 * Sign-off's ``structure`` check reads constant outputs at the block's
   ports, and the spares drive none, so their tied gates are no finding. An
@@ -596,6 +594,8 @@ Still open in release 1.4, besides the earlier releases' items:
   and layout runs").
 * Every figure comes from the first and only floorplan. Its placement was
   not repeated at other seeds.
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 Release 1.3
 -----------
@@ -700,8 +700,6 @@ limits:
   revision: power recovery runs").
 
 Notes on release 1.3:
-* The scan exit hazard (release 1.0, Known limitations): the tables must be
-  reloaded after a scan session.
 
 * The revision's stages repair to the margin reading (the layout tool's
   crosstalk term alone), where release 1.0's repair to the tool's full aim,
@@ -718,6 +716,8 @@ Notes on release 1.3:
   at FF 9 ps below release 1.1's (127.1 against 135.9 ps), and ``in_tag`` a
   hold requirement 20 ps above it. The integration notes list both for the
   SoC.
+* The scan exit hazard (release 1.0, Known limitations): the tables must be
+  reloaded after a scan session.
 
 Release 1.2
 -----------
