@@ -82,11 +82,12 @@ Release 1.7.1 is commit ``84ae787``. A clean clone of it with an empty HOME
   32 s).
 * CI's test command (``make tools-check`` and ``make test THREADS=8``) in
   a clean clone of its own, beside the ``make signoff`` above: 36 passed in
-  1,378 s. In a clean clone of the release record's commit ``ead1aa5``
-  (documents only) on an idle machine: 36 passed in 1,248 s, over CI's aim
-  of 20 minutes. CI runs the same steps as for release 1.7 (963 s), and
-  each took about 15% longer (``parity-function`` 103 s against 88 s,
-  ``parity-early`` 87 s against 72 s).
+  1,378 s. In clean clones of the later commits, which change documents
+  only, on an idle machine: 36 passed in 1,248 s (``ead1aa5``) and in
+  1,111 s (``fd9fcbd``). CI runs the same steps as for release 1.7 (963 s),
+  and in the first of these each took about 15% longer
+  (``parity-function`` 103 s against 88 s, ``parity-early`` 87 s against
+  72 s).
 
 Still open in release 1.7.1, besides the earlier releases' items:
 
@@ -100,8 +101,9 @@ Still open in release 1.7.1, besides the earlier releases' items:
 * The scan exit hazard stays in releases 1.0 to 1.7 and in every other
   configuration (release 1.0, Known limitations): the tables must be
   reloaded after a scan session on them.
-* CI's test command took 1,248 s on an idle machine, over its aim of 20
-  minutes, with the same steps that took 963 s for release 1.7.
+* CI's test command took 1,111 to 1,378 s in this release's runs, against
+  928 to 963 s for release 1.7 with the same steps, so it is near its aim
+  of 20 minutes and passed it twice.
 
 Release 1.7
 -----------
