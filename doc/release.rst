@@ -102,8 +102,8 @@ Still open in release 1.7.1, besides the earlier releases' items:
   configuration (release 1.0, Known limitations): the tables must be
   reloaded after a scan session on them.
 * CI's test command took 1,111 to 1,378 s in this release's runs, against
-  928 to 963 s for release 1.7 with the same steps, so it is near its aim
-  of 20 minutes and passed it twice.
+  928 to 963 s for release 1.7 with the same steps. Two of the three runs
+  went over CI's aim of 20 minutes.
 
 Release 1.7
 -----------
